@@ -1,0 +1,865 @@
+Parapet-DRE interface specification
+===================================
+
+Parapet-DRE replays a compressed LPDDR4X command trace on the two x16 channels of one die site.
+The host streams the trace in on ``s_axis``, the engine expands it into one command queue per channel
+and replays each queue in order over DFI at a 1:2 clock ratio. Every command waits until the JEDEC
+LPDDR4 timing that it depends on has elapsed. Refresh is inserted on tREFI. Write data and expected
+read data come from a pattern memory, and read bursts that differ from their expected data leave as
+mismatch events on ``m_axis``. Control, limits and pattern words are written over APB.
+
+This document gives what is seen at the ports and registers. Everything that the testbench checks is
+stated here once. Commands and timing follow JEDEC LPDDR4 (JESD209-4); its terms (tRCD, tFAW, RL,
+WL and so on) are used without definition.
+
+Parameters
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parameter
+     - Value
+     - Meaning
+   * - ``RANKS``
+     - 2 (accepted 1 to 2)
+     - ranks tracked per channel; sets the width of ``cs`` and ``cke``
+   * - channels
+     - 2
+     - fixed
+   * - banks
+     - 8 per rank
+     - fixed
+
+Ports
+-----
+
+All ports are active high unless their name ends in ``_n``. Every output is driven from a flop of
+its clock domain, except ``scan_out`` in shift mode.
+
+.. list-table:: Clocks, resets, test and monitor
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``clk_core``
+     - in
+     - 1
+     - 800 MHz, the PHY's DFI clock (CK/2). Every DFI port is timed on its rising edge.
+   * - ``clk_fab``
+     - in
+     - 1
+     - 500 MHz host fabric clock, asynchronous to the others. Times ``s_axis_*`` and ``m_axis_*``.
+   * - ``pclk``
+     - in
+     - 1
+     - 100 MHz APB clock, asynchronous to the others.
+   * - ``scan_clk``
+     - in
+     - 1
+     - 100 MHz scan shift clock, used only when ``scan_mode`` is 1.
+   * - ``core_rst_n``
+     - in
+     - 1
+     - clk_core domain reset, asynchronous, active low.
+   * - ``fab_rst_n``
+     - in
+     - 1
+     - clk_fab domain reset, asynchronous, active low.
+   * - ``presetn``
+     - in
+     - 1
+     - pclk domain (APB) reset, asynchronous, active low.
+   * - ``scan_mode``
+     - in
+     - 1
+     - 1 selects ``scan_clk`` at every clock root and holds every reset inactive. Static in function.
+   * - ``scan_en``
+     - in
+     - 1
+     - shift enable of the scan chains and test enable of every clock gate.
+   * - ``scan_in``
+     - in
+     - 16
+     - scan chain inputs.
+   * - ``scan_out``
+     - out
+     - 16
+     - scan chain outputs. Low in the RTL; the chains are stitched by the implementation flow.
+   * - ``tmon_hot``
+     - in
+     - 1
+     - hot flag of the die's thermal monitor, an asynchronous level.
+
+.. list-table:: Trace input, AXI4-Stream slave on clk_fab
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``s_axis_tdata``
+     - in
+     - 128
+     - one beat holds two 64-bit entries: bits 63:0 first, bits 127:64 second.
+   * - ``s_axis_tvalid``
+     - in
+     - 1
+     - beat offered.
+   * - ``s_axis_tready``
+     - out
+     - 1
+     - beat accepted when high together with ``s_axis_tvalid`` at a rising ``clk_fab`` edge.
+   * - ``s_axis_tlast``
+     - in
+     - 1
+     - last beat of a trace packet.
+
+.. list-table:: Mismatch output, AXI4-Stream master on clk_fab
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``m_axis_tdata``
+     - out
+     - 64
+     - one mismatch event in bits 45:0 (see `Mismatch events`_); bits 63:46 are zero.
+   * - ``m_axis_tvalid``
+     - out
+     - 1
+     - event offered. Once high it stays high, with stable data, until the beat is taken, and it
+       falls without a transfer only when ``fab_rst_n`` is asserted.
+   * - ``m_axis_tready``
+     - in
+     - 1
+     - beat taken when high together with ``m_axis_tvalid``.
+   * - ``m_axis_tlast``
+     - out
+     - 1
+     - always 1: every event is a packet of one beat.
+
+.. list-table:: APB slave on pclk (APB4 without pprot and pstrb)
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``apb_psel``
+     - in
+     - 1
+     - select.
+   * - ``apb_penable``
+     - in
+     - 1
+     - access phase.
+   * - ``apb_pwrite``
+     - in
+     - 1
+     - 1 write, 0 read.
+   * - ``apb_paddr``
+     - in
+     - 12
+     - byte address; bits 1:0 are ignored.
+   * - ``apb_pwdata``
+     - in
+     - 32
+     - write data.
+   * - ``apb_prdata``
+     - out
+     - 32
+     - read data, valid when ``apb_pready`` is high in a read's access phase. Zero otherwise.
+   * - ``apb_pready``
+     - out
+     - 1
+     - ends the access phase. Writes take no wait state and reads exactly one. It stays low while
+       the APB side is in reset.
+   * - ``apb_pslverr``
+     - out
+     - 1
+     - error response, valid with ``apb_pready``. See `Register access rules`_.
+
+.. list-table:: DFI, channel C (0 and 1), on clk_core, east edge
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``dfiC_address_p0``, ``dfiC_address_p1``
+     - out
+     - 6 each
+     - CA[5:0] for the first and the second CK of the clk_core cycle.
+   * - ``dfiC_cs_p0``, ``dfiC_cs_p1``
+     - out
+     - RANKS each
+     - chip select per rank. A command part raises the rank's bit in p0 only, so ``cs_p1`` is
+       always 0.
+   * - ``dfiC_cke_p0``, ``dfiC_cke_p1``
+     - out
+     - RANKS each
+     - CKE per rank, equal in both phases (see `Channel enable and CKE`_).
+   * - ``dfiC_wrdata_en_p0``, ``dfiC_wrdata_en_p1``
+     - out
+     - 1 each
+     - write data valid in this cycle, equal in both phases.
+   * - ``dfiC_wrdata_p0``, ``dfiC_wrdata_p1``
+     - out
+     - 32 each
+     - write data: bits 31:0 and 63:32 of one 64-bit pattern word.
+   * - ``dfiC_wrdata_mask_p0``, ``dfiC_wrdata_mask_p1``
+     - out
+     - 4 each
+     - always 0; the engine issues no masked write.
+   * - ``dfiC_rddata_en_p0``, ``dfiC_rddata_en_p1``
+     - out
+     - 1 each
+     - read data expected, equal in both phases.
+   * - ``dfiC_rddata_w0``, ``dfiC_rddata_w1``
+     - in
+     - 32 each
+     - read data: bits 31:0 and 63:32 of one 64-bit word.
+   * - ``dfiC_rddata_valid_w0``, ``dfiC_rddata_valid_w1``
+     - in
+     - 1 each
+     - read data valid. The PHY raises both together. A word is taken in a cycle in which either
+       is high; a cycle in which they differ sets the sticky error ``split_valid``.
+   * - ``dfiC_init_complete``
+     - in
+     - 1
+     - PHY initialized and trained. While it is low the channel issues no command.
+
+One DFI word is 64 bits: 4 beats of the x16 DQ bus. Byte lane k of a word (bits 8k+7:8k, k = 0 to 7)
+is beat k/2 (integer division) and DQ byte k mod 2. One BL16 burst is 256 bits, four consecutive
+words, so it takes four clk_core cycles on DFI.
+
+Clocks and resets
+-----------------
+
+The three functional clocks are asynchronous to each other. In scan mode each of them is replaced
+by ``scan_clk`` at its root.
+
+Each reset is taken into every clock domain that it affects through a two-flop synchronizer, for
+assertion and release alike, so every flop outside the synchronizers is reset synchronously and a
+reset takes effect at the second or third edge of each clock. Each reset must stay low for at least
+two cycles of its own clock, and every clock must run while any reset is low. Nothing else is
+assumed about the width or phase of a reset.
+
+Logic between two domains (the ingest FIFO and the mismatch FIFO between clk_fab and clk_core, the
+handshakes between pclk and clk_core) is cleared by a reset of either domain. Its two ends are kept
+in step by a four-phase reset handshake: a domain that sees a reset holds its end clear and raises a
+request to the other domain, which clears its own end and acknowledges only after that end is clear.
+Neither end leaves the clear state until the request has been acknowledged and withdrawn. So a reset
+of any width or phase clears both ends, and neither end sees a stale pointer or toggle from the other
+afterwards. Below, "the link is flushing" means this handshake is under way in a domain.
+
+What each reset does alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Cleared
+     - Kept
+     - Ports during and after
+   * - ``core_rst_n``
+     - every clk_core register: both command queues, the unpacker, trackers, scheduler (replay
+       stopped), refresh timers, open-row tables, pattern and compare FIFOs, shadow limits and
+       configuration (both channels disabled), counters and sticky errors; the ingest FIFO and the
+       mismatch FIFO through their links, both ends; every pclk to clk_core handshake, both ends
+     - pattern memory contents; the APB staging registers and ``CONTROL``; the beat in the
+       ``m_axis`` output register
+     - ``s_axis_tready`` is low while the ingest link flushes. APB accesses to core registers complete
+       with ``pslverr``. A command pair whose first part has left on DFI completes with its second part
+       in the next cycle, then ``cs`` and ``cke`` are 0. ``rddata_valid`` is ignored while the reset
+       lasts and for 64 clk_core cycles after it ends. If the ingest had accepted part of a packet
+       when the flush began, the beats up to and including the next ``tlast`` are accepted and dropped
+       afterwards.
+   * - ``fab_rst_n``
+     - every clk_fab register, the ``m_axis`` output register included; the ingest FIFO and the
+       mismatch FIFO through their links, both ends; the unpacker's delta state and any repeat in
+       progress
+     - records already in the command queues; everything else in clk_core and pclk
+     - ``s_axis_tready`` low and ``m_axis_tvalid`` low while in reset and while the links flush. Events
+       in the mismatch FIFO are lost and are not counted. The first beat after the reset starts a new
+       packet.
+   * - ``presetn``
+     - every pclk register: staging limits, ``CONTROL``, ``PATTERN_ADDR``, pattern data, the status
+       snapshot; every pclk to clk_core handshake, both ends, so a start, stop, apply, clear or pattern
+       word in flight is dropped
+     - all clk_core state: shadow limits and configuration, replay, counters
+     - ``apb_pready`` low while in reset. An access that begins in the first cycle after ``presetn``
+       rises completes normally once the reset has passed the synchronizer.
+
+Note that ``CONTROL`` lives on the APB side, so ``presetn`` alone clears the hot bit and the
+monitor enable, and software must write them again.
+
+Trace input
+-----------
+
+The trace is a sequence of packets, each ended by a beat with ``s_axis_tlast``. A beat carries two
+entries, the low 64 bits first. Entries are decoded in order. Each channel keeps the last record that
+it produced (its delta state). The delta state of both channels is cleared to all zeros (a DES record
+with every field 0) at the start of every packet and by any flush of the ingest link. A packet must
+begin with a FULL entry for each channel that it uses; an entry that is decoded against a cleared
+state is used as it stands.
+
+.. list-table:: Entry kinds (bits 63:62)
+   :header-rows: 1
+
+   * - Code
+     - Kind
+     - Meaning
+   * - 0
+     - PAD
+     - no record; fills the second half of a beat.
+   * - 1
+     - FULL
+     - one record with every field given.
+   * - 2
+     - DELTA
+     - one or two short records relative to the channel's previous record.
+   * - 3
+     - REPEAT
+     - copies of the channel's previous record with stepped fields.
+
+Bit 61 of every entry other than PAD is the channel.
+
+.. list-table:: FULL entry
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 60:57
+     - command
+   * - 56
+     - rank
+   * - 55:53
+     - bank
+   * - 52:36
+     - address (17 bits): row for ACT, column C9..C0 in bits 9:0 for RD and WR, unused otherwise
+   * - 35:20
+     - gap (16 bits)
+   * - 19:12
+     - pattern index (8 bits)
+   * - 11:0
+     - ignored
+
+A DELTA entry holds sub-record A in bits 59:30 and sub-record B in bits 29:0. Bit 60 set means both
+are used (A first); clear means only A. A sub-record gives the command, rank and bank absolutely, and
+the rest relative to the channel's previous record.
+
+.. list-table:: DELTA sub-record (30 bits)
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 29:26
+     - command
+   * - 25
+     - rank
+   * - 24:22
+     - bank
+   * - 21:12
+     - address step, signed 10 bits, added to the previous address modulo 2\ :sup:`17`
+   * - 11:6
+     - gap, 0 to 63
+   * - 5:0
+     - pattern step, 0 to 63, added to the previous pattern index modulo 256
+
+.. list-table:: REPEAT entry
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 60:45
+     - count, 0 to 65535 (0 makes no record)
+   * - 44:29
+     - address step, signed 16 bits, added modulo 2\ :sup:`17` for each copy
+   * - 28:21
+     - pattern step, added modulo 256 for each copy
+   * - 20:5
+     - gap of each copy
+   * - 4:0
+     - ignored
+
+A REPEAT makes count records. Each is the channel's previous record with the address and pattern
+index stepped and the gap replaced, and each becomes the previous record for the next.
+
+Records of one channel enter its queue in the order of their entries. The two channels are expanded
+side by side, so a long REPEAT on one channel holds up the other only when the stream itself puts the
+other channel's entries behind it. The unpacker writes at most one record per cycle into each queue;
+``s_axis_tready`` falls when the ingest FIFO (64 beats) is full, which happens when a queue is full
+and the replay does not drain it. Records stay queued until replayed; the queue is never discarded
+except by ``core_rst_n``. Stop and Start do not touch it.
+
+Records and commands
+--------------------
+
+.. list-table:: Command codes
+   :header-rows: 1
+
+   * - Code
+     - Command
+     - CA parts
+     - Notes
+   * - 0
+     - DES
+     - none
+     - waits out its gap, issues nothing
+   * - 1
+     - ACT
+     - ACT-1, ACT-2
+     - opens ``address`` in the bank
+   * - 2
+     - RD
+     - READ-1, CAS-2
+     - BL16 read, column ``address``; expected data from the pattern memory
+   * - 3
+     - WR
+     - WRITE-1, CAS-2
+     - BL16 write, column ``address``; data from the pattern memory
+   * - 4
+     - PRE
+     - PRECHARGE (per bank)
+     - closes the bank
+   * - 5
+     - PREA
+     - PRECHARGE (all banks)
+     - closes every bank of the rank
+   * - 6 to 15
+     - reserved
+     - none
+     - treated as DES
+
+The two parts of a two-part command always issue in consecutive clk_core cycles, and nothing comes
+between them. Records issue strictly in queue order, each exactly once. The engine does not check
+that the trace itself is legal (an ACT to an open bank is issued as written). A rank bit of 1 with
+``RANKS`` = 1 selects rank 0.
+
+Gap. Let t be the clk_core cycle in which the previous record of the channel finished: its last part
+left on DFI, or a DES retired. The next record's first part issues no earlier than t + 1 + gap. A DES
+retires at exactly t + 1 + gap when its turn has come by then, otherwise as soon as it is the head.
+Inserted commands (refresh, the start sequence, re-opening) neither start nor end a gap.
+
+CA encoding
+~~~~~~~~~~~
+
+Each part takes one clk_core cycle: ``address_p0`` is the CA word of the first CK, with the rank's
+``cs_p0`` bit high, and ``address_p1`` that of the second CK, with ``cs`` low. In cycles without a
+part both ``cs`` are 0 and both addresses are 0. V, BL and AP bits are driven 0. The table follows
+the LPDDR4 command truth table (JESD209-4, command truth table).
+
+.. list-table:: CA words, bit 5 down to bit 0
+   :header-rows: 1
+
+   * - Part
+     - p0 (CS high)
+     - p1
+   * - ACT-1
+     - R15 R14 R13 R12 0 1
+     - R16 R10 R11 BA2 BA1 BA0
+   * - ACT-2
+     - R9 R8 R7 R6 1 1
+     - R5 R4 R3 R2 R1 R0
+   * - READ-1
+     - 0 0 0 0 1 0
+     - 0 C9 0 BA2 BA1 BA0
+   * - WRITE-1
+     - 0 0 0 1 0 0
+     - 0 C9 0 BA2 BA1 BA0
+   * - CAS-2
+     - C8 1 0 0 1 0
+     - C7 C6 C5 C4 C3 C2
+   * - PRECHARGE, per bank
+     - 0 1 0 0 0 0
+     - 0 0 0 BA2 BA1 BA0
+   * - PRECHARGE, all banks
+     - 1 1 0 0 0 0
+     - 0 0 0 0 0 0
+   * - REFRESH, per bank
+     - 0 0 1 0 0 0
+     - 0 0 0 BA2 BA1 BA0
+   * - REFRESH, all banks
+     - 1 0 1 0 0 0
+     - 0 0 0 0 0 0
+
+Column bits C1 and C0 are not sent; BL16 bursts start at a column that is a multiple of 16 in a
+legal trace, and the engine sends C3 and C2 as given.
+
+Timing limits
+-------------
+
+Every limit is a count of clk_core cycles (tCKcore = 2 tCK) written over APB into a staging register
+and taken into use by Apply (see `Limits, Apply and configuration`_). A limit L between an earlier
+command X and a later command Y means that Y's first part issues at least L cycles after the cycle of
+X's last part. A limit of 0 acts as 1 (back to back). Each value comes from the part's data sheet by
+the JEDEC LPDDR4 formula below, with RU() rounding up and every time in tCK first, then
+T = RU(tCK count / 2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - X to Y, scope
+     - JEDEC term (in tCK)
+   * - ``T_RCD``
+     - ACT to RD or WR, same bank
+     - RU(tRCD/tCK)
+   * - ``T_RP``
+     - PRE (per bank) to ACT or REFpb, same bank
+     - RU(tRPpb/tCK)
+   * - ``T_RPAB``
+     - PREA to ACT or REF, every bank of the rank; also loaded into each bank of the rank by the
+       refresh and start sequences' PREA
+     - RU(tRPab/tCK)
+   * - ``T_RAS``
+     - ACT to PRE or PREA, same bank
+     - RU(tRAS/tCK)
+   * - ``T_RC``
+     - ACT to ACT, same bank
+     - RU(tRC/tCK)
+   * - ``T_WRP``
+     - WR to PRE or PREA, same bank
+     - WL + BL/2 + RU(tWR/tCK) + 1
+   * - ``T_RTP``
+     - RD to PRE or PREA, same bank
+     - BL/2 + max(RU(tRTP/tCK), 8) - 8
+   * - ``T_RRD``
+     - ACT to ACT, same rank, any bank
+     - RU(tRRD/tCK)
+   * - ``T_FAW``
+     - the fifth ACT after four ACTs, same rank: Y waits for L cycles after the fourth-last ACT
+     - RU(tFAW/tCK)
+   * - ``T_CCD``
+     - RD or WR to RD or WR, same rank
+     - tCCD = BL/2
+   * - ``T_WTR``
+     - WR to RD, same rank
+     - WL + BL/2 + RU(tWTR/tCK) + 1
+   * - ``T_PPD``
+     - PRE or PREA to PRE or PREA, same rank
+     - tPPD (4)
+   * - ``T_CAS``
+     - RD or WR to RD or WR, any rank of the channel; values below 4 act as 4, so that bursts never
+       overlap on DQ or on the pattern memory
+     - BL/2
+   * - ``T_R2W``
+     - RD to WR, any rank of the channel
+     - RL + RU(tDQSCKmax/tCK) + BL/2 - WL + tWPRE
+   * - ``T_RANK``
+     - RD or WR to RD or WR of the other rank
+     - BL/2 + RU((tDQSCKmax - tDQSCKmin)/tCK) + tRPST
+   * - ``T_RFCAB``
+     - REFab to any command of the rank
+     - RU(tRFCab/tCK)
+   * - ``T_RFCPB``
+     - REFpb to ACT, same bank
+     - RU(tRFCpb/tCK)
+   * - ``T_PBR2PBR``
+     - REFpb to REFpb, same rank
+     - RU(tpbR2pbR/tCK)
+   * - ``T_REFI``
+     - refresh interval (see `Refresh`_)
+     - tREFI, or tREFIpb in per-bank mode
+
+Refresh commands are gated like trace commands. REFab needs every bank of its rank ready for ACT
+(past ``T_RP``, ``T_RPAB``, ``T_RC`` and ``T_RFCPB``) and the rank past ``T_RFCAB``. REFpb needs its
+bank ready for ACT and the rank past ``T_RFCAB`` and ``T_PBR2PBR``; it loads ``T_RFCPB`` into its
+bank's ACT counter and counts as an ACT for ``T_RRD`` and ``T_FAW``.
+
+Limits, Apply and configuration
+-------------------------------
+
+Limits and ``CONFIG`` are written into staging registers on pclk. ``COMMAND.apply`` carries all of
+them to shadow registers on clk_core through one toggle handshake, and the core takes all of them in
+one cycle. Every check made in a later cycle uses the new values; counters that are already running
+keep the value that they were loaded with. Apply is accepted while the replay runs. While an apply
+is in flight (``STATUS.apply_busy``), writes to the staging registers are refused with ``pslverr`` so
+the values in transit stay stable. After ``core_rst_n`` every shadow register is 0, so both channels
+are disabled until the first Apply.
+
+Channel enable and CKE
+~~~~~~~~~~~~~~~~~~~~~~
+
+A channel is ready when its ``CONFIG.channel_enable`` bit is in use, ``dfiC_init_complete`` is high
+and its start sequence has finished since it last became enabled. ``cke`` of rank r is 1 while the
+channel is enabled and ``CONFIG.rank_enable[r]`` is set. When a channel is disabled, or its
+``init_complete`` falls, it finishes any command pair under way and issues nothing more; ``cke``
+falls in the cycle after the last part leaves.
+
+Start sequence
+~~~~~~~~~~~~~~
+
+The start sequence runs when a channel becomes enabled with ``init_complete`` high, when
+``init_complete`` rises on an enabled channel, and at each Start of a ready channel. It loads every
+limit counter of the channel with its full limit, as if every kind of command had just been issued
+to every bank and rank, so that any operation begun before a reset has ended. It then issues
+PRECHARGE all banks to each enabled rank, rank 0 first, each when legal. Every row that the channel
+knew to be open is kept in the open-row table and marked for re-opening, exactly as a refresh
+precharge does (see `Refresh`_). After a core reset the table is empty, so nothing is re-opened.
+Neither refresh nor replay issues anything while the sequence runs. After ``core_rst_n`` the first
+command of a channel is therefore the PREA of its start sequence, at least ``T_RFCAB`` cycles after
+the channel became ready.
+
+Start and Stop
+~~~~~~~~~~~~~~
+
+``COMMAND.start`` starts the replay of both channels, and is ignored while the replay runs. Each
+ready channel runs its start sequence and then replays its queue from its head. A channel that becomes
+ready while the replay runs does the same. ``COMMAND.stop`` ends the replay: each channel finishes the
+command pair under way, if any, and issues no further trace command. Records stay in the queue, and
+the next Start continues from the head. Refresh goes on while stopped, and the data of bursts already
+issued completes.
+
+Refresh
+-------
+
+Refresh runs on every ready channel, whether the replay is started or stopped. Each channel has one
+interval timer. The effective interval is ``T_REFI`` cycles, or ``T_REFI`` / 2 (rounded down) while
+the die is hot. The die is hot while ``CONTROL.hot`` is set or while both ``CONTROL.follow_monitor``
+and ``tmon_hot`` are high; each of the three passes a synchronizer first. The timer counts cycles since
+the last refresh fell due and raises a due flag when the count is greater than or equal to the
+effective interval, so a change of interval takes effect within the current interval.
+
+When a refresh falls due, each enabled rank of the channel gets one refresh, rank 0 first:
+
+- all-bank mode (``CONFIG.per_bank_refresh`` = 0): PREA to the rank if any of its banks is open, then
+  REFRESH all banks;
+- per-bank mode: the next bank of the rank in round-robin order 0 to 7 (starting at 0 after a core
+  reset); PRECHARGE to that bank if it is open, then REFRESH per bank.
+
+A due refresh takes priority over the queue head in the first cycle in which no two-part command is
+open, so it never splits a pair. Each refresh command waits for its own limits like any other command.
+If a round of refreshes is still pending when the next one falls due, the next round is counted and
+issued after it. Up to 8 rounds may be pending; beyond that the count saturates and the sticky error
+``refresh_overrun`` is set.
+
+Open-row table. For every bank the channel keeps whether it is open and its row, from the ACT, PRE
+and PREA commands that it issued. When a refresh or start sequence precharges an open bank, that bank's
+row is marked for re-opening. A replayed RD or WR to a marked bank is preceded by ACT with the saved row
+(counted as an inserted command), which clears the mark. A replayed PRE to a marked bank is issued as
+written (a legal precharge of an idle bank) and clears the mark; a replayed PREA clears the marks of
+its rank, and a replayed ACT to a marked bank clears its mark. The replay order of trace commands
+never changes.
+
+Data path
+---------
+
+Pattern memory. Each channel has 256 pattern words of 64 bits. A RD or WR with pattern index p uses
+the four words p, p+1, p+2, p+3 (modulo 256) as the four DFI words of its burst, in that order.
+Pattern words are written over APB (see `Registers`_) and only while the replay is stopped; a word
+that reaches the core while its channel's replay runs is dropped and sets the sticky error
+``pattern_write_dropped``. Words are never read back over APB.
+
+Write data. Let c be the cycle in which a WR's CAS-2 is on ``dfiC_address``. ``wrdata_en`` is high in
+cycles c + ``WRLAT`` to c + ``WRLAT`` + 3, with words p to p+3 on ``wrdata``. ``WRLAT`` must lie
+between 4 and 15.
+
+Read data. For a RD, ``rddata_en`` is high in cycles c + ``RDLAT`` to c + ``RDLAT`` + 3. ``RDLAT``
+must lie between 4 and 36. The PHY returns the four words of each burst, in issue order, with
+``rddata_valid``, no later than 40 cycles after c; words may come in any cycles, with gaps. Each valid
+word is compared with the next expected word. A valid word with no expected word outstanding is
+dropped and sets the sticky error ``unexpected_read_data``. Inserted refreshes carry no data, so they
+never move this alignment.
+
+Mismatch events
+~~~~~~~~~~~~~~~
+
+Read bursts are numbered per channel from 0, counting every compared burst, since the last core reset
+or ``COMMAND.clear``. A burst whose four words differ from their expected words in any byte makes one
+event. The lane mask has bit k set if byte lane k differed in any of the four words; the word mask
+has bit i set if word i of the burst differed.
+
+.. list-table:: Event, ``m_axis_tdata`` bits
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 45
+     - channel
+   * - 44
+     - rank
+   * - 43:41
+     - bank
+   * - 40:33
+     - pattern index p of the READ
+   * - 32:25
+     - lane mask
+   * - 24:21
+     - word mask
+   * - 20:0
+     - read sequence number, modulo 2\ :sup:`21`
+
+Each channel holds at most one event waiting for the merge. In each cycle the merge writes one
+waiting event into the 32-entry mismatch FIFO; when both channels have one waiting, they take turns
+(the channel that did not win last time wins). An event that finds its channel's waiting place still
+full is dropped and counted in ``OVERFLOWS`` and the sticky error ``event_overflow``. The events of
+each channel leave on ``m_axis`` in the order of their bursts. The peak is one event per channel every
+four cycles, below both the FIFO's write rate and the stream's drain rate, so events are lost only while
+``m_axis_tready`` is held low.
+
+Registers
+---------
+
+Addresses are byte addresses on ``apb_paddr``. Unlisted bits read 0 and are ignored on write.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 31:8 0x445245, 7:4 version 1, 3:0 ``RANKS``
+   * - 0x004
+     - ``CONTROL``
+     - RW
+     - 0 hot, 1 follow_monitor
+   * - 0x008
+     - ``COMMAND``
+     - WO (reads 0)
+     - 0 start, 1 stop, 2 apply, 3 clear (counters, sticky errors and read sequence numbers)
+   * - 0x00C
+     - ``STATUS``
+     - RO
+     - 0 start_busy, 1 stop_busy, 2 apply_busy, 3 clear_busy, 4 pattern_busy, 5 core_reset,
+       6 running, 9:8 channel ready, 10 hot (as the core uses it), 13:12 ``init_complete``
+   * - 0x010
+     - ``ERRORS``
+     - RO, core
+     - sticky, per channel C at bits 8C+: 0 unexpected_read_data, 1 pattern_write_dropped,
+       2 split_valid, 3 event_overflow, 4 refresh_overrun
+   * - 0x014
+     - ``QUEUE_LEVEL``
+     - RO, core
+     - 7:0 records queued on channel 0 (0 to 128), 23:16 on channel 1
+   * - 0x040
+     - ``CONFIG``
+     - RW, staged
+     - 1:0 channel_enable, 2 per_bank_refresh, 5:4 rank_enable (bit 5 reads 0 when ``RANKS`` = 1)
+   * - 0x044 to 0x088
+     - limits
+     - RW, staged
+     - in this order, 8 bits each unless noted: ``T_RCD``, ``T_RP``, ``T_RPAB``, ``T_RAS``,
+       ``T_RC``, ``T_WRP``, ``T_RTP``, ``T_RRD``, ``T_FAW``, ``T_CCD``, ``T_WTR``, ``T_PPD``,
+       ``T_CAS``, ``T_R2W``, ``T_RANK``, ``T_RFCAB`` (10 bits), ``T_RFCPB`` (10 bits), ``T_PBR2PBR``
+   * - 0x08C
+     - ``T_REFI``
+     - RW, staged
+     - 15:0
+   * - 0x090
+     - ``WRLAT``
+     - RW, staged
+     - 3:0
+   * - 0x094
+     - ``RDLAT``
+     - RW, staged
+     - 5:0
+   * - 0x0A0
+     - ``PATTERN_ADDR``
+     - RW
+     - 7:0 word index, 8 channel
+   * - 0x0A4
+     - ``PATTERN_DATA_LO``
+     - RW
+     - bits 31:0 of the word
+   * - 0x0A8
+     - ``PATTERN_DATA_HI``
+     - RW, core on write
+     - bits 63:32; a write sends the word {HI, LO} to the addressed channel and index, then
+       increments ``PATTERN_ADDR`` bits 7:0 (modulo 256)
+   * - 0x100 + 0x40 C
+     - counters of channel C
+     - RO, core
+     - +0x00 ``COMMANDS`` (trace commands issued, DES excluded), +0x04 ``REFRESHES`` (REFRESH
+       commands), +0x08 ``READS`` (bursts compared), +0x0C ``WRITES`` (write bursts sent),
+       +0x10 ``EVENTS`` (events passed to the merge), +0x14 ``OVERFLOWS`` (events dropped); 32 bits,
+       wrapping
+
+Staged registers and ``CONTROL`` reset to 0. The core registers (``ERRORS``, ``QUEUE_LEVEL``, the
+counters and the running, ready, hot and ``init_complete`` bits of ``STATUS``) are read from a snapshot
+that the core sends over a toggle handshake continuously; a value read is at most 64 pclk cycles old.
+
+Register access rules
+~~~~~~~~~~~~~~~~~~~~~
+
+An access completes with ``pslverr`` high, and changes nothing, when:
+
+- its address is not listed, or it writes a read-only register;
+- it writes ``COMMAND`` with both start and stop set, or with a bit whose handshake is busy;
+- it writes a staging register (0x040 to 0x094) while ``apply_busy`` is set;
+- it writes ``PATTERN_DATA_HI`` while ``pattern_busy`` is set;
+- it writes ``COMMAND`` or ``PATTERN_DATA_HI``, or reads a core register, while the core is in reset
+  or its link is flushing (``STATUS.core_reset``); such a read returns 0.
+
+``STATUS`` can always be read. Busy bits clear when the core has taken the request, within about 10
+pclk cycles.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Meeting
+     - Outcome
+   * - both channels produce a mismatch event in one cycle
+     - both are kept; the merge writes them in turn, the channel that lost last time first
+   * - a refresh falls due while the head is legal
+     - the refresh sequence wins, unless a two-part command is open
+   * - a refresh falls due between ACT-1 and ACT-2, or between READ-1 or WRITE-1 and CAS-2
+     - the second part issues first, then the refresh sequence
+   * - refresh precharges a bank that the head needs
+     - the head's RD or WR is preceded by ACT with the saved row
+   * - Start issues PREA while the trace has rows open
+     - the rows are re-opened before the RD or WR that needs them
+   * - a pattern word arrives while its channel replays
+     - dropped, ``pattern_write_dropped`` set
+   * - a pattern word arrives while a stopped channel still fetches words for its last bursts
+     - written after the last fetch
+   * - Apply arrives while the replay runs
+     - taken between two cycles; commands checked from the next cycle on use the new limits
+   * - Apply and Start requested in one ``COMMAND`` write
+     - the apply is taken first
+   * - the unpacker writes a queue address that the head is reading
+     - never happens: a record written into an empty queue is read one cycle later
+   * - a register-file read and write of one address in the same cycle
+     - never happens by design; the memory models stop the simulation with an error
+   * - an APB access during a core reset
+     - ``pslverr`` for core registers; other registers work normally
+   * - a core reset while a beat is offered on ``s_axis``
+     - ``tready`` falls at a clk_fab edge before the ingest's clk_fab logic is cleared; a beat taken
+       before that is part of the flushed packet
+   * - a core reset while ``m_axis`` holds a beat
+     - the beat stays offered until it is taken
+   * - the ingest FIFO and a packet boundary at a core reset
+     - only the rest of a packet that was under way is dropped; a reset between packets drops nothing
+       that comes after it
+   * - a short core reset and a handshake toggle in flight
+     - the four-phase reset handshake clears both ends, so no false Start, Stop, Apply or pattern
+       word can appear
+
+Throughput
+----------
+
+Each channel issues at most one command part per clk_core cycle and transfers one 64-bit word per
+cycle in each direction. With every limit met and the queue not empty, the engine adds no idle cycle:
+a record whose limits and gap are met in cycle t issues in cycle t. The unpacker writes up to one
+record per channel per cycle. At 800 MHz the peaks are 2,000 CA command parts per 1,000 clk_core
+cycles over both channels and 12,800 MB/s of DFI data over both channels.
+
+Limits on use
+-------------
+
+- ``WRLAT`` from 4 to 15 and ``RDLAT`` from 4 to 36; read data within 40 cycles of its CAS-2.
+- Every clock runs while any reset is low; each reset stays low for at least two cycles of its own
+  clock.
+- Pattern words are written only while the replay is stopped.

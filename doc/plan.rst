@@ -1,0 +1,190 @@
+Parapet-DRE implementation plan
+===============================
+
+Parapet-DRE is the LPDDR4X traffic replay engine of the memory-interface exerciser. One engine drives
+the two x16 channels of one die site over DFI at 1:2. It is built on ASAP7 at 800 MHz as one flat
+level, ``dre_top``, with about 50,000 placed cells and seven SRAM macros. What is seen at the ports
+and registers is specified in the interface specification; this document is the implementation plan:
+units, pipeline, memories, clocks, floorplan and budgets.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Module
+     - Clock
+     - Contents
+   * - ``u_ingest``
+     - ``dre_ingest``
+     - clk_fab write, clk_core read
+     - AXI4-Stream slave, asynchronous FIFO of 64 beats over two 64x64 macros (``u_rf_lo``,
+       ``u_rf_hi``), Gray pointers, packet tracking for the flush rule
+   * - ``u_unpack``
+     - ``dre_unpack``
+     - clk_core
+     - entry decode, delta state and repeat expansion per channel, steering into the queues
+   * - ``u_ch0``, ``u_ch1``
+     - ``dre_channel``
+     - clk_core
+     - one channel: ``u_queue`` (``dre_cmd_queue``), ``u_banks`` (``dre_bank_timer``), ``u_ranks``
+       (``dre_rank_timer``), ``u_sched`` (``dre_scheduler``), ``u_refresh`` (``dre_refresh``),
+       ``u_pattern`` (``dre_pattern``), ``u_compare`` (``dre_compare``), CA, CS and CKE output
+       registers
+   * - ``u_mismatch``
+     - ``dre_mismatch``
+     - clk_core write, clk_fab read
+     - waiting place per channel, round-robin merge, 32x46 macro FIFO (``u_rf``), AXI4-Stream master
+   * - ``u_regs``
+     - ``dre_regs``
+     - pclk, clk_core
+     - APB slave, staging and shadow registers, toggle handshakes, counters, status snapshot
+   * - ``u_clkmux_core``, ``u_clkmux_fab``, ``u_clkmux_p``
+     - ``dre_clock_mux``
+     -
+     - scan clock selection at each functional clock root
+   * - reset synchronizers and links
+     - ``dre_reset_sync``, ``dre_reset_link``
+     -
+     - two-flop reset synchronizers per domain, four-phase reset handshakes between domains
+
+Wrappers hide every kit cell and macro: ``dre_rf_64x64``, ``dre_rf_128x64``, ``dre_rf_32x46``,
+``dre_sp_256x64`` (each instantiates its macro as ``u_macro``), ``dre_clock_gate``,
+``dre_clock_mux``, ``dre_sync`` and ``dre_reset_sync``. The behavioural models of the four macros
+are written from their LEF pins and live with the testbench (``tb/macros``), because the kit's
+register-file models have the wrong ports and its RAM model ORs writes.
+
+Conventions
+~~~~~~~~~~~
+
+- Every unit takes ``clk`` and ``rst_n``, a synchronous active-low reset from its domain's
+  synchronizer. Units on two clocks name them by domain (``core_clk``, ``fab_clk``, ``pclk``).
+- Shared types, command codes and register addresses are in ``dre_pkg``: ``record_t`` (queue
+  record), ``limits_t`` (limits and configuration in use), ``event_t`` (mismatch event) and
+  ``channel_report_t`` (one-cycle pulses that the counters and sticky errors count).
+- Clock gates are used only on pclk register banks. The clk_core logic has none, to keep the skew
+  of the 800 MHz tree within its target.
+
+Channel interface
+~~~~~~~~~~~~~~~~~
+
+``dre_channel #(RANKS, CHANNEL)`` has these ports. Pulses are one clk_core cycle wide.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Type
+     - Meaning
+   * - ``clk``, ``rst_n``
+     - in
+     - 1
+     - clk_core and the core reset
+   * - ``rec_valid``, ``rec_data``, ``rec_ready``
+     - in, in, out
+     - 1, ``record_t``, 1
+     - records from the unpacker, taken when both valid and ready are high
+   * - ``queue_level``
+     - out
+     - 8
+     - records in the queue, 0 to 128
+   * - ``limits``
+     - in
+     - ``limits_t``
+     - shadow limits and configuration; changes in one cycle at an Apply
+   * - ``start``, ``stop``, ``clear``
+     - in
+     - 1 each
+     - pulses from the register handshakes
+   * - ``hot``
+     - in
+     - 1
+     - synchronized hot state (the register bit OR the enabled monitor)
+   * - ``pattern_write``, ``pattern_index``, ``pattern_word``
+     - in
+     - 1, 8, 64
+     - a pattern word for this channel (pulse)
+   * - ``ready``, ``running``
+     - out
+     - 1 each
+     - channel ready, replay started
+   * - ``report``
+     - out
+     - ``channel_report_t``
+     - counter and sticky-error pulses
+   * - ``event_valid``, ``event_data``
+     - out
+     - 1, ``event_t``
+     - a mismatch event (pulse)
+   * - ``dfi_*``
+     - both
+     -
+     - the channel's DFI ports without the ``dfiC_`` prefix, as in the interface specification
+
+Inside the channel the scheduler tells the data path about each burst with ``cas_valid`` (high in the
+issue cycle of a CAS-2), ``cas_write``, ``cas_rank``, ``cas_bank`` and ``cas_pattern``. The CAS-2
+is on ``dfi_address`` exactly two cycles after its issue cycle.
+
+``dre_pattern`` ports: ``clk``, ``rst_n``, ``wrlat`` (4), ``running``, ``cas_valid``,
+``cas_write``, ``cas_rank``, ``cas_bank`` (3), ``cas_pattern`` (8), ``pattern_write``,
+``pattern_index`` (8), ``pattern_word`` (64); outputs ``dfi_wrdata_en``, ``dfi_wrdata`` (64),
+``expected_valid``, ``expected_word`` (64), ``expected_rank``, ``expected_bank`` (3),
+``expected_pattern`` (8), ``expected_last`` (the fourth word of a burst), ``write_sent`` (pulse),
+``pattern_write_dropped`` (pulse); input ``expected_take``.
+
+``dre_compare`` ports: ``clk``, ``rst_n``, ``clear``, ``rdlat`` (6), ``cas_valid``, ``cas_write``,
+``dfi_rddata`` (64), ``dfi_rddata_valid_w0``, ``dfi_rddata_valid_w1``, the ``expected_*`` inputs
+above and ``expected_take``; outputs ``dfi_rddata_en``, ``event_valid``, ``event_data`` (``event_t``,
+channel bit from the ``CHANNEL`` parameter), ``read_compared``, ``unexpected_read_data`` and
+``split_valid`` (pulses).
+
+Issue path
+----------
+
+A record reaches the CA port at most four clk_core cycles after it becomes the queue head.
+
+1. Cycle 0. The queue macro is read. The macro's output and the head decode share this cycle, and
+   the decoded command, rank, bank one-hot, address, gap and pattern index are registered.
+2. Cycle 1. The issue loop. The registered ready flags of the 16 banks are selected by the head's bank
+   one-hot, combined with the rank and channel flags and the gap counter, and arbitrated against the
+   refresh request. The issue decision reloads every counter that the command affects and advances
+   the head from the prefetch register.
+3. Cycle 2. The CA encoder forms the p0 and p1 CA words and chip selects.
+4. Cycle 3. The DFI output registers drive the port.
+
+Counters do not compare in the loop. Each counter registers a ready flag one cycle ahead (its next
+value is at most one), so the loop starts at flops. Two-part commands are checked once at the first
+part, and the second part issues in the next cycle unconditionally.
+
+Resets and crossings
+--------------------
+
+Every reset enters each domain that it affects through ``dre_reset_sync``, two flops on the data
+path, so assertion and release are both synchronous. ``scan_mode`` holds every synchronizer output
+inactive. ``dre_reset_link`` joins two domains: each side that sees its own reset raises a request,
+the other side clears its end of every crossing and acknowledges from a register that is set only
+after that end is clear, and each side holds its end clear until its own request has been
+acknowledged and withdrawn and the other side's request is gone. Its flush output in each domain
+clears the FIFO pointers, the toggle registers at both ends of every handshake, and the ingest's
+tracking state. The ``m_axis`` output register is cleared by ``fab_rst_n`` alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - Scheme
+   * - ingest FIFO, clk_fab to clk_core
+     - Gray pointers through ``dre_sync``, data held in the macros
+   * - mismatch FIFO, clk_core to clk_fab
+     - the same
+   * - start, stop, apply, clear and pattern words, pclk to clk_core
+     - toggle handshakes, data held stable until acknowledged
+   * - status snapshot, clk_core to pclk
+     - toggle handshake that the core repeats continuously
+   * - ``CONTROL`` bits, ``tmon_hot``
+     - ``dre_sync`` into clk_core
+   * - each reset
+     - ``dre_reset_sync`` and ``dre_reset_link``
