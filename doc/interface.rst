@@ -586,8 +586,10 @@ are disabled until the first Apply.
 Channel enable and CKE
 ~~~~~~~~~~~~~~~~~~~~~~
 
-A channel is ready when its ``CONFIG.channel_enable`` bit is in use, ``dfiC_init_complete`` is high
-and its start sequence has finished since it last became enabled. ``cke`` of rank r is 1 while the
+A channel is ready when its ``CONFIG.channel_enable`` bit is in use, ``dfiC_init_complete`` is high,
+at least 64 cycles have passed since the core reset ended (so that no read of the new replay can
+return inside the window in which read data is ignored) and its start sequence has finished since it
+last became enabled. ``cke`` of rank r is 1 while the
 channel is enabled and ``CONFIG.rank_enable[r]`` is set. When a channel is disabled, or its
 ``init_complete`` falls, it finishes any command pair under way and issues nothing more; ``cke``
 falls in the cycle after the last part leaves.
@@ -661,8 +663,8 @@ cycles c + ``WRLAT`` to c + ``WRLAT`` + 3, with words p to p+3 on ``wrdata``. ``
 between 4 and 15.
 
 Read data. For a RD, ``rddata_en`` is high in cycles c + ``RDLAT`` to c + ``RDLAT`` + 3. ``RDLAT``
-must lie between 4 and 36. The PHY returns the four words of each burst, in issue order, with
-``rddata_valid``, no later than 40 cycles after c; words may come in any cycles, with gaps. Each valid
+must lie between 4 and 24. The PHY returns the four words of each burst, in issue order, with
+``rddata_valid``, no later than 32 cycles after c; words may come in any cycles, with gaps. Each valid
 word is compared with the next expected word. A valid word with no expected word outstanding is
 dropped and sets the sticky error ``unexpected_read_data``. Inserted refreshes carry no data, so they
 never move this alignment.
@@ -859,7 +861,8 @@ cycles over both channels and 12,800 MB/s of DFI data over both channels.
 Limits on use
 -------------
 
-- ``WRLAT`` from 4 to 15 and ``RDLAT`` from 4 to 36; read data within 40 cycles of its CAS-2.
+- ``WRLAT`` from 4 to 15 and ``RDLAT`` from 4 to 24; read data within 32 cycles of its CAS-2. The expected-data FIFO of 32 words
+  covers exactly this: a word waits at most 30 cycles.
 - Every clock runs while any reset is low; each reset stays low for at least two cycles of its own
   clock.
 - Pattern words are written only while the replay is stopped.
