@@ -497,7 +497,11 @@ Timing limits
 Every limit is a count of clk_core cycles (tCKcore = 2 tCK) written over APB into a staging register
 and taken into use by Apply (see `Limits, Apply and configuration`_). A limit L between an earlier
 command X and a later command Y means that Y's first part issues at least L cycles after the cycle of
-X's last part. A limit of 0 acts as 1 (back to back). Each value comes from the part's data sheet by
+X's last part. A limit of 0 acts as 1 (back to back). The limits between two CAS commands
+(``T_CCD``, ``T_WTR``, ``T_CAS``, ``T_R2W`` and ``T_RANK``) instead count from X's CAS-2 to Y's
+CAS-2, because the CAS-2 fixes when the data is on DQ, and JEDEC's command-to-command spacing of two
+READ or WRITE commands is the spacing of their CAS-2 parts. So ``T_CCD`` = 4 lets bursts run back to
+back, and a value of 0 to 2 acts as 2. Each value comes from the part's data sheet by
 the JEDEC LPDDR4 formula below, with RU() rounding up and every time in tCK first, then
 T = RU(tCK count / 2).
 
@@ -569,8 +573,18 @@ T = RU(tCK count / 2).
 
 Refresh commands are gated like trace commands. REFab needs every bank of its rank ready for ACT
 (past ``T_RP``, ``T_RPAB``, ``T_RC`` and ``T_RFCPB``) and the rank past ``T_RFCAB``. REFpb needs its
-bank ready for ACT and the rank past ``T_RFCAB`` and ``T_PBR2PBR``; it loads ``T_RFCPB`` into its
-bank's ACT counter and counts as an ACT for ``T_RRD`` and ``T_FAW``.
+bank ready for ACT and the rank past ``T_RFCAB``, ``T_PBR2PBR``, ``T_RRD`` and ``T_FAW``, as an ACT
+does; it loads ``T_RFCPB`` into its bank's ACT counter and counts as an ACT for ``T_RRD`` and
+``T_FAW``.
+
+A PRE to a bank that the engine knows to be closed, and a PREA, also wait until every closed bank
+that they address is ready for ACT, so that no precharge reaches a bank inside tRFCpb or cuts a
+running ``T_RFCPB`` short. Every precharge, replayed or inserted, loads ``T_PPD`` and ``T_RP`` (or
+``T_RPAB`` into every bank of the rank for PREA).
+
+A counter loaded with limit L in the cycle of a command's last part lets the gated command's first
+part issue L cycles later and not one cycle earlier. Every counter that a two-part command affects
+is loaded in the cycle of its second part, and the gap starts there too.
 
 Limits, Apply and configuration
 -------------------------------
@@ -597,16 +611,20 @@ falls in the cycle after the last part leaves.
 Start sequence
 ~~~~~~~~~~~~~~
 
-The start sequence runs when a channel becomes enabled with ``init_complete`` high, when
-``init_complete`` rises on an enabled channel, and at each Start of a ready channel. It loads every
-limit counter of the channel with its full limit, as if every kind of command had just been issued
-to every bank and rank, so that any operation begun before a reset has ended. It then issues
-PRECHARGE all banks to each enabled rank, rank 0 first, each when legal. Every row that the channel
-knew to be open is kept in the open-row table and marked for re-opening, exactly as a refresh
-precharge does (see `Refresh`_). After a core reset the table is empty, so nothing is re-opened.
-Neither refresh nor replay issues anything while the sequence runs. After ``core_rst_n`` the first
-command of a channel is therefore the PREA of its start sequence, at least ``T_RFCAB`` cycles after
-the channel became ready.
+The start sequence issues PRECHARGE all banks to each enabled rank, rank 0 first, each when legal.
+Every bank that is open is marked for re-opening with its row kept in the open-row table, exactly as
+a refresh precharge does (see `Refresh`_), and marks already set are kept. It runs in two cases.
+
+- When a channel becomes ready (enabled by an Apply while ``init_complete`` is high, or
+  ``init_complete`` rising while it is enabled), the sequence first loads every limit counter of the
+  channel with its full limit, as if every kind of command had just been issued to every bank and
+  rank, so that any operation begun before a reset has ended. Neither refresh nor replay issues
+  anything until this sequence has finished. After ``core_rst_n`` the table is empty, so nothing is
+  re-opened, and the first command of a channel is the PREA of this sequence, at least ``T_RFCAB``
+  cycles after the channel's conditions were met.
+- At each Start of a ready channel, without the counter load: the counters are exact, because the
+  channel has issued every command since it became ready. A refresh round that is pending goes
+  first, so Starts cannot postpone refresh.
 
 Start and Stop
 ~~~~~~~~~~~~~~
@@ -616,7 +634,8 @@ ready channel runs its start sequence and then replays its queue from its head. 
 ready while the replay runs does the same. ``COMMAND.stop`` ends the replay: each channel finishes the
 command pair under way, if any, and issues no further trace command. Records stay in the queue, and
 the next Start continues from the head. Refresh goes on while stopped, and the data of bursts already
-issued completes.
+issued completes. Stop holds the head whatever its command, so a DES retires only while the replay
+runs.
 
 Refresh
 -------
@@ -636,7 +655,11 @@ When a refresh falls due, each enabled rank of the channel gets one refresh, ran
   reset); PRECHARGE to that bank if it is open, then REFRESH per bank.
 
 A due refresh takes priority over the queue head in the first cycle in which no two-part command is
-open, so it never splits a pair. Each refresh command waits for its own limits like any other command.
+open, so it never splits a pair, and holds the head (a DES included) until the round's last REFRESH
+has issued, also while that REFRESH or its precharge waits for limits. Each refresh command waits for
+its own limits like any other command. One exception keeps the replay from starving: while the replay
+runs, a refresh that falls due after a re-open ACT waits until the RD or WR that the ACT serves has
+issued.
 If a round of refreshes is still pending when the next one falls due, the next round is counted and
 issued after it. Up to 8 rounds may be pending; beyond that the count saturates and the sticky error
 ``refresh_overrun`` is set.
@@ -644,7 +667,8 @@ issued after it. Up to 8 rounds may be pending; beyond that the count saturates 
 Open-row table. For every bank the channel keeps whether it is open and its row, from the ACT, PRE
 and PREA commands that it issued. When a refresh or start sequence precharges an open bank, that bank's
 row is marked for re-opening. A replayed RD or WR to a marked bank is preceded by ACT with the saved row
-(counted as an inserted command), which clears the mark. A replayed PRE to a marked bank is issued as
+(counted as an inserted command), which clears the mark. The re-open ACT is part of the replay: it
+waits for the head's gap, is held by Stop, and counts as an ACT for every limit. A replayed PRE to a marked bank is issued as
 written (a legal precharge of an idle bank) and clears the mark; a replayed PREA clears the marks of
 its rank, and a replayed ACT to a marked bank clears its mark. The replay order of trace commands
 never changes.
