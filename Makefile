@@ -1,0 +1,78 @@
+include tools/tools.mk
+
+PYTHON ?= python3
+BUILD := build/flow
+STAGE := scripts/stage.sh
+RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+ifeq ($(strip $(RTL)),)
+RTL := $(wildcard rtl/*_pkg.sv) $(filter-out %_pkg.sv,$(wildcard rtl/*.sv))
+endif
+SETTINGS := flow/settings.tcl constraints/dre_top_func.sdc
+
+.PHONY: synth floorplan scan global-place stitch place timing check-floorplan check-floorplan-bad \
+        flow-checks early eqcheck ci clean
+
+# FLOW STAGES
+synth:
+	@test -f rtl/dre_top.sv || { echo "rtl/dre_top.sv is not there yet"; exit 1; }
+	@$(STAGE) synth "$(RTL) $(SYNTH_SCRIPT) $(SETTINGS)" "$(BUILD)/synth/dre_top.v" \
+	    $(SYNTH_RUN) $(BUILD)/synth constraints/dre_top_func.sdc $(RTL)
+	@cat $(BUILD)/synth/units.txt
+
+floorplan: synth
+	@$(STAGE) floorplan "$(BUILD)/synth/dre_top.v flow/floorplan.tcl $(SETTINGS)" "$(BUILD)/2_floorplan.odb" \
+	    $(PNR_RUN) flow/floorplan.tcl
+	@grep -E "^(OUTLINE|MACRO)" $(BUILD)/logs/floorplan.log
+
+scan: floorplan
+	@$(STAGE) scan "$(BUILD)/2_floorplan.odb flow/scan_swap.tcl $(SETTINGS)" "$(BUILD)/3_scan.odb" \
+	    $(PNR_RUN) flow/scan_swap.tcl
+
+global-place: scan
+	@$(STAGE) global-place "$(BUILD)/3_scan.odb flow/global_place.tcl $(SETTINGS)" "$(BUILD)/4_global_place.odb" \
+	    $(PNR_RUN) flow/global_place.tcl
+
+stitch: global-place
+	@$(STAGE) stitch "$(BUILD)/4_global_place.odb flow/scan_stitch.tcl $(SETTINGS)" "$(BUILD)/5_scan_stitch.odb" \
+	    $(PNR_RUN) flow/scan_stitch.tcl
+
+place: stitch
+	@$(STAGE) place "$(BUILD)/5_scan_stitch.odb flow/detail_place.tcl $(SETTINGS)" "$(BUILD)/6_detail_place.odb" \
+	    $(PNR_RUN) flow/detail_place.tcl
+
+timing: place
+	@$(STAGE) timing-func "$(BUILD)/6_detail_place.odb flow/report_timing.tcl $(SETTINGS)" "" \
+	    env STAGE=6_detail_place MODE=func $(PNR_RUN) flow/report_timing.tcl
+	@$(STAGE) timing-shift "$(BUILD)/6_detail_place.odb flow/report_timing.tcl flow/settings.tcl constraints/dre_top_shift.sdc" "" \
+	    env STAGE=6_detail_place MODE=shift $(PNR_RUN) flow/report_timing.tcl
+	@cat $(BUILD)/reports/6_detail_place_func.txt $(BUILD)/reports/6_detail_place_shift.txt
+
+# CHECKS
+check-floorplan: place
+	CHECK_STAGE=floorplan CHECK_DEF=$(BUILD)/2_floorplan.def $(PNR_RUN) scripts/check_floorplan.tcl
+	CHECK_STAGE=placed CHECK_DEF=$(BUILD)/6_detail_place.def $(PNR_RUN) scripts/check_floorplan.tcl
+
+# The check must fail on a floorplan whose rows and a tap run through the keep-out.
+check-floorplan-bad: floorplan
+	@if CHECK_STAGE=floorplan CHECK_DEF=$(BUILD)/2_floorplan.def CHECK_DAMAGE=tests/cases/keepout_rows_uncut.tcl \
+	    $(PNR_RUN) scripts/check_floorplan.tcl > $(BUILD)/logs/check-floorplan-bad.log 2>&1; then \
+	    echo "the check passed a floorplan with rows in the keep-out"; exit 1; fi
+	@grep -E "^(MISS|CHECK)" $(BUILD)/logs/check-floorplan-bad.log
+
+flow-checks: place
+	STAGE=6_detail_place MODE=func $(PNR_RUN) flow/check_design.tcl
+	STAGE=6_detail_place MODE=shift $(PNR_RUN) flow/check_design.tcl
+
+early: place
+	$(SIGNOFF) run signoff/dre_top.toml --early $(BUILD)/6_detail_place.def
+
+eqcheck: place
+	@$(STAGE) eqcheck "$(BUILD)/6_detail_place.v $(BUILD)/synth/dre_top.v $(RTL) $(EQUIV_SCRIPT)" "" \
+	    $(EQUIV_RUN) $(BUILD)/6_detail_place.v $(BUILD)/synth $(BUILD)/eqcheck $(RTL)
+	@tail -n 5 $(BUILD)/logs/eqcheck.log
+
+ci:
+	scripts/ci_flow.sh
+
+clean:
+	rm -rf $(BUILD)

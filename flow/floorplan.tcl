@@ -1,0 +1,248 @@
+source flow/settings.tcl
+read_libraries
+read_verilog $build_dir/synth/dre_top.v
+link_design dre_top
+read_sdc constraints/dre_top_func.sdc
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_placement
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# OUTLINE
+# Every flop is counted at the scan flop's area, since the swap follows.
+set scan_master [[ord::get_db] findMaster SDFHx1_ASAP7_75t_R]
+set scan_flop_area [expr {double([$scan_master getWidth]) * [$scan_master getHeight] / $dbu / $dbu}]
+foreach cell [all_registers -edge_triggered -cells] { set is_flop([sta::sta_to_db_inst $cell]) 1 }
+set cell_area 0.0
+set macro_area 0.0
+set flop_count 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } elseif {[info exists is_flop($inst)]} {
+        set cell_area [expr {$cell_area + $scan_flop_area}]
+        incr flop_count
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+
+# The die is 0.54 n by 0.81 n um, which keeps 1.5:1 on the site and row grid.
+# The smallest n whose core, less the keep-out, holds the cells at the target
+# utilization is taken.
+set needed [expr {($cell_area + $macro_area) / $utilization}]
+set keepout_in_core [expr {($keepout_size - $core_margin) ** 2}]
+set steps [expr {int(ceil(sqrt($needed / (0.54 * 0.81))))}]
+while 1 {
+    set die_width [expr {0.54 * $steps}]
+    set die_height [expr {0.81 * $steps}]
+    set core_free [expr {($die_width - 2 * $core_margin) * ($die_height - 2 * $core_margin) - $keepout_in_core}]
+    if {$core_free >= $needed} break
+    incr steps
+}
+set core_x0 $core_margin
+set core_y0 $core_margin
+set core_x1 [expr {$die_width - $core_margin}]
+set core_y1 [expr {$die_height - $core_margin}]
+puts [format "OUTLINE cells %.1f um2 (%d flops at %.4f), macros %.1f um2" $cell_area $flop_count $scan_flop_area $macro_area]
+puts [format "OUTLINE die %.2f x %.2f um, core less keep-out %.1f um2, utilization %.2f%%" \
+    $die_width $die_height $core_free [expr {100.0 * ($cell_area + $macro_area) / $core_free}]]
+
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_x0 $core_y0 $core_x1 $core_y1] -site $site
+source $platform_dir/openRoad/make_tracks.tcl
+
+# MACROS
+# Every macro has its pins on the west edge (M4) and is mirrored (MY), so
+# that the pins face east, towards its logic. The ingest FIFO and the
+# mismatch FIFO stand at the west, beside their streams, under and over the
+# queue macros. Each channel band carries its queue macro at the west and
+# its pattern macro at mid-width, flush with the north (channel 0) or the
+# south (channel 1) edge.
+proc snap {value step} { expr {round($value / $step) * $step} }
+
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend macros $inst }
+}
+set queue_height [expr {double([[[ord::get_db] findMaster fakeregfile_128x64] getHeight]) / $dbu}]
+set ingest {}
+foreach inst [lsort -command {apply {{a b} { string compare [$a getName] [$b getName] }}} $macros] {
+    set master [$inst getMaster]
+    set height [expr {double([$master getHeight]) / $dbu}]
+    set north [string match *u_ch0* [$inst getName]]
+    switch [$master getName] {
+        fakeregfile_128x64 {
+            set x [expr {$core_x0 + $macro_edge_gap}]
+            set y [expr {$north ? $core_y1 - $height : $core_y0}]
+        }
+        fakeram_256x64 {
+            set x [expr {$core_x0 + 0.5 * ($core_x1 - $core_x0)}]
+            set y [expr {$north ? $core_y1 - $height : $core_y0}]
+        }
+        fakeregfile_64x64 {
+            lappend ingest $inst
+            continue
+        }
+        fakeregfile_32x46 {
+            set x [expr {$core_x0 + $macro_edge_gap}]
+            set y [expr {$core_y0 + $queue_height + 2 * $macro_halo}]
+        }
+        default { error "no place for macro [$inst getName] ([$master getName])" }
+    }
+    dict set macro_place [$inst getName] [list $x $y $height]
+}
+
+# Ingest macros stack down the west column from under the channel 0 queue.
+set top [expr {$core_y1 - $queue_height - 2 * $macro_halo}]
+foreach inst $ingest {
+    set height [expr {double([[$inst getMaster] getHeight]) / $dbu}]
+    dict set macro_place [$inst getName] [list [expr {$core_x0 + $macro_edge_gap}] [expr {$top - $height}] $height]
+    set top [expr {$top - $height - 2 * $macro_halo}]
+}
+
+# Places snap to the site grid in x and to the M4 track pitch in y, inwards
+# at the north and south edges, so that a flush macro never passes the core.
+set track 0.048
+foreach inst $macros {
+    lassign [dict get $macro_place [$inst getName]] x y height
+    set x [snap $x $site_width]
+    set lowest [expr {ceil($core_y0 / $track - 1e-6) * $track}]
+    set highest [expr {floor(($core_y1 - $height) / $track + 1e-6) * $track}]
+    set y [expr {max($lowest, min($highest, floor($y / $track + 1e-6) * $track))}]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation MY -exact
+    $inst setPlacementStatus FIRM
+    set box [$inst getBBox]
+    puts [format "MACRO %-36s %-20s %s at %.3f %.3f" [$inst getName] [[$inst getMaster] getName] \
+        [$inst getOrient] [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+}
+
+# KEEP-OUT
+# The rows are cut at the keep-out's west edge before taps and endcaps go
+# in, so that rows beside it end in endcaps and no tap lands inside it.
+set keepout [list [expr {$die_width - $keepout_size}] 0.0 $die_width $keepout_size]
+lassign $keepout keepout_x0 keepout_y0 keepout_x1 keepout_y1
+set cut_x [expr {int(floor(($keepout_x0 - $core_x0) / $site_width + 1e-6))}]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= round($keepout_y1 * $dbu) || [$box xMax] <= round($keepout_x0 * $dbu)} continue
+    set name [$row getName]
+    set site_master [$row getSite]
+    set origin [$row getOrigin]
+    set orient [$row getOrient]
+    set spacing [$row getSpacing]
+    set sites [expr {min([$row getSiteCount], $cut_x - ([lindex $origin 0] - round($core_x0 * $dbu)) / $spacing)}]
+    odb::dbRow_destroy $row
+    if {$sites > 0} {
+        odb::dbRow_create $block $name $site_master {*}$origin $orient HORIZONTAL $sites $spacing
+    }
+}
+
+tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
+    -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+create_blockage -region $keepout
+foreach layer {M1 M2 M3 M4} {
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+        {*}[lmap value $keepout { expr {round($value * $dbu)} }]
+}
+
+# PINS
+# Ports are spread evenly over their stretch of an edge, in the order given.
+proc port_order {patterns} {
+    set names {}
+    foreach pattern $patterns {
+        set found {}
+        foreach bterm [[ord::get_db_block] getBTerms] {
+            set name [$bterm getName]
+            if {![string match $pattern $name]} continue
+            if {[regexp {^(.*)\[(\d+)\]$} $name -> base index]} {
+                lappend found [list $base $index $name]
+            } else {
+                lappend found [list $name -1 $name]
+            }
+        }
+        foreach entry [lsort -index 0 [lsort -integer -index 1 $found]] {
+            if {[lindex $entry 2] ni $names} { lappend names [lindex $entry 2] }
+        }
+    }
+    return $names
+}
+
+proc spread_pins {names edge from to} {
+    set count [llength $names]
+    if {!$count} return
+    set pitch [expr {($to - $from) / $count}]
+    set layer [expr {$edge in {west east} ? $::pin_layer_horizontal : $::pin_layer_vertical}]
+    set position [expr {$from + 0.5 * $pitch}]
+    foreach name $names {
+        switch $edge {
+            west { set location [list 0 $position] }
+            east { set location [list $::die_width $position] }
+            south { set location [list $position 0] }
+            north { set location [list $position $::die_height] }
+        }
+        place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
+        set position [expr {$position + $pitch}]
+    }
+}
+
+# East: channel 0 DFI over channel 1, clk_core between them, all clear of the keep-out.
+set dfi0 [port_order {dfi0_*}]
+set dfi1 [port_order {dfi1_*}]
+set east_low [expr {$keepout_y1 + $pin_clearance}]
+set east_high [expr {$die_height - $core_margin}]
+set east_pitch [expr {($east_high - $east_low) / ([llength $dfi0] + [llength $dfi1] + 1)}]
+set split [expr {$east_low + [llength $dfi1] * $east_pitch}]
+spread_pins [lreverse $dfi1] east $east_low $split
+spread_pins {clk_core} east $split [expr {$split + $east_pitch}]
+spread_pins [lreverse $dfi0] east [expr {$split + $east_pitch}] $east_high
+
+# West, from the top down: trace stream with its clock and reset, APB with
+# its clock and reset, mismatch stream.
+set west [concat [port_order {s_axis_*}] clk_fab fab_rst_n pclk presetn [port_order {apb_*}] [port_order {m_axis_*}]]
+spread_pins [lreverse $west] west $core_margin [expr {$die_height - $core_margin}]
+
+# North: scan and the core reset. South: tmon_hot just west of the keep-out.
+set north [concat [port_order {scan_in*}] scan_clk scan_mode scan_en core_rst_n [port_order {scan_out*}]]
+spread_pins $north north [expr {$core_margin + 10}] [expr {$die_width - $core_margin - 10}]
+spread_pins {tmon_hot} south [expr {$keepout_x0 - 3}] [expr {$keepout_x0 - 1}]
+
+set unplaced {}
+foreach bterm [$block getBTerms] {
+    if {[llength [$bterm getBPins]] == 0 && [$bterm getSigType] ni {POWER GROUND}} { lappend unplaced [$bterm getName] }
+}
+if {[llength $unplaced]} { error "ports without a pin: $unplaced" }
+
+# POWER GRID
+# M1 and M2 rails follow the rows, so they stop where the rows were cut at
+# the keep-out. M5 straps cross the macros' M4 supply pins; M6, M8 and M9
+# form the mesh above, and the M9 straps are the block's supply pins.
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+define_pdn_grid -name core -voltage_domains CORE -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 10.8 -offset 2.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# M8 runs parallel to M6, so it joins the M5 straps through stacked vias.
+# V8 cuts at the default pitch break the deck's spacing.
+add_pdn_connect -grid core -layers {M5 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+add_pdn_connect -grid macros -layers {M4 M5}
+pdngen
+
+save_stage 2_floorplan

@@ -1,0 +1,26 @@
+source flow/settings.tcl
+load_stage 3_scan
+set_global_routing_layer_adjustment $signal_layers 0.25
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# The strip of rows west of the macro column draws the FIFO, queue and
+# mismatch logic towards the pins on the west edge, away from the macros'
+# pin edge. While the cells spread, a partial blockage keeps the strip for
+# the port buffers and the stream registers. It goes again before
+# legalization, since taps and endcaps lie under it.
+set core [$block getCoreArea]
+set column_x [$core xMax]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { set column_x [expr {min($column_x, [[$inst getBBox] xMin])}] }
+}
+set strip [odb::dbBlockage_create $block [$core xMin] [$core yMin] \
+    [expr {$column_x - round($macro_halo * $dbu)}] [$core yMax]]
+$strip setMaxDensity 10
+
+# Pins and macros are fixed by the floorplan.
+global_placement -timing_driven -routability_driven -density $placement_density
+
+odb::dbBlockage_destroy $strip
+save_stage 4_global_place

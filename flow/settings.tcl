@@ -1,0 +1,177 @@
+# PLATFORM
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+    $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+    $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+    $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_masters {fakeregfile_64x64 fakeregfile_128x64 fakeregfile_32x46 fakeram_256x64}
+set macro_lefs [lmap name $macro_masters { string cat $platform_dir/lef/$name.lef }]
+set macro_libs [lmap name $macro_masters { string cat $lib_dir/$name.lib }]
+
+# Slow corner, RVT and LVT for synthesis and placement. SLVT is read too,
+# for the clock tree and timing repair only.
+set slow_libs {}
+foreach vt {RVT LVT SLVT} {
+    foreach group {AO_${vt}_SS_nldm_211120.lib.gz INVBUF_${vt}_SS_nldm_220122.lib.gz OA_${vt}_SS_nldm_211120.lib.gz SIMPLE_${vt}_SS_nldm_211120.lib.gz SEQ_${vt}_SS_nldm_220123.lib} {
+        lappend slow_libs $lib_dir/asap7sc7p5t_[subst $group]
+    }
+}
+
+set site asap7sc7p5t
+set row_height 0.27
+set site_width 0.054
+set tap_master TAPCELL_ASAP7_75t_R
+set tie_cells {TIEHIx1_ASAP7_75t_R H TIELOx1_ASAP7_75t_R L}
+
+# Cells kept out of synthesis: the platform's congestion-prone cells,
+# DFFHQx4, which has no scan twin, the scan flops until the swap and clock
+# gates other than those the RTL places.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* SDF* ICG*}
+# Placement frees the scan flops and still bars SLVT, which is kept for the
+# clock tree and timing repair.
+set dont_use_placement {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* ICG* *_ASAP7_75t_SL}
+set placement_density 0.62
+set max_fanout 24
+
+# FLOORPLAN
+set utilization 0.53
+set aspect_ratio 1.5
+set core_margin 1.08
+set keepout_size 30.0
+set macro_halo 2.0
+set macro_edge_gap 16.2         ;# 14 um of rows beside the halo keeps their taps
+set pin_clearance 5.0           ;# DFI pins stay this far above the keep-out
+set tap_distance 25
+
+# ROUTING LAYERS
+set signal_layers M2-M7
+set clock_layers M4-M7
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set top_signal_layer M7
+set supply_layers {M8 M9}
+
+# SCAN
+set scan_chain_count 16
+set reset_inputs {core_rst_n fab_rst_n presetn}
+set asynchronous_inputs [concat $reset_inputs tmon_hot]
+# Scheduled clock-offset groups, by register name; a chain never mixes them.
+set offset_groups {head {u_ch*.u_queue.head*}}
+
+# BUILD
+set build_dir build/flow
+file mkdir $build_dir
+
+proc read_libraries {} {
+    read_lef $::tech_lef
+    foreach lef [concat $::cell_lefs $::macro_lefs] { read_lef $lef }
+    read_timing_libraries
+}
+
+proc read_timing_libraries {} {
+    foreach lib [concat $::slow_libs $::macro_libs] { read_liberty $lib }
+}
+
+proc load_stage {name {sdc constraints/dre_top_func.sdc}} {
+    read_timing_libraries
+    read_db $::build_dir/$name.odb
+    read_sdc $sdc
+    source $::platform_dir/setRC.tcl
+    set_dont_use $::dont_use_placement
+    set_routing_layers -signal $::signal_layers -clock $::clock_layers
+}
+
+proc pass_through {inst} {
+    regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]
+}
+
+# Driver of a net, looking back through buffers and inverters: {port NAME},
+# {cell INSTANCE} or nothing.
+proc source_of {net {depth 0}} {
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} { return [list port [$bterm getName]] }
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {$depth < 8 && [pass_through $inst]} {
+            foreach input [$inst getITerms] {
+                if {[$input isInputSignal] && [$input getNet] ne "NULL"} { return [source_of [$input getNet] [expr {$depth + 1}]] }
+            }
+        }
+        return [list cell $inst]
+    }
+    return {}
+}
+
+# The clock that reaches a flop's CLK pin, or nothing.
+proc clock_name {inst} {
+    if {![info exists ::clock_cache($inst)]} {
+        set pin [sta::find_pin "[$inst getName]/CLK"]
+        set ::clock_cache($inst) [expr {$pin ne "NULL" && $pin ne "" ? [lsort -unique [lmap clock [get_property $pin clocks] { get_name $clock }]] : ""}]
+    }
+    return $::clock_cache($inst)
+}
+
+# A synchronizer's first stage takes D from another clock's flop or from an
+# asynchronous input.
+proc first_stage {inst} {
+    set net [[$inst findITerm D] getNet]
+    if {$net eq "NULL"} { return 0 }
+    lassign [source_of $net] kind source
+    if {$kind eq "port"} { return [expr {$source in $::asynchronous_inputs}] }
+    if {$kind ne "cell" || [$source findITerm CLK] eq "NULL"} { return 0 }
+    set source_clock [clock_name $source]
+    expr {$source_clock ne "" && $source_clock ne [clock_name $inst]}
+}
+
+# The two flops of each reset synchronizer: the first takes D from a reset
+# port, the second from the first.
+proc reset_synchronizer_flops {} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set d [$inst findITerm D]
+        if {$d eq "NULL" || [$d getNet] eq "NULL"} continue
+        lassign [source_of [$d getNet]] kind source
+        if {$kind eq "port" && $source in $::reset_inputs} { dict set found $inst 1 }
+    }
+    foreach inst [[ord::get_db_block] getInsts] {
+        set d [$inst findITerm D]
+        if {$d eq "NULL" || [$d getNet] eq "NULL"} continue
+        lassign [source_of [$d getNet]] kind source
+        if {$kind eq "cell" && [dict exists $found $source]} { dict set found $inst 1 }
+    }
+    dict keys $found
+}
+
+# Worst and total slack of each capture clock, setup and hold.
+proc report_clock_slack {file} {
+    set report [open $file w]
+    foreach clock [all_clocks] {
+        set name [get_name $clock]
+        foreach {check delay} {setup max hold min} {
+            set worst 1e30
+            set total 0.0
+            set count 0
+            foreach path [find_timing_paths -path_group $name -path_delay $delay -sort_by_slack -group_path_count 1000000 -endpoint_path_count 1] {
+                set slack [get_property $path slack]
+                set worst [expr {min($worst, $slack)}]
+                if {$slack < 0} { set total [expr {$total + $slack}] }
+                incr count
+            }
+            set line [format "%-10s %-6s endpoints %6d  worst %9.1f ps  TNS %11.1f ps" $name $check $count \
+                [expr {$count ? $worst : 0.0}] $total]
+            puts "SLACK $line"
+            puts $report $line
+        }
+    }
+    close $report
+}
+
+proc save_stage {name} {
+    write_db $::build_dir/$name.odb
+    write_def $::build_dir/$name.def
+    write_verilog -remove_cells [list $::tap_master] $::build_dir/$name.v
+}
