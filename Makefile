@@ -9,8 +9,8 @@ RTL := $(wildcard rtl/*_pkg.sv) $(filter-out %_pkg.sv,$(wildcard rtl/*.sv))
 endif
 SETTINGS := flow/settings.tcl constraints/dre_top_func.sdc
 
-.PHONY: synth floorplan scan global-place stitch place timing check-floorplan check-floorplan-bad \
-        flow-checks early eqcheck ci clean
+.PHONY: synth floorplan scan global-place stitch place cts repair global-route detail-route finish timing check-floorplan check-floorplan-bad \
+        flow-checks early equivalence ci clean
 
 # FLOW STAGES
 synth:
@@ -40,6 +40,27 @@ place: stitch
 	@$(STAGE) place "$(BUILD)/5_scan_stitch.odb flow/detail_place.tcl $(SETTINGS)" "$(BUILD)/6_detail_place.odb" \
 	    $(PNR_RUN) flow/detail_place.tcl
 
+cts: place
+	@$(STAGE) cts "$(BUILD)/6_detail_place.odb flow/cts.tcl $(SETTINGS)" "$(BUILD)/7_cts.odb" \
+	    $(PNR_RUN) flow/cts.tcl
+
+repair: cts
+	@$(STAGE) repair "$(BUILD)/7_cts.odb flow/repair.tcl $(SETTINGS)" "$(BUILD)/8_repair.odb" \
+	    $(PNR_RUN) flow/repair.tcl
+
+global-route: repair
+	@$(STAGE) global-route "$(BUILD)/8_repair.odb flow/global_route.tcl $(SETTINGS)" "$(BUILD)/9_global_route.odb" \
+	    $(PNR_RUN) flow/global_route.tcl
+
+detail-route: global-route
+	@$(STAGE) detail-route "$(BUILD)/9_global_route.odb flow/detail_route.tcl $(SETTINGS)" "$(BUILD)/10_detail_route.odb" \
+	    $(PNR_RUN) flow/detail_route.tcl
+
+finish: detail-route
+	@$(STAGE) finish "$(BUILD)/10_detail_route.odb flow/finish.tcl flow/stream_gds.py $(SETTINGS)" \
+	    "$(BUILD)/final/dre_top.odb $(BUILD)/final/dre_top.def $(BUILD)/final/dre_top.gds" \
+	    $(PNR_RUN) flow/finish.tcl
+
 timing: place
 	@$(STAGE) timing-func "$(BUILD)/6_detail_place.odb flow/report_timing.tcl $(SETTINGS)" "" \
 	    env STAGE=6_detail_place MODE=func $(PNR_RUN) flow/report_timing.tcl
@@ -66,10 +87,10 @@ flow-checks: place
 early: place
 	$(SIGNOFF) run signoff/dre_top.toml --early $(BUILD)/6_detail_place.def
 
-eqcheck: place
-	@$(STAGE) eqcheck "$(BUILD)/6_detail_place.v $(BUILD)/synth/dre_top.v $(RTL) $(EQUIV_SCRIPT)" "" \
-	    $(EQUIV_RUN) $(BUILD)/6_detail_place.v $(BUILD)/synth $(BUILD)/eqcheck $(RTL)
-	@tail -n 5 $(BUILD)/logs/eqcheck.log
+equivalence: place
+	@$(STAGE) equivalence "$(BUILD)/6_detail_place.v $(BUILD)/synth/dre_top.v $(RTL) $(EQUIV_SCRIPT)" "" \
+	    $(EQUIV_RUN) $(BUILD)/6_detail_place.v $(BUILD)/synth $(BUILD)/equivalence $(RTL)
+	@tail -n 5 $(BUILD)/logs/equivalence.log
 
 ci:
 	scripts/ci_flow.sh

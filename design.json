@@ -28,29 +28,97 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 1.25, "target_ns": 1.25},
-    {"port": "clk_fab", "period_ns": 2.0, "target_ns": 2.0},
-    {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0},
-    {"port": "scan_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk_core",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "clk_fab",
+      "period_ns": 2.0,
+      "target_ns": 2.0
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "fab_rst_n", "active": "low", "sync": false},
-    {"port": "presetn", "active": "low", "sync": false}
+    {
+      "port": "fab_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "dre_tb",
-    "files": ["tb/macros/*.sv", "tb/*.sv"],
+    "files": [
+      "model/dre_model.sv",
+      "tb/dre_traffic.sv",
+      "tb/dre_apb_master.sv",
+      "tb/dre_axis_source.sv",
+      "tb/dre_axis_sink.sv",
+      "tb/dre_lpddr4_checker.sv",
+      "tb/dre_dfi_phy.sv",
+      "tb/dre_tb.sv"
+    ],
     "inc": [],
     "data": [],
-    "seconds": null,
-    "plusargs": ["+test=smoke"]
+    "seconds": 6,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=reset_core",
+      "+test=reset_fab",
+      "+test=reset_apb",
+      "+test=restart",
+      "+test=refresh",
+      "+test=turnaround",
+      "+test=short_reset",
+      "+test=packet_reset",
+      "+test=registers",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/dre_model.sv",
-  "macros": ["fakeregfile_64x64", "fakeregfile_128x64", "fakeregfile_32x46", "fakeram_256x64"],
+  "macros": [
+    "fakeregfile_64x64",
+    "fakeregfile_128x64",
+    "fakeregfile_32x46",
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/dre_top_func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/dre_top_func.sdc",
+      "constraints/dre_top_shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -722,8 +722,8 @@ has bit i set if word i of the burst differed.
      - read sequence number, modulo 2\ :sup:`21`
 
 Each channel holds at most one event waiting for the merge. In each cycle the merge writes one
-waiting event into the 32-entry mismatch FIFO; when both channels have one waiting, they take turns
-(the channel that did not win last time wins). An event that finds its channel's waiting place still
+waiting event into the 32-entry mismatch FIFO; when both channels have one waiting, the channel whose
+event was not the last one written goes first. An event that finds its channel's waiting place still
 full is dropped and counted in ``OVERFLOWS`` and the sticky error ``event_overflow``. The events of
 each channel leave on ``m_axis`` in the order of their bursts. The peak is one event per channel every
 four cycles, below both the FIFO's write rate and the stream's drain rate, so events are lost only while
@@ -807,8 +807,8 @@ Addresses are byte addresses on ``apb_paddr``. Unlisted bits read 0 and are igno
      - RO, core
      - +0x00 ``COMMANDS`` (trace commands issued, DES excluded), +0x04 ``REFRESHES`` (REFRESH
        commands), +0x08 ``READS`` (bursts compared), +0x0C ``WRITES`` (write bursts sent),
-       +0x10 ``EVENTS`` (events passed to the merge), +0x14 ``OVERFLOWS`` (events dropped); 32 bits,
-       wrapping
+       +0x10 ``EVENTS`` (events made, one per mismatching burst, whether sent or dropped),
+       +0x14 ``OVERFLOWS`` (those of them dropped at the merge); 32 bits, wrapping
 
 Staged registers and ``CONTROL`` reset to 0. The core registers (``ERRORS``, ``QUEUE_LEVEL``, the
 counters and the running, ready, hot and ``init_complete`` bits of ``STATUS``) are read from a snapshot

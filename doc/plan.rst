@@ -188,3 +188,44 @@ tracking state. The ``m_axis`` output register is cleared by ``fab_rst_n`` alone
      - ``dre_sync`` into clk_core
    * - each reset
      - ``dre_reset_sync`` and ``dre_reset_link``
+
+Clocks and scheduled offsets
+----------------------------
+
+``clk_core`` enters on the east edge between the two DFI groups. It is built as a trunk from the
+port to the centre of each channel band with a balanced tree below, on M5 and M6 with a
+double-width, double-spacing rule. The DFI registers of both channels hang on one trunk node beside
+the port, so that the registers on port paths stay within 30 ps of their mean arrival. At the slow
+corner every clk_core sink must see at most 350 ps of insertion delay, to balance with the PHY's DFI
+clock, and sinks without a scheduled offset at most 80 ps of skew. ``clk_fab`` and ``pclk`` enter on
+the west edge and are built under a skew bound; the 80 ps target holds in every clock.
+
+The offsets were set from placed timing with ideal clocks (placement run, SS, estimated wires), as
+launch offset less capture offset on each path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Sinks
+     - Offset
+     - Paths and reason
+   * - ``q_read``
+     - ``rclk`` of both queue macros
+     - -100 ps
+     - The macro read (240 ps with the 10% typical-view derate) and the head decode share a cycle;
+       the worst macro-to-head path has +394 ps of slack, and the paths into the macros' read pins
+       have +670 ps, so moving 100 ps from the second to the first costs no path anything. The
+       early capture edge also gives the register file's read inputs their 50 ps of hold at every
+       corner without hold buffers.
+   * - ``head``
+     - head command registers
+     - dropped
+     - Paths into the head registers have +254 ps and paths from them through the legality select
+       to the counter reloads +230 ps. Neither side needs slack from the other, and the issue loop
+       itself, which starts and ends at the ready flags, gains nothing from any offset.
+
+The offset is built after the tree by hanging the group's clock pins on an earlier tap of the trunk.
+Its achieved latency is reported with the hand-off and held to 120 ps at most and within 15 ps of
+plan at the slow corner. An early macro clock shortens hold on the macro's outputs at the fast
+corner; the 218 ps clock-to-output of the macro leaves ample margin there.

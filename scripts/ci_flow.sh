@@ -13,6 +13,6 @@ step make place
 step make check-floorplan
 step make check-floorplan-bad
 step make flow-checks
-step make eqcheck
+step make equivalence
 step make early
 echo "== flow CI passed in $(( $(date +%s) - start )) s"

@@ -1,0 +1,230 @@
+Parapet-DRE testbench
+=====================
+
+The testbench ``dre_tb`` drives ``dre_top`` from its ports only and checks it against a reference
+model written from the interface specification. The model (``dre_model``, a package of classes)
+codes and decodes trace entries, follows the replay of each channel's queue, holds a copy of both
+pattern memories and computes the expected write data, read compares, mismatch events and counters.
+The bench uses it as its scoreboard. Traces are built inside the bench, so no run reads or writes a
+file.
+
+Structure
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``model/dre_model.sv``
+     - entry coding (FULL, DELTA, REPEAT, PAD, packets of beats), entry decoding with the delta state
+       of each channel, the channel model (replay order, inserted commands, open-row table, marks for
+       re-opening, gap bounds, pattern words, counters) and the mismatch event
+   * - ``tb/dre_traffic.sv``
+     - random legal traffic per channel (ACT, RD, WR, PRE, PREA, DES and REPEAT runs), which keeps
+       track of open banks and written columns
+   * - ``tb/dre_apb_master.sv``
+     - APB master with the protocol checks of the APB port
+   * - ``tb/dre_axis_source.sv``
+     - trace source on ``s_axis`` with random idle cycles, which gives up the rest of a packet on a
+       fabric reset as a host would
+   * - ``tb/dre_axis_sink.sv``
+     - event sink on ``m_axis`` with random or held ``tready`` and the AXI4-Stream master checks
+   * - ``tb/dre_lpddr4_checker.sv``
+     - CA decoder and DRAM-side checker of one channel: pairs, encodings, bank state, every timing
+       limit, DQ occupancy and refresh intervals
+   * - ``tb/dre_dfi_phy.sv``
+     - PHY and DRAM model of one channel: data store per rank, bank, row and column, write data
+       capture at ``WRLAT``, read return with ``rddata_valid`` within the deadline, optional latency
+       spread, gaps, bit flips and injected stray words
+   * - ``tb/dre_tb.sv``
+     - clocks and resets, the design, the scoreboard glue and the tests
+
+Clocks run at their specified periods: ``clk_core`` at the ``+period_ns`` value (1.25 ns by
+default), ``clk_fab`` at 2.0 ns, ``pclk`` and ``scan_clk`` at 10 ns, each with its own phase.
+``scan_mode`` stays 0 and ``scan_clk`` toggles in every run.
+
+Checks
+------
+
+DRAM side. The checker decodes the CA words of every cycle with the specification's table and
+rejects an unknown first part, a broken pair, ``cs_p1`` high, both ranks selected, CA bits without
+``cs``, reserved bits set, ``cke`` that differs between phases, a part to a rank with ``cke`` low, a
+new command more than six cycles after ``init_complete`` fell, and any ``cs`` or ``cke`` from the
+sixth cycle of a core reset on. Each bank has a DRAM state, so an ACT to an open bank, a RD or WR to
+a closed bank and a refresh of an open bank fail. Every limit is kept as the cycle from which the
+next command may issue, loaded when the earlier command issues, so a command checked after an Apply
+uses the value that was in force when its predecessor issued:
+
+- per bank: ``T_RCD``, ``T_RP``, ``T_RPAB``, ``T_RAS``, ``T_RC``, ``T_WRP``, ``T_RTP``, ``T_RFCPB``;
+- per rank: ``T_RRD``, ``T_FAW``, ``T_CCD``, ``T_WTR``, ``T_PPD``, ``T_RFCAB``, ``T_PBR2PBR``;
+- per channel: ``T_CAS`` (at least 4), ``T_R2W`` and ``T_RANK``.
+
+The five limits between two CAS commands run from CAS-2 to CAS-2 with a floor of 2 cycles, the
+others from the last part of the earlier command to the first part of the later one. A REFpb is held
+to ``T_RRD`` and ``T_FAW`` like an ACT, and a PRE or PREA that reaches a closed bank must find that
+bank ready for ACT.
+
+While an Apply is in flight the checker uses the smaller of the old and new value of each limit,
+because the cycle in which the core takes it is not visible.
+
+DQ occupancy is checked in tCK at the DRAM with RL = 2 ``RDLAT`` and WL = 2 ``WRLAT`` and the
+LPDDR4X-3200 values below. A read burst occupies the bus from RL + tDQSCK after its CAS-2 for BL/2,
+a write burst from WL - tWPRE to WL + BL/2, and bursts of different ranks are separated by the spread
+of tDQSCK and the postamble.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Value
+     - tCK
+   * - tDQSCK, min and max
+     - 2, 6
+   * - tRPST
+     - 1
+   * - tWPRE, tWPST
+     - 2, 1
+
+Refresh intervals are checked per rank with a longest and, where the run sets one, a shortest
+distance between two refreshes. Runs with an idle or light queue hold refresh to the effective
+interval plus a margin of 150 to 300 cycles, and to the interval less that margin, which shows both
+the hot rate and the normal rate.
+
+Data path. The PHY model expects ``wrdata_en`` in exactly the four cycles from c + ``WRLAT`` and
+``rddata_en`` from c + ``RDLAT``, where c is the cycle of the CAS-2, and rejects them in any other
+cycle. Write data must equal the four pattern words of the WR's record, as the model held them when
+the CAS-2 issued. Read data comes back with a random extra latency and gaps, never later than 32
+cycles after c, from the DRAM store, with bit flips in some runs. The model compares it with the
+expected pattern words and predicts the event, with lane mask, word mask and read number.
+
+Replay. The channel model keeps the queue of records that the decoder produced from the beats that
+the design accepted. Every command on the CA bus must be either the next record (past any DES) or
+an inserted command of an allowed kind: a refresh in the configured mode and round-robin order, the
+PREA of a start sequence or of an all-bank refresh, the PRE of a per-bank refresh of an open bank,
+or an ACT with the saved row just before the RD or WR that needs it. A record, and the re-open ACT in front of it, may not issue before
+its gap has passed, and while the replay runs no refresh may come between a re-open ACT and the RD
+or WR that it serves. Where a command fits more than one reading (a PREA that is the head record or a
+refresh precharge, or records that a fabric reset may have cut), the model keeps every consistent
+reading and fails only when none is left.
+
+Streams and APB. The sink checks that ``m_axis_tvalid`` never falls without a transfer except in a
+fabric reset, that the data stays stable while offered, that ``tlast`` is 1 and bits 63:46 are 0.
+Events of each channel must arrive in burst order. An event may be missing only where the model
+allows it: the number missing outside resets must equal ``OVERFLOWS``, and events still expected
+once the replay has ended and ``m_axis`` has been idle for 300 cycles count as missing. The APB
+master checks zero wait states on writes, one on reads, ``prdata`` at 0 outside read completions and
+``pready`` low from the fourth ``pclk`` edge of ``presetn``. A beat taken by ``s_axis`` from the
+fourth ``clk_fab`` edge of a core or fabric reset on fails, as does ``m_axis_tvalid`` from the fourth
+edge of a fabric reset. Inputs of the design change 0.1 ns after the clock edge, because its clocks
+pass through root muxes and clock gates and would otherwise see the new values at the same edge.
+
+Counters and errors. At the end of a test phase the bench waits until the queues are empty, then
+compares ``COMMANDS``, ``REFRESHES``, ``READS``, ``WRITES``, ``EVENTS`` and ``OVERFLOWS`` with the
+model and ``ERRORS`` with the sticky bits that the phase should have set. ``EVENTS`` and
+``OVERFLOWS`` must add up to the mismatching bursts. Core registers are read 70 ``pclk`` cycles
+after the state settles, since the snapshot may be 64 cycles old, and ``REFRESHES`` is allowed the
+refreshes of that window.
+
+Throughput. The workload prints ``FIGURE dfi_mbytes_per_s`` from the read words of each channel
+in a window of 200 cycles that starts 40 cycles after the channel's first read word, with refresh
+held off, as 6,400 MB/s times the words per cycle. ``FIGURE ca_cmds_per_kcycle`` counts the CA
+parts of both channels over 1,000 cycles of ACT and PRE pairs at gap 0, with every limit at its
+smallest value. The peaks are 12,800 and 2,000.
+
+Resets in the model
+~~~~~~~~~~~~~~~~~~~
+
+- ``core_rst_n``: commands that leave within four cycles of the falling edge are checked against the
+  old state. At the rising edge the model clears its queues, views, counters and read numbers, and
+  read data of bursts issued before is not compared. A beat accepted after the falling edge and
+  before the first ``clk_fab`` edge with ``s_axis_tready`` low belongs to the flushed packet, and
+  ``tready`` must fall within six ``clk_fab`` edges. The rest of a packet that was under way is not
+  decoded either.
+- ``fab_rst_n``: the decoder clears its delta state, the records decoded before the reset may be cut
+  at any point (a prefix of each channel survives), and events still waiting may be lost.
+- ``presetn``: nothing in the model changes. The bench checks that the staging registers and
+  ``CONTROL`` read 0 and that the replay, the limits in use and the counters go on.
+
+Runs
+----
+
+Each run is selected with ``+test=NAME`` and, for the random runs, ``+seed=N``. Each has a
+watchdog of 300 us of simulated time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it does
+     - Covers
+   * - ``test=workload``
+     - writes a row of 64 bursts on both channels and reads it back, reads it twice more with 30%
+       and with 100% of the words failing, replays 1,440 random records, then ACT and PRE at the
+       densest legal rate; prints both throughput figures
+     - throughput, R3 at full rate without loss, activity for power
+   * - ``test=reset_core``
+     - core reset in the cycle after an ACT-1, with reads in flight, ``m_axis`` stalled on an event
+       and ``s_axis`` in mid-packet; an APB read in the first cycle after it; checks that nothing
+       issues before Apply and that only the start sequence issues before Start
+     - core reset alone, R4, R5, R6, R7
+   * - ``test=reset_fab``
+     - fabric reset during a 300-record REPEAT and a backlog of packets, with events flowing; the
+       host restarts its trace, offered in the first cycle after the reset
+     - fabric reset alone, R7
+   * - ``test=reset_apb``
+     - APB reset while running with the hot bit set; an ID read in the first cycle after it; checks
+       the staging registers and ``CONTROL``, the replay and the normal refresh rate; a second APB
+       reset while stopped starts nothing
+     - APB reset alone, R4, case 5
+   * - ``test=restart``
+     - ACT row 5, READ, READ with Stop after the first READ (on channel 1 with a DES between
+       them), patterns reloaded while stopped, the hot bit and ``tmon_hot`` changed mid-interval,
+       ``init_complete`` of channel 1 dropped, then Start
+     - case 1, R8
+   * - ``test=refresh``
+     - a core reset with banks open in the DRAM, then Apply and a pattern load longer than tREFI
+       before Start; all-bank refresh with 1, 3 and 8 banks open; PRE, PRE at gap 0; PREA then ACT;
+       per-bank refresh
+     - case 2, R2
+   * - ``test=turnaround``
+     - READ then WRITE at gap 0, reads and writes alternating between ranks; 160 back-to-back
+       failing reads on both channels with ``m_axis_tready`` held low in bursts; Clear
+     - R1, R3
+   * - ``test=short_reset``
+     - twelve core resets of two ``clk_core`` cycles at phases stepped by 0.83 ns against ``pclk``,
+       after a Start, a Start in flight, an Apply in flight and a pattern word in flight; then every
+       checked pattern word goes out as write data
+     - case 3, R4
+   * - ``test=packet_reset``
+     - core reset between packets, in mid-packet, and 50 ps or 150 ps before a ``clk_fab`` edge
+       with the last, a middle or the first beat of a packet offered
+     - cases 4 and 5, R7
+   * - ``test=registers``
+     - ID, unlisted addresses, read-only writes, field widths, refusals while busy, STATUS with
+       the hot bit and the monitor, queue levels, every sticky error, a disabled channel and a
+       disabled rank, access during a core reset
+     - register access rules, sticky errors
+   * - ``test=random +seed=1``, ``+seed=2``
+     - compressed random traffic (DELTA and REPEAT), random idle cycles on ``s_axis``, random
+       ``m_axis_tready``, read latency spread and gaps, bit flips, Stop and Start in the middle;
+       seed 1 in per-bank refresh mode, seed 2 in all-bank mode
+     - random run
+
+The plan review findings R9 to R11 concern the floorplan and the clock tree and have no bench run;
+their checks are the floorplan check, the synthesis count and the port-register spread script.
+
+The runs take about 5 s together on the development machine.
+
+Not checked
+-----------
+
+- The engine adds no idle cycle: this is measured by the two throughput figures only, and each
+  record is otherwise held to a lower bound (its gap and its limits).
+- A DES retires exactly at t + 1 + gap: the bench sees no DES, so only a lower bound on the next
+  record follows from it. That bound does include the rule that a DES at the head retires only
+  after Start.
+- The order of the two channels' events on ``m_axis`` when both wait in one cycle: only the order
+  within each channel is checked, because the turn can be read as the last write or as the last
+  contested write.
+- ``tmon_hot`` and ``CONTROL`` changes are checked through the refresh rate, not cycle by cycle.
+- Scan mode: ``scan_mode`` stays 0 in every run.
