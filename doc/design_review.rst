@@ -1,0 +1,156 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and who worked concrete
+cases through it. A second review of the plan followed with five further cases. Each row gives the
+failing case, its severity, the fix now in the specification or the plan, and the test or run that
+covers it. Test names are runs of the top-level testbench (``+test=NAME``).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - READ to bank 0 then WRITE to bank 1 at gap 0 is gated only by tCCD, tWTR and the CAS spacing, so
+       the write data lands on DQ while the read data is still returning (30 tCK needed at
+       LPDDR4X-3200). READs to two ranks four cycles apart overlap by the dies' tDQSCK difference.
+     - serious
+     - per-channel read-to-write (``T_R2W``) and rank-switch (``T_RANK``) counters with registered
+       ready flags
+     - ``turnaround``, DQ-bus occupancy check in every run
+   * - R2
+     - All-bank refresh with three open banks sends the PREs two tCK apart against tPPD and follows
+       them with REF after tRPpb instead of tRPab. Traces with PRE, PRE at gap 0 or PREA then ACT break
+       the same rules.
+     - serious
+     - per-rank ``T_PPD`` counter; a PREA loads ``T_RPAB`` into every bank of its rank; the refresh
+       sequence uses one PREA
+     - ``refresh``, DRAM-side checker in every run
+   * - R3
+     - Both channels mismatching every word during back-to-back reads give two events a cycle into a
+       FIFO that takes one and drains 0.625. A fixed-priority merge loses every channel 1 event.
+     - serious
+     - one event per mismatching burst with lane and word masks, a round-robin merge, a drop counter
+       per channel
+     - ``mismatch``
+   * - R4
+     - A core reset alone after a Start replays a stale toggle as a second Start. An APB reset alone
+       returns the limits in use to their reset values under running counters.
+     - serious
+     - limits staged on pclk and applied into clk_core shadow registers; a four-phase reset link
+       clears both ends of every handshake
+     - ``reset_core``, ``reset_apb``
+   * - R5
+     - A core reset right after ACT-1 leaves ACT-2 unsent; reads in flight return into an empty
+       expected FIFO and misalign the compare; the counters forget a running tRFC.
+     - serious
+     - a started pair completes; read data is ignored for 64 cycles after a core reset; an unexpected
+       word is dropped and flagged; the start sequence loads every counter with its full limit and
+       sends PREA to each rank
+     - ``reset_core``
+   * - R6
+     - With ``m_axis_tvalid`` high and ``tready`` low, a core reset drops ``tvalid`` without a
+       transfer. ``s_axis_tready`` stays high while the logic behind it is already in reset.
+     - serious
+     - ``tready`` from a clk_fab register that falls before the ingest's clk_fab side is cleared; the
+       ``m_axis`` output register is cleared by ``fab_rst_n`` alone
+     - ``reset_core``, AXI4-Stream assertions in every run
+   * - R7
+     - A clk_fab reset alone leaves the unpacker's delta base and pending repeats, so the restarted
+       trace is decoded against a stale base. A core reset alone lets the host continue mid-packet from
+       a zero base.
+     - serious
+     - every packet starts with a FULL entry; the unpacker clears its state at each packet start and
+       at every flush; after a flush that began mid-packet the rest of that packet is dropped
+     - ``reset_fab``, ``reset_core``
+   * - R8
+     - The hot bit changes the refresh interval without a synchronizer, so a torn value can stretch
+       the interval. With refresh tied to the replay, a long pattern reload misses the hot refresh
+       rate.
+     - serious
+     - hot bit and ``tmon_hot`` synchronized and ORed; the interval compared with greater-or-equal;
+       refresh runs whenever the channel is ready, started or not
+     - ``refresh``
+   * - R9
+     - The keep-out is only a placement and routing blockage, so tap and endcap insertion still puts
+       cells on its rows.
+     - serious
+     - rows cut at the keep-out's edge before taps and endcaps
+     - floorplan check in CI, seen to fail on a floorplan without the cut
+   * - R10
+     - The plan's outline came from too small a cell area and would reach 65 to 70% at routing.
+     - serious
+     - outline computed from the scan netlist's area at 53% of the core less the keep-out
+     - first synthesis and the floorplan's utilization report (runs/)
+   * - R11
+     - DFI registers on two band trees meet the 80 ps skew target but lie 37.5 ps from their mean,
+       beyond the 30 ps that sign-off allows at port registers.
+     - serious
+     - DFI registers of both channels on one trunk node beside the ``clk_core`` port
+     - own clock script (port-register spread) and sign-off's clocks check, after the tree
+   * - R12
+     - The offset table credited the queue read with 100 ps while its capture registers were early
+       too, and credited the issue loop, which no offset shortens.
+     - minor
+     - gain counted as launch less capture offset; no credit on the loop; the ``head`` group set from
+       placed slack or dropped
+     - offsets table from placed timing (plan, "Clocks and scheduled offsets")
+   * - R13
+     - IR drop was to be judged at the typical corner, while the requirement sets it at the slow one.
+     - minor
+     - IR judged at SS, also reported at TT
+     - sign-off ir at SS
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Stop after ACT row 5 and the first READ, then Start: the start sequence's PREA closes row 5, and
+       the second READ goes to an idle bank.
+     - serious
+     - the start sequence keeps every open row and marks it for re-opening, as a refresh precharge
+       does
+     - ``restart``
+   * - S2
+     - After a core reset alone the DRAM still has a row open, but the cleared open-row table lets a
+       refresh (due during a long pattern load before Start) go out without a precharge, and the
+       cleared counters ignore a running tRFC or tWR.
+     - serious
+     - the start sequence also runs when a channel becomes ready, and refresh waits for it
+     - ``restart``
+   * - S3
+     - A core reset of a few cycles clears the core's toggle history while the pclk toggle still holds
+       an old Start, so the core sees a Start after the reset.
+     - serious
+     - the four-phase reset link holds both ends clear until each side has cleared and acknowledged;
+       minimum reset width stated as two cycles of the reset's own clock
+     - ``short_reset``
+   * - S4
+     - A core reset between packets makes the ingest discard the next complete packet.
+     - serious
+     - the clk_fab side keeps an in-packet flag; only the rest of a packet under way at the flush is
+       dropped
+     - ``reset_core``
+   * - S5
+     - An asynchronously asserted reset drops ``s_axis_tready`` mid-cycle, so host and ingest can
+       disagree on a beat; an asynchronously cleared toggle pair can give a false Start.
+     - serious
+     - every reset is synchronized on assertion as well as release; ``tready`` is a clk_fab register
+     - ``short_reset``, ``reset_core``, ``reset_apb``
