@@ -40,7 +40,7 @@ First review
      - serious
      - one event per mismatching burst with lane and word masks, a round-robin merge, a drop counter
        per channel
-     - ``mismatch``
+     - ``workload`` (full rate, no loss), ``turnaround`` (``tready`` held low)
    * - R4
      - A core reset alone after a Start replays a stale toggle as a second Start. An APB reset alone
        returns the limits in use to their reset values under running counters.
@@ -78,7 +78,7 @@ First review
      - serious
      - hot bit and ``tmon_hot`` synchronized and ORed; the interval compared with greater-or-equal;
        refresh runs whenever the channel is ready, started or not
-     - ``refresh``
+     - ``restart`` (hot bit and ``tmon_hot`` mid-interval, reload while stopped), ``refresh``
    * - R9
      - The keep-out is only a placement and routing blockage, so tap and endcap insertion still puts
        cells on its rows.
@@ -134,7 +134,7 @@ Second review
        cleared counters ignore a running tRFC or tWR.
      - serious
      - the start sequence also runs when a channel becomes ready, and refresh waits for it
-     - ``restart``
+     - ``refresh``
    * - S3
      - A core reset of a few cycles clears the core's toggle history while the pclk toggle still holds
        an old Start, so the core sees a Start after the reset.
@@ -147,10 +147,10 @@ Second review
      - serious
      - the clk_fab side keeps an in-packet flag; only the rest of a packet under way at the flush is
        dropped
-     - ``reset_core``
+     - ``packet_reset``
    * - S5
      - An asynchronously asserted reset drops ``s_axis_tready`` mid-cycle, so host and ingest can
        disagree on a beat; an asynchronously cleared toggle pair can give a false Start.
      - serious
      - every reset is synchronized on assertion as well as release; ``tready`` is a clk_fab register
-     - ``short_reset``, ``reset_core``, ``reset_apb``
+     - ``packet_reset``, ``reset_apb``
