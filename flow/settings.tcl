@@ -47,7 +47,7 @@ set tap_distance 25
 
 # ROUTING LAYERS
 set signal_layers M2-M7
-set clock_layers M4-M7
+set clock_layers M5-M6
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
 set top_signal_layer M7
@@ -59,6 +59,31 @@ set reset_inputs {core_rst_n fab_rst_n presetn}
 set asynchronous_inputs [concat $reset_inputs tmon_hot]
 # Scheduled clock-offset groups, by register name; a chain never mixes them.
 set offset_groups {head {u_ch*.u_queue.head*}}
+
+# CLOCK TREE
+# SLVT buffers throughout, so that the insertion stays well under 350 ps.
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+set clock_root_buffer BUFx12_ASAP7_75t_SL
+set clock_delay_buffer BUFx2_ASAP7_75t_SL
+set clock_max_skew 40
+set clock_ndr_layers M5-M6
+set clock_balance_tolerance 6.0  ;# ps, between the trunk taps and between the trees in shift mode
+# Scheduled offsets in ps against the mean of the channel's registers, by macro clock pin.
+set offset_plan {
+    q_read {u_ch0.u_queue.u_rf.u_macro/rclk u_ch1.u_queue.u_rf.u_macro/rclk} -100
+}
+set offset_tolerance 8.0
+
+# REPAIR
+set slvt_share_limit 0.35
+set hold_margin 10
+set setup_margin 10
+set hold_buffer_share_limit 0.08
+
+# ROUTING AND FINISH
+set fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+set layer_map $platform_dir/KLayout/asap7.lyt
+set cell_gds [glob $platform_dir/gds/asap7sc7p5t_28_*_220121a.gds]
 
 # BUILD
 set build_dir build/flow
@@ -72,6 +97,23 @@ proc read_libraries {} {
 
 proc read_timing_libraries {} {
     foreach lib [concat $::slow_libs $::macro_libs] { read_liberty $lib }
+}
+
+# Both corners for the stages from the clock tree on: setup is repaired at
+# SS and hold at FF. The macros have only one view, which serves both.
+set fast_libs [lmap lib $slow_libs { string map {_SS_ _FF_} $lib }]
+
+proc load_stage_corners {name {sdc constraints/dre_top_func.sdc} {tree_built 1}} {
+    define_corners slow fast
+    foreach lib [concat $::slow_libs $::macro_libs] { read_liberty -corner slow $lib }
+    foreach lib [concat $::fast_libs $::macro_libs] { read_liberty -corner fast $lib }
+    read_db $::build_dir/$name.odb
+    set ::clock_tree_built $tree_built
+    read_sdc $sdc
+    source $::platform_dir/setRC.tcl
+    set_wire_rc -clock -layer M5
+    set_dont_use $::dont_use_placement
+    set_routing_layers -signal $::signal_layers -clock $::clock_layers
 }
 
 proc load_stage {name {sdc constraints/dre_top_func.sdc}} {

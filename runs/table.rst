@@ -1,0 +1,74 @@
+Runs
+====
+
+Setup is the worst clk_core setup slack at SS, hold the worst hold slack of any clock (FF from
+the clock tree on), both in functional mode from the flow's own timing unless the stage is
+sign-off. Area is the design area that the flow reports, less the 2,537 um2 of macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - 001 placement
+     - detailed placement
+     - +80.1
+     - 0
+     - -23.9
+     - 
+     - 
+     - 8,723
+   * - 001 placement, rerun
+     - detailed placement
+     - -23.1
+     - -70.5
+     - -23.9
+     - 
+     - 
+     - 8,711
+   * - 002 clock tree, stock
+     - clock tree (trial)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - 002 clock tree, listed taps
+     - clock tree (trial)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - 003 q_read offset
+     - clock tree
+     - -60.2
+     - -157.6
+     - -306.0
+     - 
+     - 
+     - 
+   * - 004 first layout
+     - GDS
+     - +283.7
+     - 0
+     - -12.5
+     - 0
+     - 0 router markers
+     - 9,000
+   * - 004 first layout, sign-off
+     - sign-off
+     - func met
+     - 0
+     - -161 (shift, SS)
+     - 0
+     - 11,553 deck markers (M6.W.2, V6.S.1-2-3)
+     - 9,000
