@@ -71,3 +71,61 @@ reason = "fixed by the interface: CS rises only in the first CK of a command, no
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]"]
 reason = "APB addresses are word aligned; the interface ignores bits 1:0"
+
+# CROSSINGS
+# The scan outputs come first, so that they take the chain ends before the data entries do.
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["u_regs.g_limit[*].value", "u_ingest.u_sync_read.q[0]"]
+to = ["scan_out"]
+reason = "scan_out carries the last flop of a chain; it is read only in shift mode, where every flop runs on scan_clk"
+[[crossing]]
+scheme = "synchroniser"
+from = ["tmon_hot"]
+reason = "the thermal monitor's hot flag is an asynchronous level"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ingest.read_gray", "u_ingest.write_gray", "u_mismatch.read_gray", "u_mismatch.write_gray"]
+reason = "Gray pointers of the ingest and mismatch FIFOs"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_link_fab.g_side[*].own_echo", "u_link_fab.g_side[*].own_phase", "u_link_p.g_side[*].own_echo", "u_link_p.g_side[*].own_phase"]
+reason = "request phases and echoes of the four-phase reset links"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.command_request", "u_regs.pattern_request", "u_regs.snapshot_ack", "u_regs.u_core.command_ack", "u_regs.u_core.pattern_ack", "u_regs.u_core.snapshot_request"]
+reason = "toggles of the command, pattern-word and snapshot handshakes"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.control"]
+reason = "CONTROL bits (hot, follow_monitor) are static levels taken into clk_core bit by bit"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "fab_rst_n", "presetn"]
+reason = "each reset enters every domain that it affects through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.config_value", "u_regs.g_limit[*].value"]
+reason = "staged limits, held stable while an apply is in flight and taken when the apply toggle arrives"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.pattern_channel", "u_regs.pattern_index", "u_regs.pattern_hi", "u_regs.sent_lo"]
+reason = "pattern word and its address, held until the pattern toggle is acknowledged"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_core.snapshot_data"]
+reason = "status snapshot slice, held by the core until the pclk side acknowledges"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ingest.first_flags"]
+reason = "packet-start flags beside the FIFO words, read only behind the synchronized write pointer"
