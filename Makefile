@@ -9,8 +9,8 @@ RTL := $(wildcard rtl/*_pkg.sv) $(filter-out %_pkg.sv,$(wildcard rtl/*.sv))
 endif
 SETTINGS := flow/settings.tcl constraints/dre_top_func.sdc
 
-.PHONY: synth floorplan scan global-place stitch place cts repair global-route detail-route finish timing check-floorplan check-floorplan-bad \
-        flow-checks early equivalence ci clean
+.PHONY: bench model signoff synth floorplan scan global-place stitch place cts repair global-route detail-route finish timing check-floorplan check-floorplan-bad \
+        flow-checks early equivalence equivalence-final ci clean
 
 # FLOW STAGES
 synth:
@@ -91,6 +91,21 @@ equivalence: place
 	@$(STAGE) equivalence "$(BUILD)/6_detail_place.v $(BUILD)/synth/dre_top.v $(RTL) $(EQUIV_SCRIPT)" "" \
 	    $(EQUIV_RUN) $(BUILD)/6_detail_place.v $(BUILD)/synth $(BUILD)/equivalence $(RTL)
 	@tail -n 5 $(BUILD)/logs/equivalence.log
+
+equivalence-final: finish
+	@$(STAGE) equivalence-final "$(BUILD)/final/dre_top.v $(BUILD)/synth/dre_top.v $(RTL) $(EQUIV_SCRIPT)" "" \
+	    $(EQUIV_RUN) $(BUILD)/final/dre_top.v $(BUILD)/synth $(BUILD)/equivalence-final $(RTL)
+	@tail -n 5 $(BUILD)/logs/equivalence-final.log
+
+# SIMULATION AND MODEL CHECKS
+bench:
+	scripts/bench.sh
+
+model:
+	bash model/run.sh
+
+signoff:
+	$(SIGNOFF) run signoff/dre_top.toml -j $(THREADS)
 
 ci:
 	scripts/ci_flow.sh
