@@ -22,6 +22,31 @@ queue macros' read pins +670 ps. The ``q_read`` offset of -100 ps was kept on th
 ``head`` group was dropped, because the paths into the head registers (+254 ps) and from them
 through the issue loop (+230 ps) are balanced and no path needs it.
 
+Size and RANKS
+--------------
+
+The planned size is 50,000 cells with RANKS accepted from 1 to 2. The same RTL, synthesized with the
+same script and constraints, gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - RANKS
+     - Cells
+     - Flops
+     - Area (um2, with macros)
+   * - 2
+     - 51,092
+     - 12,812
+     - 9,799
+   * - 1
+     - 43,673
+     - 11,401
+     - 8,802
+
+RANKS = 2 comes nearest 50,000 (2.2% over), so it stays, and the planned size needs no correction.
+The run at RANKS = 1 was made only for this count and went no further than synthesis.
+
 Rerun
 -----
 
