@@ -9,7 +9,7 @@ RTL := $(wildcard rtl/*_pkg.sv) $(filter-out %_pkg.sv,$(wildcard rtl/*.sv))
 endif
 SETTINGS := flow/settings.tcl constraints/dre_top_func.sdc
 
-.PHONY: bench model signoff synth floorplan scan global-place stitch place cts repair global-route detail-route finish timing check-floorplan check-floorplan-bad \
+.PHONY: handoff bench model signoff synth floorplan scan global-place stitch place cts repair global-route detail-route finish timing check-floorplan check-floorplan-bad \
         flow-checks early equivalence equivalence-final ci clean
 
 # FLOW STAGES
@@ -96,6 +96,15 @@ equivalence-final: finish
 	@$(STAGE) equivalence-final "$(BUILD)/final/dre_top.v $(BUILD)/synth/dre_top.v $(RTL) $(EQUIV_SCRIPT)" "" \
 	    $(EQUIV_RUN) $(BUILD)/final/dre_top.v $(BUILD)/synth $(BUILD)/equivalence-final $(RTL)
 	@tail -n 5 $(BUILD)/logs/equivalence-final.log
+
+# HAND-OFF VIEWS
+# GDS, abstract LEF, netlist and SPEF of the routed block, a Liberty view for
+# each corner (one session each, so no corner borrows another's delays), and
+# the constraints of both modes as the timer resolves them.
+handoff: finish
+	for corner in SS TT FF; do CORNER=$$corner $(PNR_RUN) flow/handoff.tcl > $(BUILD)/logs/handoff_$$corner.log 2>&1 || exit 1; done
+	for mode in func shift; do MODE=$$mode $(PNR_RUN) flow/write_constraints.tcl > $(BUILD)/logs/handoff_$$mode.log 2>&1 || exit 1; done
+	ls -l $(BUILD)/handoff
 
 # SIMULATION AND MODEL CHECKS
 bench:
