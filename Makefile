@@ -1,4 +1,5 @@
 include tools/tools.mk
+include scripts/checks.mk
 
 PYTHON ?= python3
 BUILD := build/flow
@@ -45,7 +46,7 @@ cts: place
 	    $(PNR_RUN) flow/cts.tcl
 
 repair: cts
-	@$(STAGE) repair "$(BUILD)/7_cts.odb flow/repair.tcl $(SETTINGS)" "$(BUILD)/8_repair.odb" \
+	@$(STAGE) repair "$(BUILD)/7_cts.odb flow/repair.tcl $(SETTINGS) constraints/dre_top_shift.sdc" "$(BUILD)/8_repair.odb" \
 	    $(PNR_RUN) flow/repair.tcl
 
 global-route: repair
@@ -57,7 +58,7 @@ detail-route: global-route
 	    $(PNR_RUN) flow/detail_route.tcl
 
 finish: detail-route
-	@$(STAGE) finish "$(BUILD)/10_detail_route.odb flow/finish.tcl flow/stream_gds.py $(SETTINGS)" \
+	@$(STAGE) finish "$(BUILD)/10_detail_route.odb flow/finish.tcl flow/stream_gds.py $(SETTINGS) constraints/dre_top_shift.sdc" \
 	    "$(BUILD)/final/dre_top.odb $(BUILD)/final/dre_top.def $(BUILD)/final/dre_top.gds" \
 	    $(PNR_RUN) flow/finish.tcl
 
@@ -113,8 +114,11 @@ bench:
 model:
 	bash model/run.sh
 
-signoff:
+# The whole sign-off: every stage to GDS, the command, then the project's own
+# checks of what the command does not measure.
+signoff: finish
 	$(SIGNOFF) run signoff/dre_top.toml -j $(THREADS)
+	$(MAKE) own-checks
 
 ci:
 	scripts/ci_flow.sh

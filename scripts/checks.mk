@@ -1,0 +1,115 @@
+CHECK_DIR := build/checks
+CHECK_THREADS ?= 2
+OPENROAD ?= openroad
+CHECK_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# Databases, as paths without extension: the scripts read their DEF.
+FLOORPLAN_DB ?= build/flow/2_floorplan
+LAYOUT_DB ?= build/flow/final/dre_top
+CLOCK_DB ?= build/flow/final/dre_top
+CLOCK_SPEF ?=
+SYNTH_NETLIST ?= build/flow/synth/dre_top.v
+SCAN_NETLIST ?= build/flow/final/dre_top.v
+
+LAYOUT_RUN = $(OPENROAD) -threads $(CHECK_THREADS) -no_splash -exit
+TIMING_RUN = env CHECK_DEF=$(CLOCK_DB).def CHECK_SPEF=$(CLOCK_SPEF) $(LAYOUT_RUN)
+
+.PHONY: own-checks own-checks-bad check-slvt check-clock check-offsets check-port-spread check-hold-buffers \
+        check-utilization check-size check-scan-shift check-fourstate check-slvt-bad check-clock-bad \
+        check-offsets-bad check-port-spread-bad check-hold-buffers-bad check-utilization-bad check-size-bad \
+        check-scan-shift-bad check-fourstate-bad
+
+# A check passes only when its script exits 0 and prints PASS; the log keeps
+# the rest. $(1) names the log, $(2) is the command.
+define run_check
+@mkdir -p $(CHECK_DIR)
+@status=0; $(2) > $(CHECK_DIR)/$(1).log 2>&1 || status=$$?; \
+grep -E '^(FIGURE|MISS|ERROR|PASS|FAIL)' $(CHECK_DIR)/$(1).log; \
+grep -q '^PASS' $(CHECK_DIR)/$(1).log || [ $$status -ne 0 ] || status=1; \
+[ $$status -eq 0 ] || echo "$(1): failed ($$status), log in $(CHECK_DIR)/$(1).log"; \
+exit $$status
+endef
+
+# A bad input passes when its script misses a target on it, not when the
+# script cannot run.
+define expect_miss
+@mkdir -p $(CHECK_DIR)
+@if $(2) > $(CHECK_DIR)/$(1).log 2>&1; then \
+    echo "$(1): the check passed a bad input, log in $(CHECK_DIR)/$(1).log"; exit 1; fi; \
+grep -E '^(MISS|FAIL|UNKNOWN)' $(CHECK_DIR)/$(1).log | head -n 8; \
+grep -q '^MISS\|^UNKNOWN' $(CHECK_DIR)/$(1).log || { echo "$(1): failed without a miss, log in $(CHECK_DIR)/$(1).log"; exit 1; }
+endef
+
+own-checks: check-slvt check-clock check-offsets check-port-spread check-hold-buffers check-utilization \
+            check-size check-scan-shift check-fourstate
+
+own-checks-bad: check-slvt-bad check-clock-bad check-offsets-bad check-port-spread-bad check-hold-buffers-bad \
+                check-utilization-bad check-size-bad check-scan-shift-bad check-fourstate-bad
+
+# LAYOUT
+check-slvt:
+	$(call run_check,slvt,env CHECK_DEF=$(LAYOUT_DB).def $(LAYOUT_RUN) scripts/check_slvt.tcl)
+
+check-hold-buffers:
+	$(call run_check,hold_buffers,env CHECK_DEF=$(LAYOUT_DB).def $(LAYOUT_RUN) scripts/check_hold_buffers.tcl)
+
+check-utilization:
+	$(call run_check,utilization,env CHECK_DEF=$(FLOORPLAN_DB).def $(LAYOUT_RUN) scripts/check_utilization.tcl)
+
+check-slvt-bad:
+	$(call expect_miss,slvt_bad,env CHECK_DEF=$(LAYOUT_DB).def CHECK_DAMAGE=tests/cases/slvt_swap.tcl \
+	    $(LAYOUT_RUN) scripts/check_slvt.tcl)
+
+check-hold-buffers-bad:
+	$(call expect_miss,hold_buffers_bad,env CHECK_DEF=$(LAYOUT_DB).def CHECK_DAMAGE=tests/cases/hold_buffers_added.tcl \
+	    $(LAYOUT_RUN) scripts/check_hold_buffers.tcl)
+
+check-utilization-bad:
+	$(call expect_miss,utilization_bad,env CHECK_DEF=$(FLOORPLAN_DB).def CHECK_DAMAGE=tests/cases/core_rows_removed.tcl \
+	    $(LAYOUT_RUN) scripts/check_utilization.tcl)
+
+# CLOCKS AT SS, PORT REGISTERS AT SS AND FF
+check-clock:
+	$(call run_check,clock,env CHECK_MODE=func CHECK_CORNER=ss $(TIMING_RUN) scripts/check_clock.tcl)
+
+check-offsets:
+	$(call run_check,offsets,env CHECK_MODE=func CHECK_CORNER=ss $(TIMING_RUN) scripts/check_offsets.tcl)
+
+# One run for each mode and corner, as port-spread-MODE-CORNER.
+check-port-spread: port-spread-func-ss port-spread-func-ff port-spread-shift-ss port-spread-shift-ff
+
+port-spread-%:
+	$(call run_check,port_spread_$*,env CHECK_MODE=$(word 1,$(subst -, ,$*)) CHECK_CORNER=$(word 2,$(subst -, ,$*)) \
+	    $(TIMING_RUN) scripts/check_port_spread.tcl)
+
+check-clock-bad:
+	$(call expect_miss,clock_bad,env CHECK_MODE=func CHECK_CORNER=ss CHECK_DAMAGE=tests/cases/clock_pin_late.tcl \
+	    DELAYED_PIN='u_ch0.dfi_cke_p0*/CLK' $(TIMING_RUN) scripts/check_clock.tcl)
+
+check-offsets-bad:
+	$(call expect_miss,offsets_bad,env CHECK_MODE=func CHECK_CORNER=ss CHECK_DAMAGE=tests/cases/clock_pin_late.tcl \
+	    DELAYED_PIN='u_ch0.u_queue.u_rf.u_macro/rclk' $(TIMING_RUN) scripts/check_offsets.tcl)
+
+check-port-spread-bad:
+	$(call expect_miss,port_spread_bad,env CHECK_MODE=func CHECK_CORNER=ff CHECK_DAMAGE=tests/cases/clock_pin_late.tcl \
+	    DELAYED_PIN='u_ch0.dfi_cke_p0*/CLK' $(TIMING_RUN) scripts/check_port_spread.tcl)
+
+# NETLISTS
+check-size:
+	$(call run_check,size,python3 scripts/check_size.py $(SYNTH_NETLIST) dre_top)
+
+check-scan-shift:
+	$(call run_check,scan_shift,python3 scripts/scan_shift.py $(SCAN_NETLIST) $(CHECK_DIR)/scan --threads $(CHECK_THREADS))
+
+check-fourstate:
+	$(call run_check,fourstate_rtl,tools/fourstate.sh $(CHECK_DIR)/fourstate_rtl rtl $(CHECK_RTL))
+	$(call run_check,fourstate_synth,tools/fourstate.sh $(CHECK_DIR)/fourstate_synth netlist $(SYNTH_NETLIST))
+
+check-size-bad:
+	$(call expect_miss,size_bad,python3 scripts/check_size.py tests/cases/size_tiny.v dre_top)
+
+check-scan-shift-bad:
+	$(call expect_miss,scan_shift_bad,python3 scripts/scan_shift.py tests/cases/scan_enable_tied.v $(CHECK_DIR)/scan_bad)
+
+check-fourstate-bad:
+	$(call expect_miss,fourstate_bad,tools/fourstate.sh $(CHECK_DIR)/fourstate_bad rtl tests/cases/fourstate_unreset_ready.sv)
