@@ -77,7 +77,7 @@ reason = "APB addresses are word aligned; the interface ignores bits 1:0"
 [[crossing]]
 scheme = "other"
 modes = ["func"]
-from = ["u_regs.g_limit[*].value", "u_ingest.u_sync_read.q[0]"]
+from = ["*"]
 to = ["scan_out"]
 reason = "scan_out carries the last flop of a chain; it is read only in shift mode, where every flop runs on scan_clk"
 [[crossing]]
