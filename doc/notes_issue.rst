@@ -92,8 +92,9 @@ Model-check rules in the RTL
 
 - Rule 2: a PRE or PREA addresses a bank only when it is open or ready for ACT. The ACT gate is
   one counter per bank (tRP, tRPab, tRFCpb) and loads overwrite.
-- Rule 4: ``load_all`` is given when the channel becomes active and at the first Start after the
-  core reset. The ACT gate then takes the largest of ``T_RP``, ``T_RPAB`` and ``T_RFCPB``.
+- Rule 4: ``load_all`` is given only when the channel becomes active. The ACT gate then takes the
+  largest of ``T_RP``, ``T_RPAB`` and ``T_RFCPB``. A first version also loaded at the first Start
+  after a core reset, which the bench's ``reset_core`` run caught as a start PREA 198 cycles late.
 - Rule 5: the start sequence of a Start waits behind a pending round; that of a newly active
   channel does not.
 - Rule 6: a flag set by the re-open ACT holds refresh until the head finishes or the replay stops.

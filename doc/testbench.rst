@@ -103,15 +103,31 @@ an inserted command of an allowed kind: a refresh in the configured mode and rou
 PREA of a start sequence or of an all-bank refresh, the PRE of a per-bank refresh of an open bank,
 or an ACT with the saved row just before the RD or WR that needs it. A record, and the re-open ACT in front of it, may not issue before
 its gap has passed, and while the replay runs no refresh may come between a re-open ACT and the RD
-or WR that it serves. Where a command fits more than one reading (a PREA that is the head record or a
-refresh precharge, or records that a fabric reset may have cut), the model keeps every consistent
-reading and fails only when none is left.
+or WR that it serves. No record and no re-open ACT may start once the ``stop_busy`` bit of a Stop
+has been seen clear, until the next Start is written. Each Start expects a start sequence on every
+ready channel; a Start that the core takes while an earlier start sequence is still pending may
+share it or get its own. Where a command fits more than one reading (a PREA that is the head record
+or a refresh precharge, or records that a fabric reset may have cut), the model keeps every
+consistent reading and fails only when none is left.
+
+Lockstep. Where both channels get the same records in the same beats after the same history, their
+command logs must match command for command and cycle for cycle, because the unpacker expands the
+two channels side by side and the timing rules are the same on both. Phases that use this put one
+FULL entry for each channel in every beat.
 
 Streams and APB. The sink checks that ``m_axis_tvalid`` never falls without a transfer except in a
 fabric reset, that the data stays stable while offered, that ``tlast`` is 1 and bits 63:46 are 0.
 Events of each channel must arrive in burst order. An event may be missing only where the model
 allows it: the number missing outside resets must equal ``OVERFLOWS``, and events still expected
-once the replay has ended and ``m_axis`` has been idle for 300 cycles count as missing. The APB
+once the replay has ended and ``m_axis`` has been idle for 300 cycles count as missing.
+
+Merge order. In phases with ``m_axis_tready`` held high the mismatch FIFO never fills, so an event
+waits for the merge one cycle at most and the order on ``m_axis`` follows the cycle in which each
+burst's last read word came back, which the bench knows because it returns the data. The compare
+has the same latency on both channels. When the last words of a failing burst on each channel came
+in the same cycle, both events waited together, and the one whose channel did not give the last
+event on ``m_axis`` must come first. The workload checks this on its flip phases, and the turnaround
+run on reads in step that alternate lone events of either channel with events that meet. The APB
 master checks zero wait states on writes, one on reads, ``prdata`` at 0 outside read completions and
 ``pready`` low from the fourth ``pclk`` edge of ``presetn``. A beat taken by ``s_axis`` from the
 fourth ``clk_fab`` edge of a core or fabric reset on fails, as does ``m_axis_tvalid`` from the fourth
@@ -135,7 +151,8 @@ Resets in the model
 ~~~~~~~~~~~~~~~~~~~
 
 - ``core_rst_n``: commands that leave within four cycles of the falling edge are checked against the
-  old state. At the rising edge the model clears its queues, views, counters and read numbers, and
+  old state. At the rising edge, or six cycles after the falling edge for a shorter reset, the model
+  clears its queues, views, counters and read numbers, and
   read data of bursts issued before is not compared. A beat accepted after the falling edge and
   before the first ``clk_fab`` edge with ``s_axis_tready`` low belongs to the flushed packet, and
   ``tready`` must fall within six ``clk_fab`` edges. The rest of a packet that was under way is not
@@ -159,13 +176,14 @@ watchdog of 300 us of simulated time.
      - Covers
    * - ``test=workload``
      - writes a row of 64 bursts on both channels and reads it back, reads it twice more with 30%
-       and with 100% of the words failing, replays 1,440 random records, then ACT and PRE at the
-       densest legal rate; prints both throughput figures
+       and with 100% of the words failing (merge order checked), replays 1,440 random records, then
+       ACT and PRE at the densest legal rate; prints both throughput figures
      - throughput, R3 at full rate without loss, activity for power
    * - ``test=reset_core``
      - core reset in the cycle after an ACT-1, with reads in flight, ``m_axis`` stalled on an event
        and ``s_axis`` in mid-packet; an APB read in the first cycle after it; checks that nothing
-       issues before Apply and that only the start sequence issues before Start
+       issues before Apply, that only the start sequence issues before Start, and that the first
+       Start after the reset loads no counter (its PREA comes once the Start is taken)
      - core reset alone, R4, R5, R6, R7
    * - ``test=reset_fab``
      - fabric reset during a 300-record REPEAT and a backlog of packets, with events flowing; the
@@ -174,26 +192,35 @@ watchdog of 300 us of simulated time.
    * - ``test=reset_apb``
      - APB reset while running with the hot bit set; an ID read in the first cycle after it; checks
        the staging registers and ``CONTROL``, the replay and the normal refresh rate; a second APB
-       reset while stopped starts nothing
+       reset while stopped starts nothing; ten pairs of two-cycle APB resets, 1 to 10 ``pclk``
+       cycles apart, after a Start and a Stop
      - APB reset alone, R4, case 5
    * - ``test=restart``
      - ACT row 5, READ, READ with Stop after the first READ (on channel 1 with a DES between
        them), patterns reloaded while stopped, the hot bit and ``tmon_hot`` changed mid-interval,
-       ``init_complete`` of channel 1 dropped, then Start
-     - case 1, R8
+       ``init_complete`` of channel 1 dropped, then Start; then the model-check cases
+       ``mark_second_precharge``, ``start_storm`` (40 Stop and Start pairs over eight intervals of
+       400 cycles) and ``reopen_under_refresh`` in all-bank mode and at the hot rate in per-bank mode
+     - case 1, R8, model checks 1, 4, 5, 6
    * - ``test=refresh``
      - a core reset with banks open in the DRAM, then Apply and a pattern load longer than tREFI
        before Start; all-bank refresh with 1, 3 and 8 banks open; PRE, PRE at gap 0; PREA then ACT;
-       per-bank refresh
-     - case 2, R2
+       per-bank refresh; then the model-check cases ``refpb_after_act`` (17 ACT and PRE pairs that
+       step one cycle a round against the refresh timer) and ``pre_after_refpb``, once ended by a DES
+       and once by Stop and Start
+     - case 2, R2, model checks 2, 3
    * - ``test=turnaround``
-     - READ then WRITE at gap 0, reads and writes alternating between ranks; 160 back-to-back
-       failing reads on both channels with ``m_axis_tready`` held low in bursts; Clear
-     - R1, R3
+     - READ then WRITE at gap 0, reads and writes alternating between ranks; the model-check cases
+       ``pair_then_next`` (also with the RD sent after the WR has left) and
+       ``limits_from_last_part``; every limit between trace commands at a value of its own, each
+       checked to the cycle on both ranks; merge order; 160 back-to-back failing reads on both
+       channels with ``m_axis_tready`` held low in bursts; Clear
+     - R1, R3, model checks 7, 8, merge order
    * - ``test=short_reset``
      - twelve core resets of two ``clk_core`` cycles at phases stepped by 0.83 ns against ``pclk``,
        after a Start, a Start in flight, an Apply in flight and a pattern word in flight; then every
-       checked pattern word goes out as write data
+       checked pattern word goes out as write data; six core resets under ACT and PRE at the
+       densest rate, each at another cycle of the pattern, with both channels restarting in step
      - case 3, R4
    * - ``test=packet_reset``
      - core reset between packets, in mid-packet, and 50 ps or 150 ps before a ``clk_fab`` edge
@@ -202,7 +229,7 @@ watchdog of 300 us of simulated time.
    * - ``test=registers``
      - ID, unlisted addresses, read-only writes, field widths, refusals while busy, STATUS with
        the hot bit and the monitor, queue levels, every sticky error, a disabled channel and a
-       disabled rank, access during a core reset
+       disabled rank (``REFRESHES`` read until it holds an odd value), access during a core reset
      - register access rules, sticky errors
    * - ``test=random +seed=1``, ``+seed=2``
      - compressed random traffic (DELTA and REPEAT), random idle cycles on ``s_axis``, random
@@ -213,18 +240,72 @@ watchdog of 300 us of simulated time.
 The plan review findings R9 to R11 concern the floorplan and the clock tree and have no bench run;
 their checks are the floorplan check, the synthesis count and the port-register spread script.
 
-The runs take about 5 s together on the development machine.
+The runs take about 6.5 s together on the development machine.
+
+Model-check cases
+~~~~~~~~~~~~~~~~~
+
+Each counterexample of the model checks is repeated on the design, and each phase checks the
+expected outcome of its case from the command log, besides the checker and the model. Cases that
+need a refresh to fall due at a given cycle take the timer's phase from a refresh that nothing
+held up, and fail when their situation was not reached.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Run
+     - Checked
+   * - ``mark_second_precharge``
+     - restart
+     - after Start, PREA to both ranks, then ACT bank 0 with row 21, then the RD; the RD compares
+       clean
+   * - ``pre_after_refpb``
+     - refresh
+     - every PRE and PREA of the rank after the REFpb, the start sequence's included, at least
+       ``T_RFCPB`` after it; the DES or the Start would have let them go inside tRFCpb
+   * - ``refpb_after_act``
+     - refresh
+     - every REFpb at least ``T_RRD`` after the ACT-2 before it, and in at least three steps exactly
+       ``T_RRD`` after it
+   * - ``start_storm``
+     - restart
+     - refresh intervals within 400 cycles plus the longest round (``T_RAS`` + 2 (``T_RPAB`` +
+       ``T_PPD``) + 16), seven refreshes of each rank, a PREA to each rank for every second Start,
+       ``refresh_overrun`` clear
+   * - ``reopen_under_refresh``
+     - restart
+     - the RD exactly ``T_RCD`` after the re-open ACT, nothing between them, clean data; in one of
+       at most five tries the refresh falls due between the ACT and the RD
+   * - ``pair_then_next``
+     - turnaround
+     - rows of both ACTs, order ACT, ACT, WR, RD, one write with the WR's own pattern words, a
+       clean RD, both channels in step
+   * - ``limits_from_last_part``
+     - turnaround
+     - ACT to ACT exactly ``T_RRD``, ACT to RD exactly ``T_RCD``, CAS-2 to CAS-2 exactly ``T_R2W``,
+       PRE to PRE exactly ``T_PPD``, with limits of 2 and the smallest CAS limits that keep DQ free
 
 Not checked
 -----------
 
-- The engine adds no idle cycle: this is measured by the two throughput figures only, and each
-  record is otherwise held to a lower bound (its gap and its limits).
+- The engine adds no idle cycle: this is measured by the two throughput figures, and to the cycle
+  only in the phases that check limits exactly or run both channels in step. Elsewhere each record
+  is held to a lower bound (its gap and its limits).
 - A DES retires exactly at t + 1 + gap: the bench sees no DES, so only a lower bound on the next
   record follows from it. That bound does include the rule that a DES at the head retires only
   after Start.
-- The order of the two channels' events on ``m_axis`` when both wait in one cycle: only the order
-  within each channel is checked, because the turn can be read as the last write or as the last
-  contested write.
+- The merge order while ``m_axis_tready`` is held low: the FIFO's fill level is not seen, so only
+  the order within each channel is checked there.
+- The refresh limits ``T_RFCAB``, ``T_RFCPB`` and ``T_PBR2PBR`` are held as lower bounds only, since
+  the bench does not choose when a refresh issues.
+- How soon a Start or Stop acts: the bench knows only that the core has taken it once its busy bit
+  reads clear.
+- The edge on which the mismatch FIFO's register file writes: its inputs are stable for the whole
+  ``clk_core`` cycle, so the other edge changes no port in simulation.
+- The handshake code from which the ``pclk`` end of the APB reset link restarts after ``presetn``
+  alone: the core end sees any new request code, so no port changes unless a second reset falls in
+  the two ``pclk`` cycles in which the old code's echo is still crossing. The ``reset_apb`` run
+  steps a second reset across that time without a failure.
 - ``tmon_hot`` and ``CONTROL`` changes are checked through the refresh rate, not cycle by cycle.
 - Scan mode: ``scan_mode`` stays 0 in every run.
