@@ -80,7 +80,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 6,
+    "seconds": 7,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
