@@ -11,7 +11,7 @@ endif
 SETTINGS := flow/settings.tcl constraints/dre_top_func.sdc
 
 .PHONY: handoff bench model signoff synth floorplan scan global-place stitch place cts repair global-route detail-route finish timing check-floorplan check-floorplan-bad \
-        flow-checks early equivalence equivalence-final ci clean
+        flow-checks early equivalence equivalence-final picture ci clean
 
 # FLOW STAGES
 synth:
@@ -50,7 +50,7 @@ repair: cts
 	    $(PNR_RUN) flow/repair.tcl
 
 global-route: repair
-	@$(STAGE) global-route "$(BUILD)/8_repair.odb flow/global_route.tcl $(SETTINGS)" "$(BUILD)/9_global_route.odb" \
+	@$(STAGE) global-route "$(BUILD)/8_repair.odb flow/global_route.tcl $(SETTINGS) constraints/dre_top_shift.sdc" "$(BUILD)/9_global_route.odb" \
 	    $(PNR_RUN) flow/global_route.tcl
 
 detail-route: global-route
@@ -92,6 +92,12 @@ equivalence: place
 	@$(STAGE) equivalence "$(BUILD)/6_detail_place.v $(BUILD)/synth/dre_top.v $(RTL) $(EQUIV_SCRIPT)" "" \
 	    $(EQUIV_RUN) $(BUILD)/6_detail_place.v $(BUILD)/synth $(BUILD)/equivalence $(RTL)
 	@tail -n 5 $(BUILD)/logs/equivalence.log
+
+# Layout picture of the routed block, drawn offscreen.
+picture: finish
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/final/dre_top.def PICTURE=$(BUILD)/final/dre_top.png \
+	    openroad -threads 1 -no_splash -exit flow/picture.tcl > $(BUILD)/logs/picture.log 2>&1
+	@ls -l $(BUILD)/final/dre_top.png
 
 equivalence-final: finish
 	@$(STAGE) equivalence-final "$(BUILD)/final/dre_top.v $(BUILD)/synth/dre_top.v $(RTL) $(EQUIV_SCRIPT)" "" \

@@ -133,13 +133,21 @@ Power grid
      - 0.018
      - 0.54
    * - M5
-     - vertical straps, also over the macros' M4 supply pins
+     - vertical straps
      - 0.12
      - 5.4
+   * - M5 over each macro
+     - vertical straps on the macro's M4 supply pins, to 1 um past the macro
+     - 0.312
+     - 1.08
    * - M6
      - horizontal straps
      - 0.288
      - 5.4
+   * - M7
+     - vertical straps, one pair on the centre line of the west macro column
+     - 0.544
+     - 10.8
    * - M8
      - horizontal straps
      - 1.6
@@ -149,11 +157,12 @@ Power grid
      - 1.6
      - 10.8
 
-M6 and M8 run in the same direction, so the M8 straps are joined to the M5 straps by stacked
-vias, and M8 to M9 where they cross. The V8 cuts between M8 and M9 stand 0.114 um apart to keep
-the deck's spacing. Signals route on M2 to M7. The static drop at the slow corner must stay
-within 12.6 mV (2% of 0.63 V), with 3 mW counted for each 256x64 macro and 2 mW for each other
-macro.
+Each layer joins the next where they cross. The V6 cuts between M6 and M7 stand 0.078 um apart and
+the V8 cuts between M8 and M9 0.114 um apart, to keep the deck's via spacing; a first grid without
+M7 stacked vias from M5 to M8 and broke it. The macros draw their current through M5, so the dense
+straps over them and the M7 pair over the west column took the worst drop from 2.55% to 1.34%
+(run 005). Signals route on M2 to M7. The static drop at the slow corner must stay within 12.6 mV
+(2% of 0.63 V), with 3 mW counted for each 256x64 macro and 2 mW for each other macro.
 
 Scan
 ----

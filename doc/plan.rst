@@ -194,7 +194,8 @@ Clocks and scheduled offsets
 
 ``clk_core`` enters on the east edge between the two DFI groups. It is built as a trunk from the
 port to the centre of each channel band with a balanced tree below, on M5 and M6 with a
-double-width, double-spacing rule. The DFI registers of both channels hang on one trunk node beside
+double-spacing rule. ASAP7 has no double width on these layers (the width tables step from 0.024
+to 0.12 um on M5 and from 0.032 to 0.16 um on M6), so the clock nets keep the least width. The DFI registers of both channels hang on one trunk node beside
 the port, so that the registers on port paths stay within 30 ps of their mean arrival. At the slow
 corner every clk_core sink must see at most 350 ps of insertion delay, to balance with the PHY's DFI
 clock, and sinks without a scheduled offset at most 80 ps of skew. ``clk_fab`` and ``pclk`` enter on
@@ -229,3 +230,14 @@ The offset is built after the tree by hanging the group's clock pins on an earli
 Its achieved latency is reported with the hand-off and held to 120 ps at most and within 15 ps of
 plan at the slow corner. An early macro clock shortens hold on the macro's outputs at the fast
 corner; the 218 ps clock-to-output of the macro leaves ample margin there.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``c69973e``, after the bench, coverage (99.8% of lines, 98.9% of
+branches), mutants (29 of 30 overall, 19 of 20 in control logic) and the second whole sign-off had
+run on it. The outline was recomputed from the frozen netlist, as the floorplan script does at every
+run: 51,139 cells with 12,812 flops, 8,281 um2 of cells with every flop at the scan flop's area plus
+2,537 um2 of macros, at 53% of the core less the keep-out. The smallest die on the 0.54 by 0.81 um
+grid that holds this at 1.5:1 is 120.96 x 181.44 um (21,947 um2), at 52.9% utilization without the
+keep-out. Later changes to the RTL go through an ECO with its own sign-off configuration.

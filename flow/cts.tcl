@@ -44,6 +44,13 @@ proc driver_of {net} {
     return NULL
 }
 
+proc input_of {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { return $iterm }
+    }
+    error "no connected input on [$inst getName]"
+}
+
 # CLOCK ROOTS
 # Each clock mux stands beside its functional clock's pin, so that the tree
 # starts at the edge: clk_core at the east, clk_fab and pclk at the west.
@@ -151,6 +158,7 @@ foreach band {dfi north south} {
         -location [dict get $tap_place $band] -buffer_name clk_core_${band}_tap -net_name clk_core_$band]
     set tap [$block findInst [get_full_name $buffer]]
     dict set tap_nets $band [[$tap findITerm Y] getNet]
+    dict set tap_entries $band [pin_name [input_of $tap]]
     puts [format "CTS tap %-5s %5d registers at %s" $band [llength [dict get $band_pins $band]] [dict get $tap_place $band]]
 }
 
@@ -159,10 +167,14 @@ foreach band {dfi north south} {
 # with the clk_core trunk left out, because the pclk register banks sit
 # behind clock gates, which a tree built on listed nets does not balance.
 set tap_names [lmap net [dict values $tap_nets] { $net getName }]
-clock_tree_synthesis -clk_nets $tap_names -max_skew $clock_max_skew \
+clock_tree_synthesis -clk_nets $tap_names -max_skew $clock_max_skew -max_slew $clock_leaf_slew \
     -root_buf $clock_root_buffer -buf_list $clock_buffers
+# No gate of the clock network is copied. A copy of a clock mux takes
+# scan_clk from ahead of the branch buffers that line the trees up in shift
+# mode, and left half of clk_fab 200 ps early there.
 set_cts_config -skip_nets [concat [[dict get $roots clk_core] getName] [$trunk getName] $tap_names]
-clock_tree_synthesis -max_skew $clock_max_skew -root_buf $clock_root_buffer -buf_list $clock_buffers
+clock_tree_synthesis -max_skew $clock_max_skew -max_slew $clock_leaf_slew -root_buf $clock_root_buffer -buf_list $clock_buffers \
+    -no_gate_clones
 estimate_parasitics -placement
 
 # With the trees built, the sinks of each clock are its registers, those
@@ -180,26 +192,37 @@ foreach channel {u_ch0 u_ch1} {
 }
 
 # BALANCE THE TAPS
-# The tree builder balances each tap's tree on its own. Delay buffers go in
-# right after the earlier taps until the three means agree at SS.
+# The tree builder balances each tap's tree on its own. A delay buffer goes in
+# ahead of the earliest tap, beside it, while that narrows the spread of the
+# three means at SS. A buffer adds about 15 ps, more than twice the
+# tolerance, so adding one wherever a tap is early made the taps leapfrog
+# each other past the insertion limit. A delay buffer behind a tap would
+# drive the top of its tree and cost several times its own delay.
+set step 15.0
 for {set round 0} {$round < 16} {incr round} {
     set means {}
     foreach band {dfi north south} { dict set means $band [mean_arrival [dict get $band_pins $band] slow] }
-    set latest [tcl::mathfunc::max {*}[dict values $means]]
     puts "CTS balance round $round: [dict map {band mean} $means { format %.1f $mean }]"
-    set changed 0
-    foreach band {dfi north south} {
-        if {$latest - [dict get $means $band] <= $clock_balance_tolerance} continue
-        insert_buffer -buffer_cell $clock_delay_buffer -net [[dict get $tap_nets $band] getName] \
-            -buffer_name clk_core_${band}_delay -net_name clk_core_${band}_delayed
-        incr changed
-    }
-    if {!$changed} break
+    set order [lsort -real -stride 2 -index 1 $means]
+    lassign $order earliest first second_band second
+    set latest [lindex $order end]
+    set spread [expr {$latest - $first}]
+    if {$spread <= $clock_balance_tolerance} break
+    set moved [expr {$first + $step}]
+    if {max($latest, $moved) - min($second, $moved) >= $spread - 1.0} break
+    set delay [insert_buffer -buffer_cell $clock_delay_buffer -load_pins [get_pins [dict get $tap_entries $earliest]] \
+        -location [dict get $tap_place $earliest] -buffer_name clk_core_${earliest}_delay -net_name clk_core_${earliest}_delayed]
+    dict set tap_entries $earliest [pin_name [input_of [$block findInst [get_full_name $delay]]]]
     estimate_parasitics -placement
+    set step [expr {[mean_arrival [dict get $band_pins $earliest] slow] - $first}]
 }
 
 # MACROS ON THE REGISTER TREE
-# Each macro clock pin joins the leaf net of its clock nearest to it.
+# Each macro clock pin gets a leaf buffer of its own, of the same cell as its
+# nearest leaf, placed beside that leaf and fed from the same net, so that it
+# arrives with that leaf's registers and adds only one input to their feed.
+# Hung on a leaf net itself, a macro pin far from the leaf's cluster slowed
+# every edge on that net past the clock slew limit.
 proc leaf_drivers {pins} {
     set found {}
     foreach pin $pins {
@@ -227,8 +250,13 @@ foreach entry $macro_pins {
             set best_gap $gap
         }
     }
-    $iterm connect [[$best findITerm Y] getNet]
-    puts [format "CTS %-40s on %s, %.1f um away" $pin [[[$best findITerm Y] getNet] getName] $best_gap]
+    set feed [[input_of $best] getNet]
+    $iterm connect $feed
+    set name [string map {. _} [file dirname $pin]]_[file tail $pin]
+    insert_buffer -buffer_cell [[$best getMaster] getName] -load_pins [get_pins $pin] \
+        -location [centre_of $best] -buffer_name ${name}_leaf -net_name ${name}_clock
+    puts [format "CTS %-40s on its own %s from %s, %.1f um from leaf %s" $pin [[$best getMaster] getName] \
+        [$feed getName] $best_gap [$best getName]]
 }
 estimate_parasitics -placement
 
@@ -248,7 +276,7 @@ foreach {group pins offset} $offset_plan {
         dict set offset_targets $pin [list $group $offset]
     }
 }
-set tap_inputs [lmap net [dict values $tap_nets] { pin_name [[[driver_of $net] getInst] findITerm A] }]
+set tap_inputs [dict values $tap_entries]
 proc offset_misses {} {
     set worst -1e9
     dict for {pin entry} $::offset_targets {
@@ -329,7 +357,11 @@ foreach inst [$block getInsts] {
 }
 
 # CLOCK NET RULE
-create_ndr -name clock_double -width {M5:M6 *2} -spacing {M5:M6 *2}
+# Double spacing at the least width. M5 and M6 take only the widths of their
+# tables (0.024 and 0.12 um, 0.032 and 0.16 um), and a wider wire needs cuts
+# as wide as itself, so the router drew a double width at the least width
+# anyway and dropped the spacing with it.
+create_ndr -name clock_double -spacing {M5:M6 *2}
 assign_ndr -ndr clock_double -all_clocks
 
 detailed_placement

@@ -24,7 +24,17 @@ exec klayout -zz -r flow/stream_gds.py -rd def=$final_dir/dre_top.def -rd layer_
     -rd cell_gds=[join $cell_gds ,] -rd out=$final_dir/dre_top.gds >@ stdout 2>@ stderr
 
 # SIGN-OFF TIMING ESTIMATE
+# The extraction reaches the timer only through a SPEF, which is read back
+# for each corner.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $final_dir/dre_top.spef
+read_spef -corner slow $final_dir/dre_top.spef
+read_spef -corner fast $final_dir/dre_top.spef
 file mkdir $build_dir/reports
 report_clock_slack $build_dir/reports/11_final_func.txt
 report_design_area
+
+# The shift mode replaces the functional one for this last report.
+read_sdc -mode shift constraints/dre_top_shift.sdc
+set_propagated_clock [all_clocks]
+report_clock_slack $build_dir/reports/11_final_shift.txt

@@ -219,8 +219,9 @@ if {[llength $unplaced]} { error "ports without a pin: $unplaced" }
 
 # POWER GRID
 # M1 and M2 rails follow the rows, so they stop where the rows were cut at
-# the keep-out. M5 straps cross the macros' M4 supply pins; M6, M8 and M9
-# form the mesh above, and the M9 straps are the block's supply pins.
+# the keep-out. M5 straps cross the macros' M4 supply pins; M6, M7, M8 and
+# M9 form the mesh above, each joined to the next where they cross, and the
+# M9 straps are the block's supply pins.
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
@@ -231,18 +232,40 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+# One M7 pair runs along the centre line of the west macro column, because
+# the macros there draw their current through the short M5 straps above them.
+set column {}
+foreach inst $macros {
+    set box [$inst getBBox]
+    if {[$box xMin] > round(($core_x0 + $macro_edge_gap + 1) * $dbu)} continue
+    lappend column [expr {0.5 * ([$box xMin] + [$box xMax]) / $dbu}]
+}
+set column_centre [expr {[tcl::mathop::+ {*}$column] / [llength $column]}]
+set m7_pair [expr {2 * 0.544 + 0.096}]
+set m7_offset [expr {fmod($column_centre - 0.5 * $m7_pair - $core_x0, 10.8)}]
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset $m7_offset
 add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch 10.8 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-# M8 runs parallel to M6, so it joins the M5 straps through stacked vias.
-# V8 cuts at the default pitch break the deck's spacing.
-add_pdn_connect -grid core -layers {M5 M8}
+# The default V6 and V8 arrays stand closer than the deck's cut spacing
+# (45 nm on V6), so both get a wider cut pitch.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+# Over the macros the M5 straps are wider and denser, so that each M4 supply
+# pin gets a via every 1.08 um. With the core grid's straps alone the
+# narrowest macro (fakeregfile_32x46) dropped 2.55% on VSS. The grid reaches
+# 1 um past the macro, half its halo, because at the full halo its straps
+# took the vias off the first rail beside the macro.
+set macro_grid_halo [expr {0.5 * $macro_halo}]
+define_pdn_grid -name macros -voltage_domains CORE -macro -default \
+    -halo [list $macro_grid_halo $macro_grid_halo $macro_grid_halo $macro_grid_halo]
+add_pdn_stripe -grid macros -layer M5 -width 0.312 -spacing 0.072 -pitch 1.08 -offset 0.3
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
 pdngen
 
 save_stage 2_floorplan

@@ -23,6 +23,24 @@ detailed_placement
 optimize_mirroring
 check_placement
 estimate_parasitics -placement
+report_clock_slack $build_dir/reports/8_repair_func.txt
+
+# SHIFT MODE HOLD
+# In shift mode every register runs on scan_clk, so the crossings between
+# the functional clocks and the paths from the scan and functional inputs
+# become hold paths that the functional constraints never show. They are
+# mended in a mode of their own, which replaces the functional one for the
+# rest of the session. The margin is three quarters of the functional one,
+# to keep the hold buffers well within their share of the area: at the full
+# margin the repair added 3,214 of them.
+read_sdc -mode shift constraints/dre_top_shift.sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_timing -hold -hold_margin [expr {0.75 * $hold_margin}] -max_buffer_percent 10
+detailed_placement
+check_placement
+estimate_parasitics -placement
+report_clock_slack $build_dir/reports/8_repair_shift.txt
 
 # SHARES
 # SLVT share of the cells and hold buffer share of the cell area.
@@ -48,7 +66,6 @@ file mkdir $build_dir/reports
 set file [open $build_dir/reports/8_repair_shares.txt w]
 puts $file $shares
 close $file
-report_clock_slack $build_dir/reports/8_repair_func.txt
 report_design_area
 
 save_stage 8_repair

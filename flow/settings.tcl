@@ -66,6 +66,9 @@ set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUF
 set clock_root_buffer BUFx12_ASAP7_75t_SL
 set clock_delay_buffer BUFx2_ASAP7_75t_SL
 set clock_max_skew 40
+# Leaf slew aim in ps. With the libraries' own aim of 37.5 ps the routed
+# leaves reached 59 ps at TT, against sign-off's limit of 60 ps there.
+set clock_leaf_slew 30
 set clock_ndr_layers M5-M6
 set clock_balance_tolerance 6.0  ;# ps, between the trunk taps and between the trees in shift mode
 # Scheduled offsets in ps against the mean of the channel's registers, by macro clock pin.
@@ -76,7 +79,10 @@ set offset_tolerance 8.0
 
 # REPAIR
 set slvt_share_limit 0.35
-set hold_margin 10
+# Hold margin in ps. At 10 ps the sign-off's worst hold at FF came out at
+# +9 ps. At 25 ps the repair ran out of buffers (5,941, 10% of the cells)
+# with 8,457 endpoints to mend.
+set hold_margin 20
 set setup_margin 10
 set hold_buffer_share_limit 0.08
 

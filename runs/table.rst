@@ -72,3 +72,27 @@ sign-off. Area is the design area that the flow reports, less the 2,537 um2 of m
      - 0
      - 11,553 deck markers (M6.W.2, V6.S.1-2-3)
      - 9,000
+   * - 005 layout fixes, first round
+     - sign-off (quick)
+     - +180.0
+     - 0
+     - -99.2 (shift, SS)
+     - 
+     - 0 deck markers
+     - 
+   * - 005 layout fixes
+     - GDS
+     - +175.9
+     - 0
+     - +18.1
+     - 0
+     - 0 router markers
+     - 9,344
+   * - 005 layout fixes, sign-off
+     - sign-off
+     - +182.1
+     - 0
+     - +16.8 (shift, FF)
+     - 0
+     - 0 deck markers
+     - 9,344
