@@ -56,7 +56,8 @@ Scheduled offsets
    * - ``q_read``
      - ``rclk`` of ``u_ch0.u_queue.u_rf.u_macro`` and ``u_ch1.u_queue.u_rf.u_macro``
      - -100 ps
-     - -104.9 ps and -106.6 ps (clock-tree stage, estimated wires)
+     - -75.2 ps and -69.1 ps on the routed layout (-99.0 and -96.5 ps at the tree stage); open,
+       see the README
      - the queue macro's read and the head decode share one cycle; the early edge also gives the
        register file's read inputs their hold
 

@@ -96,3 +96,19 @@ sign-off. Area is the design area that the flow reports, less the 2,537 um2 of m
      - 0
      - 0 deck markers
      - 9,344
+   * - 006 offset allowance (trial)
+     - clock tree (stopped)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - 007 whole sign-off, recorded
+     - sign-off (SIGNOFF PASS)
+     - +182.1
+     - 0
+     - +16.8 (shift, FF)
+     - 0
+     - 0 deck markers
+     - 9,228
