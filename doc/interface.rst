@@ -251,9 +251,10 @@ assumed about the width or phase of a reset.
 
 Logic between two domains (the ingest FIFO and the mismatch FIFO between clk_fab and clk_core, the
 handshakes between pclk and clk_core) is cleared by a reset of either domain. Its two ends are kept
-in step by a four-phase reset handshake: a domain that sees a reset holds its end clear and raises a
-request to the other domain, which clears its own end and acknowledges only after that end is clear.
-Neither end leaves the clear state until the request has been acknowledged and withdrawn. So a reset
+in step by a four-phase reset handshake: a domain that sees a reset stops its end, keeps its
+pointers and toggles frozen and raises a request to the other domain, which stops and clears its own
+end and acknowledges only after that end is clear; both ends are then cleared together. Neither end
+leaves this state until the request has been acknowledged and withdrawn. So a reset
 of any width or phase clears both ends, and neither end sees a stale pointer or toggle from the other
 afterwards. Below, "the link is flushing" means this handshake is under way in a domain.
 

@@ -19,21 +19,22 @@ issue loop.
 - Both latencies are taken when the burst starts, so an Apply changes only bursts issued after it.
   An Apply that shortens a latency while bursts of that direction are still in flight can make two
   bursts meet on the port, and software must not do that.
-- ``WRLAT`` below 4 acts as 4. ``RDLAT`` below 4 acts as 4 and above 36 acts as 36.
+- ``WRLAT`` below 4 acts as 4. ``RDLAT`` below 4 acts as 4 and above 24 acts as 24.
 
 Expected-data queue depth
 -------------------------
 
-The queue holds 40 words (10 bursts), not 32. Word k of a read burst enters at the end of cycle
-c + k and leaves when its read word has passed the input register and the compare stage, so at the
-latest at the end of c + 38 + k when the PHY returns the burst's last word at c + 40. Every word
-therefore waits up to 38 cycles, and at full read rate one word enters per cycle, so up to 38 words
-wait at once. The head and tail compare equal only when the queue is empty, so the depth must exceed
-38, and 40 keeps whole bursts in place. A 32-word queue holds only for ``RDLAT`` up to 30 with data
-returned at ``RDLAT``.
+The queue holds 32 words (8 bursts). Word k of a read burst enters at the end of cycle c + k and
+leaves when its read word has passed the input register and the compare stage, so at the latest at
+the end of c + 30 + k when the PHY returns the burst's last word at c + 32, the specification's
+bound. Every word therefore waits up to 30 cycles, and at full read rate one word enters per cycle,
+so up to 30 words wait at once. The head and tail compare equal only when the queue is empty, so the
+depth must exceed 30, and 32 keeps whole bursts in place. A first version held 40 words for RDLAT
+up to 36 and data by c + 40; the specification was narrowed instead, since 32 words cover every
+LPDDR4X-3200 read latency with the PHY's own delay and cost 512 fewer flops a channel.
 
 The burst tags (rank, bank, pattern index) are kept per burst place and are valid only while the
-head is the first word of its burst. With 38 words waiting, the tail can already write the tag of
+head is the first word of its burst. With 30 words waiting, the tail can already write the tag of
 the head's place while the head is on the burst's later words, so the compare unit takes the tags
 with the first word.
 
