@@ -56,8 +56,7 @@ Scheduled offsets
    * - ``q_read``
      - ``rclk`` of ``u_ch0.u_queue.u_rf.u_macro`` and ``u_ch1.u_queue.u_rf.u_macro``
      - -100 ps
-     - -75.2 ps and -69.1 ps on the routed layout (-99.0 and -96.5 ps at the tree stage); open,
-       see the README
+     - -94.6 ps and -89.8 ps on the routed layout, timed on the sign-off's parasitics
      - the queue macro's read and the head decode share one cycle; the early edge also gives the
        register file's read inputs their hold
 

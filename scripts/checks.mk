@@ -12,7 +12,12 @@ SYNTH_NETLIST ?= build/flow/synth/dre_top.v
 SCAN_NETLIST ?= build/flow/final/dre_top.v
 
 LAYOUT_RUN = $(OPENROAD) -threads $(CHECK_THREADS) -no_splash -exit
-TIMING_RUN = env CHECK_DEF=$(CLOCK_DB).def CHECK_SPEF=$(CLOCK_SPEF) $(LAYOUT_RUN)
+# The sign-off command's parasitics of each corner, where a whole run has left
+# them (make signoff runs the command first), unless CLOCK_SPEF names one.
+SIGNOFF_PARASITICS ?= build/signoff/dre_top/parasitics
+spef_for = $(if $(CLOCK_SPEF),$(CLOCK_SPEF),$(wildcard $(SIGNOFF_PARASITICS)/$(1).spef))
+TIMING_RUN = env CHECK_DEF=$(CLOCK_DB).def CHECK_SPEF=$(call spef_for,SS) $(LAYOUT_RUN)
+CORNER_RUN = env CHECK_DEF=$(CLOCK_DB).def CHECK_SPEF=$(call spef_for,$(1)) $(LAYOUT_RUN)
 
 .PHONY: own-checks own-checks-bad check-slvt check-clock check-offsets check-port-spread check-hold-buffers \
         check-utilization check-size check-scan-shift check-fourstate check-slvt-bad check-clock-bad \
@@ -80,7 +85,7 @@ check-port-spread: port-spread-func-ss port-spread-func-ff port-spread-shift-ss 
 
 port-spread-%:
 	$(call run_check,port_spread_$*,env CHECK_MODE=$(word 1,$(subst -, ,$*)) CHECK_CORNER=$(word 2,$(subst -, ,$*)) \
-	    $(TIMING_RUN) scripts/check_port_spread.tcl)
+	    $(call CORNER_RUN,$(if $(filter ss,$(word 2,$(subst -, ,$*))),SS,FF)) scripts/check_port_spread.tcl)
 
 check-clock-bad:
 	$(call expect_miss,clock_bad,env CHECK_MODE=func CHECK_CORNER=ss CHECK_DAMAGE=tests/cases/clock_pin_late.tcl \

@@ -54,7 +54,11 @@ if {$mode eq "shift"} {
 }
 
 # PARASITICS
-# A given SPEF wins; a routed design is extracted, a placed one estimated.
+# A given SPEF wins, normally the sign-off command's own extraction of the
+# same corner, so that these figures rest on the parasitics that the command
+# times with; one older than the layout is refused. Otherwise a routed design
+# is extracted here and a placed one estimated. The two extractions differ: on
+# the layout of run 005 this one read clk_core sinks about 70 ps earlier.
 # Clock wires are estimated on the lowest of the clock layers, where the
 # router puts them, not at the platform's generic clock value.
 source $platform_dir/setRC.tcl
@@ -64,6 +68,10 @@ foreach net [[ord::get_db_block] getNets] {
     if {[$net getWire] ne "NULL"} { incr routed_nets }
 }
 if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
+    if {[file mtime $::env(CHECK_SPEF)] < [file mtime $def_file]} {
+        puts "ERROR $::env(CHECK_SPEF) is older than [file tail $def_file]"
+        exit 1
+    }
     read_spef $::env(CHECK_SPEF)
     set parasitics "SPEF $::env(CHECK_SPEF)"
 } elseif {$routed_nets > 0} {
