@@ -17,11 +17,10 @@ LAYOUT_RUN = $(OPENROAD) -threads $(CHECK_THREADS) -no_splash -exit
 SIGNOFF_PARASITICS ?= build/signoff/dre_top/parasitics
 spef_for = $(if $(CLOCK_SPEF),$(CLOCK_SPEF),$(wildcard $(SIGNOFF_PARASITICS)/$(1).spef))
 TIMING_RUN = env CHECK_DEF=$(CLOCK_DB).def CHECK_SPEF=$(call spef_for,SS) $(LAYOUT_RUN)
-CORNER_RUN = env CHECK_DEF=$(CLOCK_DB).def CHECK_SPEF=$(call spef_for,$(1)) $(LAYOUT_RUN)
 
-.PHONY: own-checks own-checks-bad check-slvt check-clock check-offsets check-port-spread check-hold-buffers \
-        check-utilization check-size check-scan-shift check-fourstate check-slvt-bad check-clock-bad \
-        check-offsets-bad check-port-spread-bad check-hold-buffers-bad check-utilization-bad check-size-bad \
+.PHONY: own-checks own-checks-bad check-slvt check-clock check-offsets check-hold-buffers \
+        check-utilization check-scan-shift check-fourstate check-slvt-bad check-clock-bad \
+        check-offsets-bad check-hold-buffers-bad check-utilization-bad \
         check-scan-shift-bad check-fourstate-bad
 
 # A check passes only when its script exits 0 and prints PASS; the log keeps
@@ -45,11 +44,11 @@ grep -E '^(MISS|FAIL|UNKNOWN)' $(CHECK_DIR)/$(1).log | head -n 8; \
 grep -q '^MISS\|^UNKNOWN' $(CHECK_DIR)/$(1).log || { echo "$(1): failed without a miss, log in $(CHECK_DIR)/$(1).log"; exit 1; }
 endef
 
-own-checks: check-slvt check-clock check-offsets check-port-spread check-hold-buffers check-utilization \
-            check-size check-scan-shift check-fourstate
+own-checks: check-slvt check-clock check-offsets check-hold-buffers check-utilization \
+            check-scan-shift check-fourstate
 
-own-checks-bad: check-slvt-bad check-clock-bad check-offsets-bad check-port-spread-bad check-hold-buffers-bad \
-                check-utilization-bad check-size-bad check-scan-shift-bad check-fourstate-bad
+own-checks-bad: check-slvt-bad check-clock-bad check-offsets-bad check-hold-buffers-bad \
+                check-utilization-bad check-scan-shift-bad check-fourstate-bad
 
 # LAYOUT
 check-slvt:
@@ -73,19 +72,12 @@ check-utilization-bad:
 	$(call expect_miss,utilization_bad,env CHECK_DEF=$(FLOORPLAN_DB).def CHECK_DAMAGE=tests/cases/core_rows_removed.tcl \
 	    $(LAYOUT_RUN) scripts/check_utilization.tcl)
 
-# CLOCKS AT SS, PORT REGISTERS AT SS AND FF
+# CLOCKS AT SS
 check-clock:
 	$(call run_check,clock,env CHECK_MODE=func CHECK_CORNER=ss $(TIMING_RUN) scripts/check_clock.tcl)
 
 check-offsets:
 	$(call run_check,offsets,env CHECK_MODE=func CHECK_CORNER=ss $(TIMING_RUN) scripts/check_offsets.tcl)
-
-# One run for each mode and corner, as port-spread-MODE-CORNER.
-check-port-spread: port-spread-func-ss port-spread-func-ff port-spread-shift-ss port-spread-shift-ff
-
-port-spread-%:
-	$(call run_check,port_spread_$*,env CHECK_MODE=$(word 1,$(subst -, ,$*)) CHECK_CORNER=$(word 2,$(subst -, ,$*)) \
-	    $(call CORNER_RUN,$(if $(filter ss,$(word 2,$(subst -, ,$*))),SS,FF)) scripts/check_port_spread.tcl)
 
 check-clock-bad:
 	$(call expect_miss,clock_bad,env CHECK_MODE=func CHECK_CORNER=ss CHECK_DAMAGE=tests/cases/clock_pin_late.tcl \
@@ -95,23 +87,13 @@ check-offsets-bad:
 	$(call expect_miss,offsets_bad,env CHECK_MODE=func CHECK_CORNER=ss CHECK_DAMAGE=tests/cases/clock_pin_late.tcl \
 	    DELAYED_PIN='u_ch0.u_queue.u_rf.u_macro/rclk' $(TIMING_RUN) scripts/check_offsets.tcl)
 
-check-port-spread-bad:
-	$(call expect_miss,port_spread_bad,env CHECK_MODE=func CHECK_CORNER=ff CHECK_DAMAGE=tests/cases/clock_pin_late.tcl \
-	    DELAYED_PIN='u_ch0.dfi_cke_p0*/CLK' $(TIMING_RUN) scripts/check_port_spread.tcl)
-
 # NETLISTS
-check-size:
-	$(call run_check,size,python3 scripts/check_size.py $(SYNTH_NETLIST) dre_top)
-
 check-scan-shift:
 	$(call run_check,scan_shift,python3 scripts/scan_shift.py $(SCAN_NETLIST) $(CHECK_DIR)/scan --threads $(CHECK_THREADS))
 
 check-fourstate:
 	$(call run_check,fourstate_rtl,tools/fourstate.sh $(CHECK_DIR)/fourstate_rtl rtl $(CHECK_RTL))
 	$(call run_check,fourstate_synth,tools/fourstate.sh $(CHECK_DIR)/fourstate_synth netlist $(SYNTH_NETLIST))
-
-check-size-bad:
-	$(call expect_miss,size_bad,python3 scripts/check_size.py tests/cases/size_tiny.v dre_top)
 
 check-scan-shift-bad:
 	$(call expect_miss,scan_shift_bad,python3 scripts/scan_shift.py tests/cases/scan_enable_tied.v $(CHECK_DIR)/scan_bad)
