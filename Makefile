@@ -10,7 +10,7 @@ RTL := $(wildcard rtl/*_pkg.sv) $(filter-out %_pkg.sv,$(wildcard rtl/*.sv))
 endif
 SETTINGS := flow/settings.tcl constraints/dre_top_func.sdc
 
-.PHONY: handoff bench model signoff synth floorplan scan global-place stitch place cts repair global-route detail-route finish timing check-floorplan check-floorplan-bad \
+.PHONY: handoff bench model signoff synth floorplan scan global-place stitch place cts repair global-route detail-route eco finish timing check-floorplan check-floorplan-bad eco-bad \
         flow-checks early equivalence equivalence-final picture ci clean
 
 # FLOW STAGES
@@ -57,9 +57,14 @@ detail-route: global-route
 	@$(STAGE) detail-route "$(BUILD)/9_global_route.odb flow/detail_route.tcl $(SETTINGS)" "$(BUILD)/10_detail_route.odb" \
 	    $(PNR_RUN) flow/detail_route.tcl
 
-finish: detail-route
-	@$(STAGE) finish "$(BUILD)/10_detail_route.odb flow/finish.tcl flow/stream_gds.py $(SETTINGS) constraints/dre_top_shift.sdc" \
-	    "$(BUILD)/final/dre_top.odb $(BUILD)/final/dre_top.def $(BUILD)/final/dre_top.gds" \
+eco: detail-route
+	@$(STAGE) eco "$(BUILD)/10_detail_route.odb flow/eco.tcl flow/extract.tcl $(SETTINGS) constraints/dre_top_shift.sdc" "$(BUILD)/11_eco.odb" \
+	    $(PNR_RUN) flow/eco.tcl
+	@grep -E "^ECO: " $(BUILD)/logs/eco.log
+
+finish: eco
+	@$(STAGE) finish "$(BUILD)/11_eco.odb flow/finish.tcl flow/extract.tcl flow/stream_gds.py $(SETTINGS) constraints/dre_top_shift.sdc" \
+	    "$(BUILD)/final/dre_top.odb $(BUILD)/final/dre_top.def $(BUILD)/final/dre_top.gds $(BUILD)/final/dre_top_SS.spef" \
 	    $(PNR_RUN) flow/finish.tcl
 
 timing: place
@@ -80,6 +85,18 @@ check-floorplan-bad: floorplan
 	    $(PNR_RUN) scripts/check_floorplan.tcl > $(BUILD)/logs/check-floorplan-bad.log 2>&1; then \
 	    echo "the check passed a floorplan with rows in the keep-out"; exit 1; fi
 	@grep -E "^(MISS|CHECK)" $(BUILD)/logs/check-floorplan-bad.log
+
+# The ECO must find the hold misses of a routed database that lost sixteen
+# hold buffers, mend them, and route clean. It writes to $(BUILD)/eco_bad and
+# leaves the flow's 11_eco alone.
+eco-bad: detail-route
+	@mkdir -p $(BUILD)/eco_bad
+	@ECO_DAMAGE=tests/cases/hold_buffers_removed.tcl ECO_DIR=$(BUILD)/eco_bad $(PNR_RUN) flow/eco.tcl \
+	    > $(BUILD)/eco_bad/eco.log 2>&1 || { tail -n 20 $(BUILD)/eco_bad/eco.log; echo "eco-bad: the ECO failed, log in $(BUILD)/eco_bad/eco.log"; exit 1; }
+	@grep -E "^(DAMAGE|ECO: |ECO miss|ECO left)" $(BUILD)/eco_bad/eco.log
+	@grep -q "^ECO: repairing" $(BUILD)/eco_bad/eco.log || { echo "eco-bad: the ECO found no misses"; exit 1; }
+	@grep -q "^ECO: router DRC after the ECO, 0 markers" $(BUILD)/eco_bad/eco.log || { echo "eco-bad: no clean route after the ECO"; exit 1; }
+	@grep -q "^ECO: no misses left" $(BUILD)/eco_bad/eco.log || { echo "eco-bad: misses are left after the ECO"; exit 1; }
 
 flow-checks: place
 	STAGE=6_detail_place MODE=func $(PNR_RUN) flow/check_design.tcl

@@ -14,13 +14,8 @@ set_clock_uncertainty -hold 10 [all_clocks]
 # Functional mode keeps every clock mux on its functional clock.
 set_case_analysis 0 [get_ports scan_mode]
 
-# scan_en is left free while the block is built, so that the scan paths
-# (Q to SI) are timed at the functional clocks and get their hold repair
-# there. Sign-off's func mode holds it at 0, as the tester does.
-if {[info exists ::SIGNOFF_MODE] || [info exists ::env(SIGNOFF_MODE)]} {
-    # scan_en low in sign-off's func mode
-    set_case_analysis 0 [get_ports scan_en]
-}
+# The tester holds scan_en low in functional mode.
+set_case_analysis 0 [get_ports scan_en]
 
 # DERATES
 set_timing_derate -early 0.95 -cell_delay

@@ -2,6 +2,7 @@ source flow/settings.tcl
 # The port budgets follow the tree, so the constraints are read here as
 # before it and again, with the tree built, in the repair stage.
 load_stage_corners 6_detail_place constraints/dre_top_func.sdc 0
+release_scan_enable
 unset_dont_use [concat $clock_buffers $clock_delay_buffer]
 
 set block [ord::get_db_block]
@@ -273,7 +274,7 @@ foreach {group pins offset} $offset_plan {
         $iterm connect $trunk
         insert_buffer -buffer_cell $clock_root_buffer -load_pins [get_pins $pin] \
             -location [centre_of $iterm] -buffer_name ${group}_branch -net_name ${group}_clock
-        dict set offset_targets $pin [list $group $offset]
+        dict set offset_targets $pin [list $group [expr {$offset - $offset_route_allowance}]]
     }
 }
 set tap_inputs [dict values $tap_entries]
@@ -304,9 +305,25 @@ dict for {pin entry} $offset_targets {
             -buffer_name ${group}_delay -net_name ${group}_clock
         estimate_parasitics -placement
     }
+
+    # TRIM
+    set last [[driver_of [[sta::sta_to_db_pin [get_pins $pin]] getNet]] getInst]
+    set best ""
+    foreach cell $offset_trim_buffers {
+        $last swapMaster [[ord::get_db] findMaster $cell]
+        estimate_parasitics -placement
+        set miss [expr {abs([arrival $pin slow] - $target)}]
+        if {$best eq "" || $miss < $best_miss} {
+            set best $cell
+            set best_miss $miss
+        }
+    }
+    $last swapMaster [[ord::get_db] findMaster $best]
+    estimate_parasitics -placement
+    puts [format "CTS offset trim: %s takes %s, %.1f ps from its aim" [$last getName] $best $best_miss]
     set achieved [expr {[arrival $pin slow] - $reference}]
-    lappend offset_report [format "%-8s %-36s plan %6.1f ps  achieved %6.1f ps  (channel mean %.1f ps)" \
-        $group $pin $offset $achieved $reference]
+    lappend offset_report [format "%-8s %-36s plan %6.1f ps  aim %6.1f ps  achieved %6.1f ps  (channel mean %.1f ps)" \
+        $group $pin [expr {$offset + $offset_route_allowance}] $offset $achieved $reference]
     puts "CTS offset [lindex $offset_report end]"
     if {abs($achieved - $offset) > 15} { error "offset of $pin missed by more than 15 ps" }
 }

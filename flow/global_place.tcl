@@ -1,5 +1,6 @@
 source flow/settings.tcl
 load_stage 3_scan
+release_scan_enable
 set_global_routing_layer_adjustment $signal_layers 0.25
 
 set block [ord::get_db_block]

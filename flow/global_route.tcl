@@ -1,5 +1,6 @@
 source flow/settings.tcl
 load_stage_corners 8_repair
+release_scan_enable
 set_propagated_clock [all_clocks]
 unset_dont_use {*_ASAP7_75t_SL}
 set_global_routing_layer_adjustment $signal_layers 0.25

@@ -2,6 +2,7 @@ source flow/settings.tcl
 # The constraints are read with the tree built, so that the port budgets
 # count from each clock's mean arrival.
 load_stage_corners 7_cts
+release_scan_enable
 set_propagated_clock [all_clocks]
 unset_dont_use {*_ASAP7_75t_SL}
 

@@ -75,7 +75,16 @@ set clock_balance_tolerance 6.0  ;# ps, between the trunk taps and between the t
 set offset_plan {
     q_read {u_ch0.u_queue.u_rf.u_macro/rclk u_ch1.u_queue.u_rf.u_macro/rclk} -100
 }
-set offset_tolerance 8.0
+# The tree is built on estimated wires. On the routed layout of run 008 both
+# offsets came out later than the tree stage's estimate (by 4.3 and 6.8 ps),
+# so the tree aims that much earlier than the plan. Moving the taps and
+# adding delay buffers are coarse steps (a delay buffer adds 25 ps or more at
+# SS), so the buffer next to each pin then takes the size that lands closest
+# to its aim.
+set offset_route_allowance 5.5
+set offset_tolerance 12.0
+set offset_trim_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx10_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
+    BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 
 # REPAIR
 set slvt_share_limit 0.35
@@ -109,13 +118,16 @@ proc read_timing_libraries {} {
 # SS and hold at FF. The macros have only one view, which serves both.
 set fast_libs [lmap lib $slow_libs { string map {_SS_ _FF_} $lib }]
 
+# An empty sdc reads no constraints: a stage that extracts reads them after
+# the SPEF, since the port budgets count from clock arrivals that the
+# parasitics move.
 proc load_stage_corners {name {sdc constraints/dre_top_func.sdc} {tree_built 1}} {
     define_corners slow fast
     foreach lib [concat $::slow_libs $::macro_libs] { read_liberty -corner slow $lib }
     foreach lib [concat $::fast_libs $::macro_libs] { read_liberty -corner fast $lib }
     read_db $::build_dir/$name.odb
     set ::clock_tree_built $tree_built
-    read_sdc $sdc
+    if {$sdc ne ""} { read_sdc $sdc }
     source $::platform_dir/setRC.tcl
     set_wire_rc -clock -layer M5
     set_dont_use $::dont_use_placement
@@ -129,6 +141,14 @@ proc load_stage {name {sdc constraints/dre_top_func.sdc}} {
     source $::platform_dir/setRC.tcl
     set_dont_use $::dont_use_placement
     set_routing_layers -signal $::signal_layers -clock $::clock_layers
+}
+
+# The functional constraints hold scan_en at 0, as signed off. The stages
+# that place and repair release it, so that the scan paths (Q to SI) get
+# their hold repair at the full margin on the functional trees too, ahead of
+# the shift-mode pass at three quarters of it.
+proc release_scan_enable {} {
+    unset_case_analysis [get_ports scan_en]
 }
 
 proc pass_through {inst} {
@@ -194,28 +214,54 @@ proc reset_synchronizer_flops {} {
     dict keys $found
 }
 
-# Worst and total slack of each capture clock, setup and hold.
+# Worst and total slack of each path group (each capture clock, and the
+# groups of set_max_delay, recovery and removal, and clock gating), setup
+# and hold.
 proc report_clock_slack {file} {
     set report [open $file w]
-    foreach clock [all_clocks] {
-        set name [get_name $clock]
+    foreach group [sta::path_group_names] {
+        if {$group eq "unconstrained"} continue
+        set name [string map {" " _} $group]
         foreach {check delay} {setup max hold min} {
             set worst 1e30
             set total 0.0
             set count 0
-            foreach path [find_timing_paths -path_group $name -path_delay $delay -sort_by_slack -group_path_count 1000000 -endpoint_path_count 1] {
+            foreach path [find_timing_paths -path_group [list $group] -path_delay $delay -sort_by_slack -group_path_count 1000000 -endpoint_path_count 1] {
                 set slack [get_property $path slack]
                 set worst [expr {min($worst, $slack)}]
                 if {$slack < 0} { set total [expr {$total + $slack}] }
                 incr count
             }
-            set line [format "%-10s %-6s endpoints %6d  worst %9.1f ps  TNS %11.1f ps" $name $check $count \
-                [expr {$count ? $worst : 0.0}] $total]
+            if {!$count} continue
+            set line [format "%-13s %-6s endpoints %6d  worst %9.1f ps  TNS %11.1f ps" $name $check $count $worst $total]
             puts "SLACK $line"
             puts $report $line
         }
     }
     close $report
+}
+
+# EXTRACTION
+# The layout is extracted by OpenROAD's extractor in a session of its own,
+# from the given DEF or from one of the design as it stands. The router's
+# own extraction read 11% more wire capacitance than the sign-off's on the
+# same layout and rules, and the worst setup path 7 ps slower. The kit has
+# one set of rules, which serves every corner, so the SPEF is written once
+# and copied for each corner's name. It reaches the timer only through
+# read_spef.
+proc load_extraction {dir {def ""}} {
+    file mkdir $dir
+    if {$def eq ""} {
+        set def $dir/dre_top.def
+        write_def $def
+    }
+    exec env EXTRACT_DEF=$def EXTRACT_SPEF=$dir/dre_top_SS.spef \
+        openroad -threads 1 -no_splash -exit flow/extract.tcl > $dir/extract.log 2>@ stderr
+    if {![file exists $dir/dre_top_SS.spef]} { error "no SPEF from the extraction, see $dir/extract.log" }
+    file copy -force $dir/dre_top_SS.spef $dir/dre_top_TT.spef
+    file copy -force $dir/dre_top_SS.spef $dir/dre_top_FF.spef
+    read_spef -corner slow $dir/dre_top_SS.spef
+    read_spef -corner fast $dir/dre_top_FF.spef
 }
 
 proc save_stage {name} {

@@ -12,10 +12,9 @@ SYNTH_NETLIST ?= build/flow/synth/dre_top.v
 SCAN_NETLIST ?= build/flow/final/dre_top.v
 
 LAYOUT_RUN = $(OPENROAD) -threads $(CHECK_THREADS) -no_splash -exit
-# The sign-off command's parasitics of each corner, where a whole run has left
-# them (make signoff runs the command first), unless CLOCK_SPEF names one.
-SIGNOFF_PARASITICS ?= build/signoff/dre_top/parasitics
-spef_for = $(if $(CLOCK_SPEF),$(CLOCK_SPEF),$(wildcard $(SIGNOFF_PARASITICS)/$(1).spef))
+# The flow's extraction of each corner, unless CLOCK_SPEF names another SPEF.
+FLOW_PARASITICS ?= build/flow/final
+spef_for = $(if $(CLOCK_SPEF),$(CLOCK_SPEF),$(FLOW_PARASITICS)/dre_top_$(1).spef)
 TIMING_RUN = env CHECK_DEF=$(CLOCK_DB).def CHECK_SPEF=$(call spef_for,SS) $(LAYOUT_RUN)
 
 .PHONY: own-checks own-checks-bad check-slvt check-clock check-offsets check-hold-buffers \

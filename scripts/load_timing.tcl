@@ -38,8 +38,6 @@ read_def $def_file
 if {[info exists ::env(CHECK_DAMAGE)] && $::env(CHECK_DAMAGE) ne ""} { source $::env(CHECK_DAMAGE) }
 
 # CONSTRAINTS
-# The mode is read as sign-off reads it, with scan_en held in func mode.
-set ::SIGNOFF_MODE $mode
 read_sdc constraints/dre_top_$mode.sdc
 set_propagated_clock [all_clocks]
 
@@ -54,13 +52,10 @@ if {$mode eq "shift"} {
 }
 
 # PARASITICS
-# A given SPEF wins, normally the sign-off command's own extraction of the
-# same corner, so that these figures rest on the parasitics that the command
-# times with; one older than the layout is refused. Otherwise a routed design
-# is extracted here and a placed one estimated. The two extractions differ: on
-# the layout of run 005 this one read clk_core sinks about 70 ps earlier.
-# Clock wires are estimated on the lowest of the clock layers, where the
-# router puts them, not at the platform's generic clock value.
+# A routed design is timed on a SPEF, normally the flow's own extraction of
+# the corner; one older than the layout is refused. A placed design is
+# estimated, with clock wires on the lowest clock layer, where the router
+# puts them.
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer [lindex [split $clock_layers -] 0]
 set routed_nets 0
@@ -68,6 +63,10 @@ foreach net [[ord::get_db_block] getNets] {
     if {[$net getWire] ne "NULL"} { incr routed_nets }
 }
 if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
+    if {![file readable $::env(CHECK_SPEF)]} {
+        puts "ERROR $::env(CHECK_SPEF) cannot be read"
+        exit 2
+    }
     if {[file mtime $::env(CHECK_SPEF)] < [file mtime $def_file]} {
         puts "ERROR $::env(CHECK_SPEF) is older than [file tail $def_file]"
         exit 1
@@ -75,8 +74,8 @@ if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
     read_spef $::env(CHECK_SPEF)
     set parasitics "SPEF $::env(CHECK_SPEF)"
 } elseif {$routed_nets > 0} {
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    set parasitics "extracted ($routed_nets routed nets)"
+    puts "ERROR the layout is routed and no SPEF is given"
+    exit 2
 } else {
     estimate_parasitics -placement
     set parasitics "estimated from placement"
