@@ -122,13 +122,35 @@ equivalence-final: finish
 	@tail -n 5 $(BUILD)/logs/equivalence-final.log
 
 # HAND-OFF VIEWS
-# GDS, abstract LEF, netlist and SPEF of the routed block, a Liberty view for
-# each corner (one session each, so no corner borrows another's delays), and
-# the constraints of both modes as the timer resolves them.
+# Routed database, GDS, abstract LEF and netlists of the routed block, a
+# Liberty view and SPEF for each corner (one session each, so no corner
+# borrows another's delays), and the constraints of both modes as the timer
+# resolves them.
 handoff: finish
-	for corner in SS TT FF; do CORNER=$$corner $(PNR_RUN) flow/handoff.tcl > $(BUILD)/logs/handoff_$$corner.log 2>&1 || exit 1; done
-	for mode in func shift; do MODE=$$mode $(PNR_RUN) flow/write_constraints.tcl > $(BUILD)/logs/handoff_$$mode.log 2>&1 || exit 1; done
-	ls -l $(BUILD)/handoff
+	@for corner in SS TT FF; do CORNER=$$corner $(PNR_RUN) flow/handoff.tcl > $(BUILD)/logs/handoff_$$corner.log 2>&1 \
+	    || { grep -E '^(MISS|ABSTRACT)' $(BUILD)/logs/handoff_$$corner.log; tail -n 5 $(BUILD)/logs/handoff_$$corner.log; exit 1; }; done
+	@for mode in func shift; do MODE=$$mode $(PNR_RUN) flow/write_constraints.tcl > $(BUILD)/logs/handoff_$$mode.log 2>&1 \
+	    || { grep -E '^(MISS|SDC)' $(BUILD)/logs/handoff_$$mode.log; tail -n 5 $(BUILD)/logs/handoff_$$mode.log; exit 1; }; done
+	@grep -hE '^(VIEW|NETLIST|PIN|OBS|ABSTRACT|SDC)' $(BUILD)/logs/handoff_SS.log $(BUILD)/logs/handoff_TT.log \
+	    $(BUILD)/logs/handoff_FF.log $(BUILD)/logs/handoff_func.log $(BUILD)/logs/handoff_shift.log
+	@ls -l $(BUILD)/handoff
+
+.PHONY: compare-views compare-views-bad
+
+# Each Liberty view against flat timing of the routed block at its corner.
+compare-views: handoff
+	env SESSION="$(PNR_RUN)" tclsh scripts/compare_views.tcl
+
+# The comparison must fail on a view written with ideal clocks.
+compare-views-bad: finish
+	@mkdir -p build/compare_views/bad
+	CORNER=TT HANDOFF_DIR=build/compare_views/bad HANDOFF_DAMAGE=tests/cases/view_ideal_clocks.tcl \
+	    $(PNR_RUN) flow/handoff.tcl > build/compare_views/bad/handoff_TT.log 2>&1
+	@if env SESSION="$(PNR_RUN)" VIEW_DIR=build/compare_views/bad COMPARE_DIR=build/compare_views/bad CORNERS=TT \
+	    tclsh scripts/compare_views.tcl > build/compare_views/bad/compare.log 2>&1; then \
+	    echo "the comparison passed a view with ideal clocks"; exit 1; fi
+	@cat build/compare_views/bad/compare.log
+	@grep -q ' FAIL$$' build/compare_views/bad/compare.log || { echo "the comparison failed without a row over the tolerance"; exit 1; }
 
 # SIMULATION AND MODEL CHECKS
 bench:
