@@ -154,3 +154,32 @@ Second review
      - serious
      - every reset is synchronized on assertion as well as release; ``tready`` is a clk_fab register
      - ``packet_reset``, ``reset_apb``
+
+Reset link model
+----------------
+
+The reset link model (Model checks, "Reset link model") was run after the RTL froze, on the link
+between clk_core and pclk. It found one failing case, outside the specified clocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - pclk faster than clk_core. A core reset whose copy on clk_core overlaps the tail of an APB
+       reset restarts the core side of ``u_link_p`` at phase 01 while the pclk side still returns
+       its echo of the core's previous 01. The core side takes it as the answer, runs for one cycle
+       and sends a snapshot toggle that the pclk side captures after the core has cleared it, so
+       every later status and counter read comes from the wrong slice. The surviving mutant that
+       holds the core reset asserted on the pclk side reaches a port only under the same condition.
+     - minor
+     - none in the RTL. A reset link needs the clock of its side a to be at least as fast as the
+       clock of its side b, and clk_core runs at eight times pclk and 1.6 times clk_fab.
+     - reset link model, which passes with a clk_core edge between any two pclk edges and fails
+       without
+

@@ -240,8 +240,11 @@ words, so it takes four clk_core cycles on DFI.
 Clocks and resets
 -----------------
 
-The three functional clocks are asynchronous to each other. In scan mode each of them is replaced
-by ``scan_clk`` at its root.
+The three functional clocks are asynchronous to each other, but clk_core must run at least as fast
+as ``clk_fab`` and ``pclk``. The reset handshakes below rely on it: with ``pclk`` faster than
+clk_core, a core reset that overlaps the end of an APB reset can leave the status snapshot one slice
+out of step (Model checks, "Reset link model"). In scan mode each clock is replaced by ``scan_clk``
+at its root.
 
 Each reset is taken into every clock domain that it affects through a two-flop synchronizer, for
 assertion and release alike, so every flop outside the synchronizers is reset synchronously and a

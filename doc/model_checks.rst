@@ -1,15 +1,16 @@
-Model checks of the replay and refresh rules
-============================================
+Model checks
+============
 
 The scheduler replays each queue in order, inserts refresh, start-sequence and re-open commands
 between trace commands, and drives a DRAM that accepts only legal commands. We checked these rules
-with two Murphi models before the scheduler and refresh RTL were written. Both run in Rumur
-(Debian package ``rumur``), with the verifier compiled by gcc at ``-O2 -mcx16`` and run on four
-threads.
+with two Murphi models before the scheduler and refresh RTL were written. A third model, of the
+reset link between clk_core and pclk, was written after the RTL froze and is described in its own
+section below. All three run in Rumur (Debian package ``rumur``), with the verifier compiled by gcc
+at ``-O2 -mcx16`` and run on four threads.
 
 .. code-block:: sh
 
-   make model              # calls model/run.sh: both models must pass
+   make model              # calls model/run.sh: every model must pass
    model/run.sh RULE ...   # the same with each named rule set false: a model must fail
 
 ``model/run.sh`` builds in ``build/model``, stops any run at five minutes, and prints the state
@@ -288,3 +289,205 @@ says otherwise, the limits are the ones of the target part and tREFI is at its n
        ACT bank 1, ACT bank 0, RD bank 0, WR bank 1 at gap 0.
      - Each first part issues exactly L cycles after the last part of the command that gates it,
        never one cycle earlier.
+
+Reset link model
+----------------
+
+The reset link model (``model/reset_link.m``) follows ``u_link_p`` of ``dre_top``, the reset
+link between clk_core (side a) and pclk (side b), edge by edge. It was written after the RTL froze,
+to decide whether the mutant of the core reset as seen on pclk that the testbench does not catch can
+reach a port (Parapet-DRE testbench, "Surviving mutants").
+
+- Each rule is one rising edge of clk_core or pclk, in any order. By default a pclk edge needs a
+  clk_core edge since the last pclk edge (``CORE_NOT_SLOWER``), which the specified clocks meet with
+  eight clk_core edges. Without it the clocks take any ratio.
+- ``core_rst_n`` and ``presetn`` fall at any time and rise after at least two edges of their own
+  clock. Each passes the two flops of its ``dre_reset_sync`` in both domains (``u_rst_core``,
+  ``u_rst_p_at_core``, ``u_rst_p``, ``u_rst_core_at_p``), so assertion is delayed as well as release.
+- Both sides of ``dre_reset_link`` are modelled register for register: phase, echo, flush, clear,
+  cleared, and the two-flop synchronizer of the far phase and echo.
+- Two crossings that the link clears are modelled with their synchronizers: the Start toggle
+  (``command_request`` bit 0 and ``command_ack`` bit 0, with the APB side's busy rule, its refusal
+  while ``STATUS.core_reset`` is set and its three-cycle ``settle`` count), and the status snapshot
+  toggle with both slice counters and the data register. The snapshot has 2 slices instead of 13,
+  and its data is the slice number.
+- Software may write Start at any pclk edge once ``presetn`` has acted.
+- At power-up both resets are low and have not yet passed the synchronizers, and the link registers
+  of both sides (phase, echo, clear, cleared) start from any of their 4,096 values. The end registers
+  start from their clear values.
+- ``FAR_RESET_RELEASES`` set false holds the far reset of the pclk side asserted, as the surviving
+  mutant does. With ``UNITS`` set to 2 the model runs the link as written and the mutated link side by
+  side from the same resets and clock edges, and a path on which the link as written fails is not
+  followed further. ``COMPARE`` then also requires both to flush in the same cycles.
+
+Properties
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Property
+     - How it is checked
+   * - no false Start
+     - the core takes a Start only if one was written since the last one it took, checked once
+       the core reset has acted
+   * - no lost Start
+     - a Start accepted while the link was idle and no reset was active is cleared by neither end
+       unless a reset follows
+   * - busy
+     - a Start is accepted only after the last one was taken or dropped
+   * - snapshot order
+     - every slice that the APB side captures is the one that the core sent, so no toggle left by a
+       clear is taken as traffic
+   * - idle
+     - 16 rounds of both clocks after the last reset activity (a reset input or synchronizer flop
+       low), both sides are idle (no flush or clear, even phases, echoes and synchronizers settled)
+       and ``settle`` is 0
+
+A round is counted when both clocks have had an edge. 16 is the least bound that passes, and 15
+fails. A Start that is accepted while a reset is active or the link is still busy may be dropped by
+that reset, as the interface specification allows for a Start in flight.
+
+Results
+~~~~~~~
+
+``make model`` runs the first two rows. The others are runs with constants changed by hand or with
+``model/run.sh NAME``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - States
+     - Rules fired
+     - Time
+     - Result
+   * - as written
+     - 75,094,591
+     - 192,905,057
+     - 211 to 234 s
+     - pass
+   * - ``FAR_RESET_RELEASES`` false (the mutant)
+     - 14,310,064
+     - 38,905,216
+     - 36 s
+     - pass
+   * - ``CLEAR_AFTER_ECHO`` false
+     - 9,858,593
+     - 23,995,641
+     - 26 s
+     - fails, snapshot slice out of step
+   * - ``STEP_ON_RESET`` false
+     - 19,846,944
+     - 51,020,151
+     - 52 s
+     - pass
+   * - ``CORE_NOT_SLOWER`` false
+     - 32,078,990
+     - 93,016,098
+     - 102 s
+     - fails, snapshot slice out of step
+   * - ``UNITS`` 2, ``CORE_NOT_SLOWER`` false, both sides starting at 01 and 00
+     - 78,770,714
+     - 189,735,962
+     - 316 s
+     - the mutant fails (snapshot slice out of step) on a path where the link as written holds
+   * - ``UNITS`` 2, ``COMPARE`` true, both sides starting at 01 and 00
+     - 304,209
+     - 586,049
+     - 1 s
+     - the two flush in different cycles
+
+``CLEAR_AFTER_ECHO`` false lets a side clear its end as soon as it requests. A core reset right
+after the first round then clears the snapshot toggle while the APB side still runs, and the APB
+side captures the jump as a slice. ``STEP_ON_RESET`` false restarts a side at 01 on every reset of
+its own and keeps its echo, and passes for the reason given below. ``model/run.sh
+CLEAR_AFTER_ECHO`` fails as it should, and ``model/run.sh STEP_ON_RESET`` reports that no model
+failed.
+
+The two counterexamples below were replayed edge by edge in the simulator on ``dre_reset_link``, the
+four ``dre_reset_sync`` and ``dre_regs``, wired as in ``dre_top``. Every modelled register matched
+the RTL at every edge, and the RTL took the stale snapshot toggle at the same edge as the model.
+
+Findings
+~~~~~~~~
+
+With a clk_core edge between any two pclk edges, no reset sequence and no power-up contents break a
+property, whether the far reset of the pclk side works or is stuck asserted. The far reset only
+chooses how the pclk side enters a reset of its own. When both domains are in reset it restarts at
+phase 01 with echo 00, and otherwise it steps to the next odd phase and keeps its echo. The core side
+takes any new phase as a request, so both start the same round. The restart is unsafe only when 01
+equals an echo of an earlier round that is still crossing. While clk_core is not the slower clock,
+the core's echo of the pclk side's last withdrawal arrives before a second APB reset can end and
+let the pclk side withdraw again, so no old echo is left to match.
+
+What the mutant does change is the cycle in which the flush ends where both resets overlap. At
+power-up with ``core_rst_n`` released first, the pclk side of the link as written sees the core
+reset end and starts to clear its end in the last cycle of ``presetn``, but the mutated side stays in
+its restart state, with clear low, until ``presetn`` has ended, one ``pclk`` cycle later. With the testbench's clock phases and
+reset times at power-up (``core_rst_n`` released 2.3 ns before ``presetn``), a simulation of the same
+three modules gives these edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal falls at
+     - link as written
+     - far reset stuck asserted
+   * - clk_core side flush (``core_p_flush``)
+     - 81.25 ns
+     - 91.25 ns
+   * - pclk side flush (``p_flush``)
+     - 92.9 ns
+     - 102.9 ns
+   * - ``STATUS.core_reset``
+     - 122.9 ns
+     - 132.9 ns
+
+APB resets alone of 2 and 3 pclk cycles and core resets alone of 2 and 20 clk_core cycles give the
+same edges in both. The interface specification gives no cycle count for the flush, so no check at
+a port can tell the two apart, and the testbench gets no new run.
+
+If pclk can outrun clk_core, the mutant does reach a port. The shortest sequence that the product
+run found, from both sides at 01 and 00:
+
+1. After power-up ``core_rst_n`` rises first. The pclk side echoes the core's request 01, the core
+   withdraws, and the pclk side, restarted at 01 as ``presetn`` rises, gets the core's echo 01 and
+   withdraws too.
+2. Three pclk cycles after ``presetn`` rose, a second APB reset of two pclk cycles arrives while
+   clk_core is slower than pclk.
+3. The stuck far reset restarts the pclk side at 01, while the core's echo 01 of the first round is
+   still in the pclk side's synchronizer. The pclk side takes it as the answer to its new request,
+   withdraws and ends its flush within five pclk edges that see no clk_core edge.
+4. Meanwhile the core side saw the pclk side idle for one cycle and sent a snapshot toggle, which it
+   clears only after the pclk side has stopped flushing. The pclk side captures the stale toggle, so
+   its slice count runs one ahead of the core's, and every later read of ``STATUS``, ``ERRORS`` and
+   the counters returns another slice's value until the next reset.
+
+In the link as written the second APB reset steps the pclk side to 10, which matches no echo in
+flight, so its flush lasts until the core has cleared its end and answered 10.
+
+The link as written fails at such clock ratios too. From both sides at 01 and 00 the shortest
+sequence has 33 clock edges and one more pulse of each reset after the power-up reset (21,238,940
+states, 70 s). Each side
+decides that both domains are in reset from its own synchronizers. A core reset whose copy on
+clk_core overlaps the tail of an APB reset restarts the core side at 01, while the pclk side, which
+does not see the overlap, still returns its echo of the core's previous 01. The core side takes it
+as the answer, runs for one cycle and sends a snapshot toggle, and the pclk side captures it after
+the core has cleared it. So the reset link needs the clock of side a to be at least as fast as the
+clock of side b. Both links meet this: clk_core runs at eight times pclk (``u_link_p``) and 1.6
+times clk_fab (``u_link_fab``).
+
+What the reset link model leaves out
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- ``u_link_fab`` and its FIFO pointer ends. It is the same module with clk_fab as side b, but the
+  model has no pointer ends.
+- The Stop, Apply, Clear and pattern toggles of ``u_link_p``, which the link clears as it clears the
+  Start toggle, and APB reads.
+- A synchronizer flop that resolves a metastable sample either way. Every synchronizer passes its
+  input after exactly two edges. The phase and echo codes are Gray, so only one bit of each is ever
+  in transit.
+- Arbitrary power-up contents of the end registers and synchronizers. The end registers start from
+  their clear values, and the properties are checked only after each domain's reset has acted.
+- ``scan_mode``, which holds every synchronizer output inactive.

@@ -301,11 +301,42 @@ Not checked
   the bench does not choose when a refresh issues.
 - How soon a Start or Stop acts: the bench knows only that the core has taken it once its busy bit
   reads clear.
-- The edge on which the mismatch FIFO's register file writes: its inputs are stable for the whole
-  ``clk_core`` cycle, so the other edge changes no port in simulation.
-- The handshake code from which the ``pclk`` end of the APB reset link restarts after ``presetn``
-  alone: the core end sees any new request code, so no port changes unless a second reset falls in
-  the two ``pclk`` cycles in which the old code's echo is still crossing. The ``reset_apb`` run
-  steps a second reset across that time without a failure.
+- The edge on which the mismatch FIFO's register file writes, and whether the APB side of the reset
+  link sees the core reset. Both are surviving mutants, described below.
 - ``tmon_hot`` and ``CONTROL`` changes are checked through the refresh rate, not cycle by cycle.
 - Scan mode: ``scan_mode`` stays 0 in every run.
+
+Surviving mutants
+-----------------
+
+The sign-off's mutation check draws 30 mutants over all modules and 20 more in control logic. The
+runs catch 29 of the first and 19 of the second. The two that survive change no port that the
+specification defines.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Why no run fails
+   * - ``wclk`` of ``u_mismatch.u_rf.u_macro`` inverted (``dre_rf_32x46``)
+     - Equivalent in zero-delay simulation. The write enable, address and data of the register
+       file (``write``, ``write_count`` and the waiting event in ``dre_mismatch``) come from flops
+       on the rising edge of clk_core through logic without delay, so they hold for the whole cycle.
+       The falling edge writes the same word to the same address half a cycle earlier. The clk_fab
+       side reads a slot only after the write pointer that the next rising edge advances has passed
+       its synchronizer, so it never sees the earlier write, and the slot being written is never
+       the one being read. Only static timing tells the two apart, because the write path would
+       get half a cycle.
+   * - ``u_rst_core_at_p.held_n`` stuck at 0, so the pclk side of ``u_link_p`` always sees the core
+       reset asserted
+     - The pclk side then restarts its handshake at phase 01 with echo 00 on every APB reset,
+       instead of stepping to the next odd phase and keeping its echo when the core is not in reset.
+       The core side takes either as a new request. The reset link model (Model checks, "Reset link
+       model") shows that with a clk_core edge between any two pclk edges no reset sequence or
+       power-up state leads to a false, lost or doubled Start or a stale snapshot slice, with this
+       input working or stuck. The mutant only moves the end of the flush where both resets
+       overlap. At the testbench's power-up, where ``core_rst_n`` rises 2.3 ns before ``presetn``,
+       ``STATUS.core_reset`` clears one ``pclk`` cycle later, and the specification gives no cycle
+       for this. A port changes only when pclk outruns clk_core, where the link as written can fail
+       as well, so no run is added.
+
