@@ -135,7 +135,7 @@ handoff: finish
 	    $(BUILD)/logs/handoff_FF.log $(BUILD)/logs/handoff_func.log $(BUILD)/logs/handoff_shift.log
 	@ls -l $(BUILD)/handoff
 
-.PHONY: compare-views compare-views-bad
+.PHONY: compare-views compare-views-bad latency
 
 # Each Liberty view against flat timing of the routed block at its corner.
 compare-views: handoff
@@ -170,3 +170,12 @@ ci:
 
 clean:
 	rm -rf $(BUILD)
+
+# Clock arrival at the port registers and the latest sink of each clock, at
+# SS, TT and FF, one corner a session, for the integration notes.
+latency: finish
+	@for corner in SS TT FF; do \
+	    LATENCY_DEF=$(BUILD)/final/dre_top.def LATENCY_SPEF=$(BUILD)/final/dre_top_$$corner.spef LATENCY_CORNER=$$corner \
+	    LATENCY_OUT=$(BUILD)/reports/latency_$$corner.txt openroad -threads 2 -no_splash -exit scripts/report_latency.tcl \
+	    > $(BUILD)/logs/latency_$$corner.log 2>&1 || { tail -n 5 $(BUILD)/logs/latency_$$corner.log; exit 1; }; \
+	    grep -q '^PASS' $(BUILD)/logs/latency_$$corner.log || exit 1; cat $(BUILD)/reports/latency_$$corner.txt; done

@@ -92,10 +92,11 @@ First review
      - first synthesis and the floorplan's utilization report (runs/)
    * - R11
      - DFI registers on two band trees meet the 80 ps skew target but lie 37.5 ps from their mean,
-       beyond the 30 ps that sign-off allows at port registers.
+       beyond the plan's 30 ps for port registers. The plan misread the sign-off's bar, which on
+       ASAP7 is 5% of the period or 30 ps; its clocks check passes in both modes.
      - serious
      - DFI registers of both channels on one trunk node beside the ``clk_core`` port
-     - own clock script (port-register spread) and sign-off's clocks check, after the tree
+     - sign-off's clocks check, after the tree
    * - R12
      - The offset table credited the queue read with 100 ps while its capture registers were early
        too, and credited the issue loop, which no offset shortens.

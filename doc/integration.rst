@@ -7,26 +7,31 @@ registers are specified in the interface specification; the plan gives the floor
 Views
 -----
 
-``make handoff`` builds every view of the routed block into ``build/flow/handoff``:
+``make handoff`` builds every view from the routed database after the ECO stage, into
+``build/flow/handoff``. ``make compare-views`` holds each Liberty view to flat timing of the routed
+block at its corner (run 009 has the table).
 
 .. list-table::
    :header-rows: 1
 
    * - View
      - File
-   * - layout
-     - ``dre_top.gds`` (the SRAM macros are empty cells of the kit's abstract)
-   * - abstract
+   * - routed database and layout
+     - ``dre_top.odb``, ``dre_top.def``, ``dre_top.gds`` (the SRAM macros are empty cells of the
+       kit's abstract)
+   * - abstract, every used layer blocked over the die (the keep-out included on M1 to M4)
      - ``dre_top.lef``
-   * - timing, one per corner
+   * - timing, one session a corner, no port drivers
      - ``dre_top_SS.lib``, ``dre_top_TT.lib``, ``dre_top_FF.lib``
-   * - netlist and parasitics
-     - ``dre_top.v``, ``dre_top.spef``
-   * - constraints, resolved by the timer after the clock tree
-     - ``dre_top_func.sdc``, ``dre_top_shift.sdc``
+   * - netlist without and with physical cells
+     - ``dre_top.v``, ``dre_top_physical.v``
+   * - parasitics of each corner (the kit has one set of rules, so the three are equal)
+     - ``dre_top_SS.spef``, ``dre_top_TT.spef``, ``dre_top_FF.spef``
+   * - constraints resolved by the timer after the clock tree, reading no other file
+     - ``dre_top_func.sdc`` (``scan_en`` held at 0), ``dre_top_shift.sdc``
 
 The source constraints are ``constraints/dre_top_func.sdc`` and ``constraints/dre_top_shift.sdc``.
-They take their port budgets from the mean clock arrival at the block's port registers, through the
+They take their port budgets from the mean clock arrival at the block's registers, through the
 sign-off command's ``at_mean_arrival``, so the port delays count from the clock that the registers
 actually see.
 
@@ -34,13 +39,41 @@ Clocks
 ------
 
 - ``clk_core`` is the PHY's DFI clock (CK/2, 800 MHz) and enters on the east edge between the two
-  DFI groups. Its insertion delay is held to 350 ps at every sink at SS, so that the PHY can
-  balance its own DFI registers against the block's. The DFI registers of both channels hang on one
-  tap beside the port, within 30 ps of their mean arrival at SS and FF.
+  DFI groups. ``clk_fab`` (500 MHz) and ``pclk`` (100 MHz) enter on the west edge. The three are
+  asynchronous to each other, and clk_core must run at least as fast as the other two.
 - The DFI ports carry 450 ps of input and output delay each, because the PHY abuts the east edge.
-- ``clk_fab`` (500 MHz) and ``pclk`` (100 MHz) are asynchronous to ``clk_core`` and to each other.
   The streams have 1.0 ns and APB 5 ns outside the block.
 - ``scan_clk`` replaces all three at their roots when ``scan_mode`` is 1.
+
+The PHY balances its DFI registers against the arrivals below. They are from run 009, midway between
+the early and late arrival (so without the 5% OCV derate), one corner a session
+(``make latency``). The port registers are those that a port of the group reaches, or that reach
+one, through logic only. The port budgets count from the mean over all registers of the clock,
+which is 265.7 ps for clk_core at SS and 170.7 ps at FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock, registers
+     - SS min / mean / max
+     - TT min / mean / max
+     - FF min / mean / max
+   * - ``clk_core``, 300 DFI port registers
+     - 238.1 / 245.8 / 256.0 ps
+     - 174.1 / 181.6 / 190.3 ps
+     - 139.2 / 146.5 / 154.3 ps
+   * - ``clk_fab``, 141 AXI4-Stream port registers
+     - 113.7 / 114.9 / 115.7 ps
+     - 86.1 / 87.6 / 88.3 ps
+     - 70.9 / 72.6 / 73.3 ps
+   * - ``pclk``, 293 APB port registers
+     - 173.2 / 177.1 / 180.2 ps
+     - 130.2 / 132.7 / 134.7 ps
+     - 105.0 / 107.8 / 110.2 ps
+
+The latest sink of each clock (late arrival, with the derate) is 305.4 ps at SS, 235.7 ps at TT and
+197.9 ps at FF for clk_core (a pattern or queue macro clock pin), 149.3, 118.0 and 101.0 ps for
+clk_fab (an ingest register file's ``wclk``), and 197.6, 146.5 and 118.6 ps for pclk.
 
 Scheduled offsets
 -----------------
@@ -50,15 +83,21 @@ Scheduled offsets
 
    * - Group
      - Sinks
-     - Planned
-     - Achieved (SS)
+     - Planned (SS)
+     - Achieved SS / FF
      - Reason
    * - ``q_read``
      - ``rclk`` of ``u_ch0.u_queue.u_rf.u_macro`` and ``u_ch1.u_queue.u_rf.u_macro``
      - -100 ps
-     - -94.6 ps and -89.8 ps on the routed layout, timed on the sign-off's parasitics
+     - -102.3 and -100.9 ps / -61.2 and -61.0 ps
      - the queue macro's read and the head decode share one cycle; the early edge also gives the
        register file's read inputs their hold
+
+Each offset is the pin's arrival midway between early and late less the mean of its channel's
+registers (265.7 ps at SS, 170.7 ps at FF over both channels), on the final layout of run 009. Each
+pin hangs on the clk_core trunk through a branch buffer of its own (BUFx16f for channel 0, BUFx12f
+for channel 1), so its insertion delay is 180 to 190 ps at SS against 266 ps for the registers. The
+offset scales with the corner, since it is a difference of buffer delays.
 
 Resets and start-up
 -------------------
@@ -73,24 +112,105 @@ Resets and start-up
   the trace on ``s_axis`` and write ``COMMAND.start``. Refresh runs from the moment a channel is
   ready.
 
+Each reset alone, as the interface specification states it (Clocks and resets):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clears
+     - Keeps
+   * - ``core_rst_n``
+     - all clk_core state, both ends of the ingest and mismatch FIFOs and of every pclk handshake;
+       a command pair already started completes, then ``cs`` and ``cke`` are 0, and read data is
+       ignored for 64 cycles after the reset
+     - pattern memory contents, the APB staging registers and ``CONTROL``, the ``m_axis`` output
+       register
+   * - ``fab_rst_n``
+     - all clk_fab state, both ends of the two FIFOs, the unpacker's delta state; waiting mismatch
+       events are lost
+     - the records already in the command queues, all clk_core and pclk state
+   * - ``presetn``
+     - all pclk state (staging limits, ``CONTROL``, pattern address and data, the status snapshot)
+       and both ends of every pclk handshake
+     - all clk_core state: limits in use, replay, counters
+
+``s_axis_tready`` is low while the ingest link flushes and ``apb_pready`` while ``presetn`` is low.
+Since ``CONTROL`` is on the APB side, software must write the hot bit and the monitor enable again
+after ``presetn``.
+
 Floorplan and power
 -------------------
 
-- Die 120.96 x 181.44 um, DFI on the east edge, streams and APB on the west edge, scan on the
-  north edge and ``tmon_hot`` on the south edge just west of the keep-out.
+Die 120.96 x 181.44 um (21,947 um2). Pins by edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins, in order
+     - Layer
+   * - east
+     - ``dfi0_*`` (top), ``clk_core``, ``dfi1_*``, all from 35 um up
+     - M4
+   * - west
+     - ``s_axis_*``, ``clk_fab``, ``fab_rst_n``, ``pclk``, ``presetn``, ``apb_*``, ``m_axis_*``
+       (top to bottom)
+     - M4
+   * - north
+     - ``scan_in[*]``, ``scan_clk``, ``scan_mode``, ``scan_en``, ``core_rst_n``, ``scan_out[*]``
+     - M5
+   * - south
+     - ``tmon_hot``, 2 um west of the keep-out
+     - M5
+
 - The 30 x 30 um keep-out at the southeast corner is left for the die's thermal and process
   monitor: no cells and no M1 to M4 shapes inside it. Only the block's M5 and higher grid crosses
   it.
-- Signals use M1 to M7. The supply pins are the block's M9 straps; M8 and M9 carry only power.
-- The block's static drop is measured with its M9 pins held at the supply, at SS with each 256x64
-  macro at 3 mW and each other macro at 2 mW. Because the drops of the levels add, the chip grid
-  must keep its own drop to these pins within the chip's budget less the block's figure in the
-  README.
+- Signals use M2 to M7. The supply grid runs M1 and M2 rails, M3 to M6 straps (M5 dense over the
+  macros), an M7 pair over the west macro column, M8 straps and the M9 straps that are the block's
+  VDD and VSS pins (doc/floorplan.rst gives pitches and widths).
+- Static drop at SS with the workload's power and the M9 pins held at the supply: VDD 1.13%
+  (7.1 mV) and VSS 1.34% (8.4 mV), both worst at the mismatch register file, against 2%. It assumes
+  3 mW for each 256x64 pattern memory and 2 mW for each other macro, which have no power views.
+  The chip grid must keep its own drop to these pins within the chip's budget less these figures.
+- Power on the workload (``test=workload``, all clocks at their periods, SS): 54.4 mW, of which
+  40.3 mW is the macros' assumed power, 4.7 mW the clock network and 1.2 mW leakage.
 
 Scan
 ----
 
-Sixteen chains, each within one clock domain, run from ``scan_in[i]`` to ``scan_out[i]``. ASAP7's
-scan flop has only an inverted output, so a chain may invert; the stitching report in
-``build/flow`` gives each chain's length and polarity. In function mode ``scan_mode`` and
-``scan_en`` must be 0.
+Sixteen chains run from ``scan_in[i]`` to ``scan_out[i]``, each within one clock domain and one
+offset group. ASAP7's scan flop has only an inverted output, so a chain may invert.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Domain
+     - Flops each
+   * - 0
+     - clk_fab
+     - 182
+   * - 2
+     - clk_core, queue head group
+     - 134
+   * - 4
+     - pclk
+     - 784
+   * - 1, 3, 5 to 15
+     - clk_core
+     - 897 to 921
+
+The chains hold 12,791 flops. The two flops of each of the seven reset synchronizers keep their
+plain cells and stay off the chains, since ``scan_mode`` holds their outputs inactive. The tester holds ``scan_mode`` at 1,
+which puts ``scan_clk`` at the root of all three clock trees and holds the resets and clock gates
+inactive, raises ``scan_en`` to shift and lowers it to capture, and runs ``scan_clk`` at 100 MHz.
+In function mode ``scan_mode`` and ``scan_en`` must be 0.
+
+Estimates
+---------
+
+The SRAM macros have typical Liberty views only and no power view. Timing through them is derated
+by 10% and marked as an estimate by the sign-off, and the macro power above is an assumption, so
+the IR drop and the power figures are estimates too.

@@ -238,7 +238,7 @@ watchdog of 300 us of simulated time.
      - random run
 
 The plan review findings R9 to R11 concern the floorplan and the clock tree and have no bench run;
-their checks are the floorplan check, the synthesis count and the port-register spread script.
+their checks are the floorplan check and the sign-off's size and clocks checks.
 
 The runs take about 6.5 s together on the development machine.
 

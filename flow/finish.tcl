@@ -29,9 +29,10 @@ report_clock_slack $build_dir/reports/11_final_func.txt
 report_design_area
 
 # CLOCK ARRIVALS
-# At each corner: the latest and mean late clk_core arrival at the register
-# clock pins, and each scheduled offset as the own checks measure it (midway
-# between early and late, against the mean of the channel's registers).
+# At each corner: the latest late clk_core arrival at the register clock
+# pins, the mean arrival midway between early and late (as the sign-off
+# reports its sinks), and each scheduled offset as the own checks measure it
+# (midway, against the mean of the channel's registers).
 proc arrivals {pin corner} {
     with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
     if {![regexp {\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} { error "no rising arrival at $pin" }
@@ -54,10 +55,10 @@ foreach corner {slow fast} {
     foreach pin $registers {
         lassign [arrivals $pin $corner] early late
         set latest [expr {max($latest, $late)}]
-        set sum [expr {$sum + $late}]
+        set sum [expr {$sum + ($early + $late) / 2.0}]
         dict lappend middle [lindex [split $pin .] 0]_$corner [expr {($early + $late) / 2.0}]
     }
-    puts $report [format "clk_core %-4s registers %d  late arrival mean %.1f ps  latest %.1f ps" \
+    puts $report [format "clk_core %-4s registers %d  midway arrival mean %.1f ps  latest late arrival %.1f ps" \
         $corner [llength $registers] [expr {$sum / [llength $registers]}] $latest]
     foreach pin $offset_pins {
         set values [dict get $middle [lindex [split $pin .] 0]_$corner]

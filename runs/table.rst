@@ -112,3 +112,27 @@ sign-off. Area is the design area that the flow reports, less the 2,537 um2 of m
      - 0
      - 0 deck markers
      - 9,228
+   * - 008 offsets aimed earlier, delay-buffer trim (trial)
+     - GDS
+     - +146.3
+     - 0
+     - +13.8
+     - 
+     - 0 router markers
+     - 
+   * - 008 flow against sign-off
+     - GDS
+     - +168.9
+     - 0
+     - +16.3 (shift, FF)
+     - 2 tracks
+     - 0 router markers
+     - 9,327
+   * - 008 flow against sign-off, sign-off
+     - sign-off (SIGNOFF PASS)
+     - +168.9
+     - 0
+     - +15.7 (shift, FF)
+     - 
+     - 0 deck markers
+     - 9,211
