@@ -94,10 +94,23 @@ Scheduled offsets
        register file's read inputs their hold
 
 Each offset is the pin's arrival midway between early and late less the mean of its channel's
-registers (265.7 ps at SS, 170.7 ps at FF over both channels), on the final layout of run 009. Each
-pin hangs on the clk_core trunk through a branch buffer of its own (BUFx16f for channel 0, BUFx12f
-for channel 1), so its insertion delay is 180 to 190 ps at SS against 266 ps for the registers. The
-offset scales with the corner, since it is a difference of buffer delays.
+registers, on the final layout of run 009. Each pin hangs on the clk_core trunk through a branch
+buffer of its own (BUFx16f for channel 0, BUFx12f for channel 1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sink
+     - Insertion SS / FF
+     - Channel registers' mean SS / FF
+   * - ``u_ch0.u_queue.u_rf.u_macro/rclk``
+     - 162.7 / 107.8 ps
+     - 265.0 / 169.1 ps
+   * - ``u_ch1.u_queue.u_rf.u_macro/rclk``
+     - 166.2 / 111.0 ps
+     - 267.1 / 172.0 ps
+
+The offset scales with the corner, since it is a difference of buffer delays.
 
 Resets and start-up
 -------------------

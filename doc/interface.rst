@@ -893,4 +893,5 @@ Limits on use
   covers exactly this: a word waits at most 30 cycles.
 - Every clock runs while any reset is low; each reset stays low for at least two cycles of its own
   clock.
+- clk_core runs at least as fast as ``clk_fab`` and ``pclk``.
 - Pattern words are written only while the replay is stopped.

@@ -2,16 +2,16 @@ name,figure,value
 dre_top,bench_ca_cmds_per_kcycle,2000
 dre_top,bench_cycles,22191
 dre_top,bench_dfi_mbytes_per_s,12800
-dre_top,cell_area_um2,9228.34
+dre_top,cell_area_um2,9211.29
 dre_top,core_area_um2,21298.5
 dre_top,die_area_um2,21947
 dre_top,excepted_endpoints,1644
 dre_top,exceptions,28
-dre_top,hold_slack_ns,0.016764
+dre_top,hold_slack_ns,0.015744
 dre_top,max_delays_ns,2.25
 dre_top,period_ns,1.25
-dre_top,power_mw,54.3739
-dre_top,setup_slack_ns,0.182113
+dre_top,power_mw,54.3685
+dre_top,setup_slack_ns,0.168918
 dre_top,synth_cells,51132
 dre_top,timed_endpoints,52790
-dre_top,wire_length_um,321488
+dre_top,wire_length_um,321836

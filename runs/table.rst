@@ -136,3 +136,19 @@ sign-off. Area is the design area that the flow reports, less the 2,537 um2 of m
      - 
      - 0 deck markers
      - 9,211
+   * - 009 closing run, clean checkout
+     - GDS
+     - +168.9
+     - 0
+     - +16.3 (shift, FF)
+     - 2 tracks
+     - 0 router markers
+     - 9,327
+   * - 009 closing run, sign-off, record and release
+     - sign-off (SIGNOFF PASS)
+     - +168.9
+     - 0
+     - +15.7 (shift, FF)
+     - 
+     - 0 deck markers
+     - 9,211

@@ -1,0 +1,75 @@
+Release 1.0
+===========
+
+Release 1.0 of Parapet-DRE is ``dre_top`` at commit ``a2cba0c``: the LPDDR4X traffic replay
+engine, one flat block on ASAP7 at 800 MHz with 51,132 synthesized cells and seven SRAM macros. The
+RTL has been frozen since ``c69973e``. From a clean checkout with an empty build folder, ``make
+signoff``, ``make handoff`` and the sign-off command's release run gave SIGNOFF PASS with nothing
+pending, and every own check passed (run 009).
+
+What the release holds
+----------------------
+
+- RTL (``rtl/``), the self-checking testbench and its reference model (``tb/``, ``model/``), and
+  the Murphi model checks.
+- Constraints by mode (``constraints/``), the flow from synthesis through the ECO stage to GDS
+  (``flow/``, ``tools/``), the sign-off configuration (``signoff/``) and the own checks
+  (``scripts/``, ``tests/cases/``).
+- The hand-off views that ``make handoff`` builds from the routed database after the ECO stage:
+  database, DEF and GDS, abstract LEF, Liberty and SPEF at SS, TT and FF, the netlist with and
+  without physical cells, and the resolved SDC of both modes (``doc/integration.rst``, Views).
+- The specification, plan, floorplan, integration notes, design review, model checks and testbench
+  notes (``doc/``), and the run records (``runs/``).
+
+Runs behind it
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it settled
+   * - 007
+     - the first whole sign-off with SIGNOFF PASS, on the layout of run 005
+   * - 008
+     - the flow's extraction and timing agree with the sign-off's, the offsets are aimed again
+       and the ECO stage is added
+   * - 009
+     - the closing run from a clean checkout: flow, ECO stage, hand-off, whole sign-off, release
+       bars and the record in ``runs/signoff.csv``
+
+What was checked
+----------------
+
+- The sign-off command: 29 checks passed, 5 not applicable (no frozen view, no antenna rules in
+  the kit, no rebuilt view, no hardened level, no listed fault), under its release bars.
+- Own checks, each seen to fail on a bad input (``make own-checks-bad``, ``make eco-bad``, ``make
+  compare-views-bad``, ``make check-floorplan-bad``): SLVT share, clk_core insertion and skew, the
+  q_read offsets, hold-buffer area, utilization, the floorplan and scan rules, a shift through every
+  scan chain, a four-state reset simulation of the RTL and of the synthesized netlist, the ECO
+  stage, and the Liberty views against flat timing (within 0.4 ps on 18 arcs).
+- Model checks of the replay, refresh and reset-link rules (``make model``), outside CI.
+
+What was not checked
+--------------------
+
+- Nothing is pending in ``signoff/pending``.
+- The SRAM macros have typical timing views and no power views: timing through them, the power and
+  the IR drop are estimates, and their layouts are black boxes for DRC and LVS.
+- The sign-off's DRC deck ran on a sample of 50 of 247 windows, and markers in rules that stock
+  blocks break too are not judged. ASAP7 has no device-level LVS deck.
+- Crossings inside the two register files that take unrelated clocks, and crossings in shift mode,
+  are not searched by the sign-off.
+- Two mutants survive, each with the reason that it changes no port (``doc/testbench.rst``).
+- The three corners' parasitics come from one set of RC rules.
+
+Known limits of the block
+-------------------------
+
+- clk_core must run at least as fast as ``clk_fab`` and ``pclk``, and each reset must stay low for
+  two cycles of its own clock while every clock runs (interface specification, Limits on use).
+- ``WRLAT`` from 4 to 15, ``RDLAT`` from 4 to 24, read data within 32 cycles of its CAS-2, and
+  pattern words written only while the replay is stopped.
+- At power-up all three resets are asserted together; afterwards each may be pulsed alone.
+- The DFI timing assumes that the PHY abuts the east edge (450 ps outside the block each way) and
+  balances its registers against the clk_core arrivals in the integration notes.
