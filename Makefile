@@ -1,5 +1,6 @@
 include tools/tools.mk
 include scripts/checks.mk
+include eco/eco.mk
 
 PYTHON ?= python3
 BUILD := build/flow

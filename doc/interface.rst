@@ -8,8 +8,10 @@ LPDDR4 timing that it depends on has elapsed. Refresh is inserted on tREFI. Writ
 read data come from a pattern memory, and read bursts that differ from their expected data leave as
 mismatch events on ``m_axis``. Control, limits and pattern words are written over APB.
 
-This document gives what is seen at the ports and registers. Everything that the testbench checks is
-stated here once. Commands and timing follow JEDEC LPDDR4 (JESD209-4); its terms (tRCD, tFAW, RL,
+This document gives what is seen at the ports and registers of release 1.1. Everything that the
+testbench checks is stated here once. Release 1.1 adds the quarter refresh rate for the hottest
+temperature range (``CONTROL.hot_rate``); see `Releases`_ for what release 1.0 did.
+Commands and timing follow JEDEC LPDDR4 (JESD209-4); its terms (tRCD, tFAW, RL,
 WL and so on) are used without definition.
 
 Parameters
@@ -299,8 +301,8 @@ What each reset does alone:
      - ``apb_pready`` low while in reset. An access that begins in the first cycle after ``presetn``
        rises completes normally once the reset has passed the synchronizer.
 
-Note that ``CONTROL`` lives on the APB side, so ``presetn`` alone clears the hot bit and the
-monitor enable, and software must write them again.
+Note that ``CONTROL`` lives on the APB side, so ``presetn`` alone clears the hot bit, the monitor
+enable and the hot rate, and software must write them again.
 
 Trace input
 -----------
@@ -645,11 +647,34 @@ Refresh
 -------
 
 Refresh runs on every ready channel, whether the replay is started or stopped. Each channel has one
-interval timer. The effective interval is ``T_REFI`` cycles, or ``T_REFI`` / 2 (rounded down) while
-the die is hot. The die is hot while ``CONTROL.hot`` is set or while both ``CONTROL.follow_monitor``
-and ``tmon_hot`` are high; each of the three passes a synchronizer first. The timer counts cycles since
-the last refresh fell due and raises a due flag when the count is greater than or equal to the
-effective interval, so a change of interval takes effect within the current interval.
+interval timer. The die is hot while ``CONTROL.hot`` is set or while both ``CONTROL.follow_monitor``
+and ``tmon_hot`` are high. The effective interval, rounded down, is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Die
+     - ``CONTROL.hot_rate``
+     - Effective interval
+     - JEDEC LPDDR4 refresh rate (MR4)
+   * - not hot
+     - either
+     - ``T_REFI``
+     - 1x tREFI
+   * - hot
+     - 0
+     - ``T_REFI`` / 2
+     - 0.5x tREFI
+   * - hot
+     - 1
+     - ``T_REFI`` / 4
+     - 0.25x tREFI
+
+Each of ``CONTROL.hot``, ``CONTROL.follow_monitor``, ``CONTROL.hot_rate`` and ``tmon_hot`` passes a
+two-flop synchronizer into clk_core first. The timer counts cycles since the last refresh fell due
+and raises a due flag when the count is greater than or equal to the effective interval, so a change
+of interval takes effect within the current interval. An effective interval of 0 acts as 1: a
+refresh falls due in every cycle.
 
 When a refresh falls due, each enabled rank of the channel gets one refresh, rank 0 first:
 
@@ -667,6 +692,28 @@ issued.
 If a round of refreshes is still pending when the next one falls due, the next round is counted and
 issued after it. Up to 8 rounds may be pending; beyond that the count saturates and the sticky error
 ``refresh_overrun`` is set.
+
+Limit cases of the interval:
+
+- ``T_REFI`` below 4 with the die hot and ``hot_rate`` set gives an interval of 0, and ``T_REFI`` from 4
+  to 7 one of 1. Either way a refresh falls due in every cycle, so rounds pile up at once, the count
+  saturates at 8 and ``refresh_overrun`` is set, as for ``T_REFI`` of 0 or 1 at the other rates.
+- ``hot_rate`` set in mid-interval while hot: if the timer's count has already reached ``T_REFI`` / 4,
+  the refresh falls due as soon as the new bit has passed the synchronizer; otherwise ``T_REFI`` / 4
+  cycles after the last one.
+- ``hot_rate`` cleared in mid-interval while hot: the count goes on, and the next refresh falls due
+  ``T_REFI`` / 2 cycles after the last one (``T_REFI`` if the die is no longer hot).
+- Refresh overrun at the quarter rate follows the same rule as at the other rates: up to 8 rounds
+  pending, then ``refresh_overrun``.
+- ``presetn`` alone while ``hot_rate`` is set clears it together with ``CONTROL.hot`` and
+  ``follow_monitor``, so the die is no longer hot and the interval returns to ``T_REFI`` once the
+  cleared bits have passed the synchronizer.
+- ``core_rst_n`` alone keeps ``CONTROL``: after the reset the timer restarts from 0 and uses the quarter
+  interval again from the first refresh while the die is hot.
+- ``fab_rst_n`` alone changes nothing in refresh or ``CONTROL``.
+- An APB access in the first cycle after any reset ends completes as stated under `Clocks and resets`_.
+  A read of ``CONTROL`` then returns the value written before a core or fabric reset, and 0 after
+  ``presetn``. ``ID`` reads 0x44524522 (with ``RANKS`` = 2) at any time.
 
 Open-row table. For every bank the channel keeps whether it is open and its row, from the ACT, PRE
 and PREA commands that it issued. When a refresh or start sequence precharges an open bank, that bank's
@@ -748,11 +795,11 @@ Addresses are byte addresses on ``apb_paddr``. Unlisted bits read 0 and are igno
    * - 0x000
      - ``ID``
      - RO
-     - 31:8 0x445245, 7:4 version 1, 3:0 ``RANKS``
+     - 31:8 0x445245, 7:4 version 2, 3:0 ``RANKS``
    * - 0x004
      - ``CONTROL``
      - RW
-     - 0 hot, 1 follow_monitor
+     - 0 hot, 1 follow_monitor, 2 hot_rate
    * - 0x008
      - ``COMMAND``
      - WO (reads 0)
@@ -895,3 +942,21 @@ Limits on use
   clock.
 - clk_core runs at least as fast as ``clk_fab`` and ``pclk``.
 - Pattern words are written only while the replay is stopped.
+
+Releases
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - ``ID`` version
+     - Change
+   * - 1.0
+     - 1
+     - first release. ``CONTROL`` has bits 1:0; bit 2 reads 0 and a write to it is ignored. While hot,
+       the effective interval is always ``T_REFI`` / 2.
+   * - 1.1
+     - 2
+     - ``CONTROL.hot_rate`` (bit 2, reset 0) selects ``T_REFI`` / 4 while hot. Made as a functional
+       ECO on the release 1.0 layout; the ports and pin placement are unchanged.
