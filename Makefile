@@ -123,6 +123,7 @@ equivalence-final: finish
 	@tail -n 5 $(BUILD)/logs/equivalence-final.log
 
 # HAND-OFF VIEWS
+# Release 1.0 in build/flow/handoff, then release 1.1 from the ECO database.
 # Routed database, GDS, abstract LEF and netlists of the routed block, a
 # Liberty view and SPEF for each corner (one session each, so no corner
 # borrows another's delays), and the constraints of both modes as the timer
@@ -135,6 +136,7 @@ handoff: finish
 	@grep -hE '^(VIEW|NETLIST|PIN|OBS|ABSTRACT|SDC)' $(BUILD)/logs/handoff_SS.log $(BUILD)/logs/handoff_TT.log \
 	    $(BUILD)/logs/handoff_FF.log $(BUILD)/logs/handoff_func.log $(BUILD)/logs/handoff_shift.log
 	@ls -l $(BUILD)/handoff
+	@$(MAKE) --no-print-directory eco1-handoff
 
 .PHONY: compare-views compare-views-bad latency
 
@@ -160,11 +162,13 @@ bench:
 model:
 	bash model/run.sh
 
-# The whole sign-off: every stage to GDS, the command, then the project's own
-# checks of what the command does not measure.
+# The whole sign-off of release 1.0 and of ECO 1 (release 1.1): every stage
+# to GDS, the command, then the project's own checks of what the command
+# does not measure.
 signoff: finish
 	$(SIGNOFF) run signoff/dre_top.toml -j $(THREADS)
 	$(MAKE) own-checks
+	$(MAKE) eco1-signoff
 
 ci:
 	scripts/ci_flow.sh

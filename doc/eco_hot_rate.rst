@@ -55,8 +55,8 @@ do not rebuild that logic. Its ``T_REFI`` inputs are moved behind a rate select,
    * - quarter select (hot and ``hot_rate``) in both polarities
      - NOR2x1, OR2x2
      - 2
-   * - rate select for ``T_REFI`` bits 0 to 14, and bit 15 with its inverse
-     - AO22x1 (15), NOR2x1, INVx1
+   * - rate select for ``T_REFI`` bits 0 to 14, and bit 15 in both polarities
+     - AO22x1 (15), NOR2x1, OR2x2
      - 17
    * - total
      -

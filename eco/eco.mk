@@ -27,7 +27,7 @@ eco1-synth: eco1-source
 
 eco1-run-dir:
 	@mkdir -p $(ECO1_RUN_DIR)/build $(ECO1_DB)
-	@for name in flow constraints scripts tools; do ln -sfn $(CURDIR)/$$name $(ECO1_RUN_DIR)/$$name; done
+	@for name in flow constraints scripts tools eco; do ln -sfn $(CURDIR)/$$name $(ECO1_RUN_DIR)/$$name; done
 	@ln -sfn $(abspath $(ECO1_DB)) $(ECO1_RUN_DIR)/build/flow
 
 # The netlist change, placed and routed on the release database.
@@ -46,3 +46,70 @@ eco1-finish: eco1-eco
 	@$(STAGE) eco1-finish "$(ECO1_DB)/11_eco.odb flow/finish.tcl flow/extract.tcl flow/stream_gds.py $(SETTINGS) constraints/dre_top_shift.sdc" \
 	    "$(ECO1_DB)/final/dre_top.odb $(ECO1_DB)/final/dre_top.def $(ECO1_DB)/final/dre_top.gds $(ECO1_DB)/final/dre_top_SS.spef" \
 	    $(ECO1_IN_RUN_DIR) flow/finish.tcl
+
+# CHECKS OF THE ECO
+# Worst setup and hold path of each mode, release 1.0 against the ECO, each
+# timed on its own extraction.
+eco1-paths: finish eco1-finish
+	@mkdir -p $(ECO1)/paths
+	@PATHS_DB=$(BUILD)/final/dre_top PATHS_SPEF=$(BUILD)/final PATHS_OUT=$(ECO1)/paths/before.txt PATHS_WHEN=before \
+	    $(PNR_RUN) eco/report_paths.tcl > $(ECO1)/paths/before.log 2>&1 || { tail -n 5 $(ECO1)/paths/before.log; exit 1; }
+	@PATHS_DB=$(ECO1_DB)/final/dre_top PATHS_SPEF=$(ECO1_DB)/final PATHS_OUT=$(ECO1)/paths/after.txt PATHS_WHEN=after \
+	    $(PNR_RUN) eco/report_paths.tcl > $(ECO1)/paths/after.log 2>&1 || { tail -n 5 $(ECO1)/paths/after.log; exit 1; }
+	@cat $(ECO1)/paths/before.txt $(ECO1)/paths/after.txt
+
+eco1-equivalence: eco1-finish eco1-synth
+	@$(STAGE) eco1-equivalence "$(ECO1_DB)/final/dre_top.v $(ECO1)/synth/dre_top.v $(ECO1_RTL) $(EQUIV_SCRIPT)" "" \
+	    $(EQUIV_RUN) $(ECO1_DB)/final/dre_top.v $(ECO1)/synth $(ECO1)/equivalence $(ECO1_RTL)
+	@tail -n 2 $(BUILD)/logs/eco1-equivalence.log
+
+# The same own checks as release 1.0, on the ECO database, its extraction,
+# its netlist and the patched RTL. The ECO keeps the release floorplan, whose
+# utilization the utilization check reads.
+ECO1_CHECKS = CHECK_DIR=$(ECO1)/checks LAYOUT_DB=$(ECO1_DB)/final/dre_top CLOCK_DB=$(ECO1_DB)/final/dre_top \
+    FLOW_PARASITICS=$(ECO1_DB)/final SCAN_NETLIST=$(ECO1_DB)/final/dre_top.v SYNTH_NETLIST=$(ECO1_DB)/final/dre_top.v \
+    CHECK_RTL="$(ECO1_RTL)"
+
+eco1-own-checks: eco1-finish eco1-synth
+	$(MAKE) --no-print-directory own-checks $(ECO1_CHECKS)
+	CHECK_STAGE=placed CHECK_DEF=$(ECO1_DB)/final/dre_top.def $(PNR_RUN) scripts/check_floorplan.tcl \
+	    > $(ECO1)/checks/floorplan.log 2>&1 || { grep -E '^(MISS|ERROR|FAIL)' $(ECO1)/checks/floorplan.log; exit 1; }
+	@grep -E '^(FIGURE|MISS|PASS|FAIL)' $(ECO1)/checks/floorplan.log
+
+# The patched testbench must fail on the release 1.0 RTL.
+eco1-bench-release: eco1-source
+	sh eco/bench_on_release.sh
+
+eco1-signoff: eco1-finish eco1-synth
+	$(SIGNOFF) run signoff/dre_top_eco1.toml -j $(THREADS)
+	$(MAKE) --no-print-directory eco1-equivalence eco1-own-checks eco1-paths
+
+# HAND-OFF VIEWS OF RELEASE 1.1
+# The release scripts, run in the folder that sees the ECO database as
+# build/flow; the views land in build/eco1/flow/handoff.
+eco1-handoff: eco1-finish
+	@for corner in SS TT FF; do (cd $(ECO1_RUN_DIR) && CORNER=$$corner $(PNR_RUN) flow/handoff.tcl) > $(ECO1)/handoff_$$corner.log 2>&1 \
+	    || { grep -E '^(MISS|ABSTRACT)' $(ECO1)/handoff_$$corner.log; tail -n 5 $(ECO1)/handoff_$$corner.log; exit 1; }; done
+	@for mode in func shift; do (cd $(ECO1_RUN_DIR) && MODE=$$mode $(PNR_RUN) flow/write_constraints.tcl) > $(ECO1)/handoff_$$mode.log 2>&1 \
+	    || { grep -E '^(MISS|SDC)' $(ECO1)/handoff_$$mode.log; tail -n 5 $(ECO1)/handoff_$$mode.log; exit 1; }; done
+	@grep -hE '^(VIEW|NETLIST|PIN|OBS|ABSTRACT|SDC)' $(ECO1)/handoff_SS.log $(ECO1)/handoff_TT.log \
+	    $(ECO1)/handoff_FF.log $(ECO1)/handoff_func.log $(ECO1)/handoff_shift.log
+	@ls -l $(ECO1_DB)/handoff
+
+eco1-compare-views: eco1-handoff
+	cd $(ECO1_RUN_DIR) && env SESSION="$(PNR_RUN)" tclsh scripts/compare_views.tcl
+
+eco1-latency: eco1-finish
+	@for corner in SS TT FF; do \
+	    LATENCY_DEF=$(ECO1_DB)/final/dre_top.def LATENCY_SPEF=$(ECO1_DB)/final/dre_top_$$corner.spef LATENCY_CORNER=$$corner \
+	    LATENCY_OUT=$(ECO1)/latency_$$corner.txt openroad -threads 2 -no_splash -exit scripts/report_latency.tcl \
+	    > $(ECO1)/latency_$$corner.log 2>&1 || { tail -n 5 $(ECO1)/latency_$$corner.log; exit 1; }; \
+	    grep -q '^PASS' $(ECO1)/latency_$$corner.log || exit 1; cat $(ECO1)/latency_$$corner.txt; done
+
+# The routed block, and a close view of the ECO's cells, drawn offscreen.
+eco1-picture: eco1-finish
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO1_DB)/final/dre_top.def PICTURE=$(ECO1_DB)/final/dre_top.png \
+	    openroad -threads 1 -no_splash -exit flow/picture.tcl > $(ECO1)/picture.log 2>&1
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(ECO1_DB)/final/dre_top.def PICTURE_DIR=$(ECO1_DB)/final \
+	    PICTURE_LOG=$(BUILD)/logs/eco1-change.log openroad -gui -threads 1 -no_splash -exit eco/picture_cells.tcl > $(ECO1)/picture_cells.log 2>&1
+	@ls -l $(ECO1_DB)/final/*.png

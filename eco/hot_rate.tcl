@@ -164,7 +164,7 @@ foreach iterm [$reset_level getITerms] {
 }
 if {$write_data2 eq ""} { error "no reset-qualified write data bit 2" }
 
-set bit2_name [string map {{[1]} {[2]}} [$bit1 getName]]
+set bit2_name [string map {{\[1\]} {\[2\]}} [$bit1 getName]]
 set hot_rate_n [add_net u_regs.hot_rate_n]
 set hot_rate [add_net u_regs.hot_rate]
 set hot_rate_next [add_net u_regs.hot_rate_next]
@@ -200,28 +200,36 @@ set old_data4 [pin_net [read_data_bit 4] D]
 set old_data5 [pin_net [read_data_bit 5] D]
 
 set control_read [add_net u_regs.control_read_hot_rate]
-gate AND4x1_ASAP7_75t_R u_regs.control_read_hot_rate $control_read \
+gate AND4x1_ASAP7_75t_R u_regs.hot_rate_read_select $control_read \
     [list A $reset_level B $read_turn C $is_control D $hot_rate]
 set read_data2 [add_net u_regs.read_data2_hot_rate]
-gate OR2x2_ASAP7_75t_R u_regs.read_data2_hot_rate $read_data2 [list A $old_data2 B $control_read]
+gate OR2x2_ASAP7_75t_R u_regs.read_data2_merge $read_data2 [list A $old_data2 B $control_read]
 connect [read_data_bit 2] D $read_data2
 
 foreach {name bits} {high {11 10 9 8} middle {7 6 5 4}} {
     set net [add_net u_regs.address_${name}_set]
     set inputs {}
     foreach pin {A B C D} bit $bits { lappend inputs $pin [port_net "apb_paddr\[$bit\]"] }
-    gate OR4x1_ASAP7_75t_R u_regs.address_${name}_set $net $inputs
+    gate OR4x1_ASAP7_75t_R u_regs.address_${name}_or $net $inputs
     set address_$name $net
 }
-set id_miss [add_net u_regs.id_miss]
-gate OR4x1_ASAP7_75t_R u_regs.id_miss $id_miss \
+set id_decode [add_net u_regs.id_decode]
+gate OR4x1_ASAP7_75t_R u_regs.id_decode_or $id_decode \
     [list A $address_high B $address_middle C [port_net {apb_paddr[3]}] D [port_net {apb_paddr[2]}]]
+
+# In shift mode the address can change at the scan clock's edge, and the
+# decode is a short path to the read data register: two buffers keep its
+# hold time (10 ps short at SS without them).
+set id_delay [add_net u_regs.id_decode_delay]
+gate BUFx2_ASAP7_75t_R u_regs.id_decode_hold1 $id_delay [list A $id_decode]
+set id_miss [add_net u_regs.id_miss]
+gate BUFx2_ASAP7_75t_R u_regs.id_decode_hold2 $id_miss [list A $id_delay]
 set id_select [add_net u_regs.id_select]
-gate INVx1_ASAP7_75t_R u_regs.id_select $id_select [list A $id_miss]
+gate INVx1_ASAP7_75t_R u_regs.id_select_inv $id_select [list A $id_miss]
 set read_data4 [add_net u_regs.read_data4_version]
-gate AND2x2_ASAP7_75t_R u_regs.read_data4_version $read_data4 [list A $old_data4 B $id_miss]
+gate AND2x2_ASAP7_75t_R u_regs.read_data4_clear $read_data4 [list A $old_data4 B $id_miss]
 set read_data5 [add_net u_regs.read_data5_version]
-gate AO21x1_ASAP7_75t_R u_regs.read_data5_version $read_data5 [list A1 $old_data4 A2 $id_select B $old_data5]
+gate AO21x1_ASAP7_75t_R u_regs.read_data5_set $read_data5 [list A1 $old_data4 A2 $id_select B $old_data5]
 connect [read_data_bit 4] D $read_data4
 connect [read_data_bit 5] D $read_data5
 
@@ -232,9 +240,9 @@ set view2 [cell {u_regs.u_core.u_sync_hot.q[2]$_DFF_P_}]
 set stage_n [add_net u_regs.u_core.u_sync_hot.stage3_n]
 set stage_level [add_net u_regs.u_core.u_sync_hot.stage3]
 set view_n [add_net u_regs.u_core.hot_rate_view_n]
-set stage3 [gate SDFHx1_ASAP7_75t_R [string map {{[2]} {[3]}} [$stage2 getName]] $stage_n [list D $hot_rate]]
+set stage3 [gate SDFHx1_ASAP7_75t_R [string map {{\[2\]} {\[3\]}} [$stage2 getName]] $stage_n [list D $hot_rate]]
 gate INVx1_ASAP7_75t_R u_regs.u_core.u_sync_hot.stage3_level $stage_level [list A $stage_n]
-set view3 [gate SDFHx1_ASAP7_75t_R [string map {{[2]} {[3]}} [$view2 getName]] $view_n [list D $stage_level]]
+set view3 [gate SDFHx1_ASAP7_75t_R [string map {{\[2\]} {\[3\]}} [$view2 getName]] $view_n [list D $stage_level]]
 chain_after $stage3 $view2
 chain_after $view3 $stage3
 connect $stage3 CLK [pin_net $stage2 CLK]
@@ -247,8 +255,8 @@ connect $stage3 CLK [pin_net $stage2 CLK]
 set hot_n [pin_net [cell {u_regs.u_core.hot$_DFF_P_}] QN]
 set quarter [add_net refresh_quarter]
 set quarter_n [add_net refresh_quarter_n]
-gate NOR2x1_ASAP7_75t_R refresh_quarter $quarter [list A $hot_n B $view_n]
-gate OR2x2_ASAP7_75t_R refresh_quarter_n $quarter_n [list A $hot_n B $view_n]
+gate NOR2x1_ASAP7_75t_R refresh_quarter_nor $quarter [list A $hot_n B $view_n]
+gate OR2x2_ASAP7_75t_R refresh_quarter_or $quarter_n [list A $hot_n B $view_n]
 
 for {set bit 0} {$bit < 16} {incr bit} {
     set limit [cell "u_regs.u_core.limits\\\[[expr {15 + $bit}]\\\]\$_DFFE_PP_"]
@@ -280,23 +288,25 @@ for {set bit 0} {$bit < 16} {incr bit} {
 for {set bit 0} {$bit < 16} {incr bit} {
     if {$bit < 15} {
         set selected_n [add_net refresh_interval_n_$bit]
-        gate AO22x1_ASAP7_75t_R refresh_interval_n_$bit $selected_n \
+        gate AO22x1_ASAP7_75t_R refresh_rate_select_$bit $selected_n \
             [list A1 $refi_n([expr {$bit + 1}]) A2 $quarter B1 $refi_n($bit) B2 $quarter_n]
         set selected ""
     } else {
+        # Bit 15 has loads of both polarities, and each gets a gate of its own.
         set selected [add_net refresh_interval_15]
-        gate NOR2x1_ASAP7_75t_R refresh_interval_15 $selected [list A $quarter B $refi_n($bit)]
-        set selected_n ""
+        gate NOR2x1_ASAP7_75t_R refresh_rate_select_15 $selected [list A $quarter B $refi_n($bit)]
+        set selected_n [add_net refresh_interval_n_15]
+        gate OR2x2_ASAP7_75t_R refresh_rate_select_n_15 $selected_n [list A $quarter B $refi_n($bit)]
     }
     foreach load $loads($bit) {
         lassign $load iterm inverted
         if {$inverted && $selected eq ""} {
             set selected [add_net refresh_interval_$bit]
-            gate INVx1_ASAP7_75t_R refresh_interval_$bit $selected [list A $selected_n]
+            gate INVx1_ASAP7_75t_R refresh_rate_inverse_$bit $selected [list A $selected_n]
         }
         if {!$inverted && $selected_n eq ""} {
             set selected_n [add_net refresh_interval_n_$bit]
-            gate INVx1_ASAP7_75t_R refresh_interval_n_$bit $selected_n [list A $selected]
+            gate INVx1_ASAP7_75t_R refresh_rate_inverse_$bit $selected_n [list A $selected]
         }
         connect [$iterm getInst] [[$iterm getMTerm] getName] [expr {$inverted ? $selected : $selected_n}]
         puts "ECO1 interval bit $bit: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] now on [expr {$inverted ? [$selected getName] : [$selected_n getName]}]"
@@ -311,6 +321,11 @@ foreach name [dict keys $touched] {
     foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { incr drivers } else { incr sinks } }
     foreach bterm [$net getBTerms] { if {[$bterm getIoType] eq "INPUT"} { incr drivers } else { incr sinks } }
     if {$drivers != 1 || !$sinks} { error "net $name has $drivers drivers and $sinks loads" }
+}
+
+# A netlist reader takes a cell and a net of one name as a clash.
+foreach inst $added {
+    if {[$block findNet [$inst getName]] ne "NULL"} { error "cell [$inst getName] has the name of a net" }
 }
 
 # PLACEMENT
