@@ -3,13 +3,26 @@ Integration notes
 
 These notes are for the chip team that places ``dre_top`` next to the DDR PHY. The ports and
 registers are specified in the interface specification; the plan gives the floorplan and clocks.
+They describe release 1.1, the functional ECO on release 1.0 that adds ``CONTROL.hot_rate``
+(``doc/eco_hot_rate.rst``). The ports, pin shapes and order, outline and the place of every
+release 1.0 cell are unchanged, and so are the clock trees.
+
+Release 1.1 for software
+------------------------
+
+- ``CONTROL`` bit 2, ``hot_rate``, read-write and reset to 0 by ``presetn``: while the die is hot
+  the refresh interval is ``T_REFI`` / 4 with ``hot_rate`` set and ``T_REFI`` / 2 without, and
+  ``T_REFI`` while the die is not hot.
+- ``ID`` reads 0x44524522: version 2 and ``RANKS`` = 2. Release 1.0 reads 0x44524512, and its
+  ``CONTROL`` bit 2 reads 0.
 
 Views
 -----
 
-``make handoff`` builds every view from the routed database after the ECO stage, into
-``build/flow/handoff``. ``make compare-views`` holds each Liberty view to flat timing of the routed
-block at its corner (run 009 has the table).
+``make handoff`` builds every view of release 1.1 from the ECO database, after its timing ECO
+stage, into ``build/eco1/flow/handoff`` (``make eco1-handoff`` alone), and those of release 1.0
+into ``build/flow/handoff``. ``make eco1-compare-views`` and ``make compare-views`` hold each
+Liberty view to flat timing of the routed block at its corner (runs 010 and 009 have the tables).
 
 .. list-table::
    :header-rows: 1
@@ -210,12 +223,14 @@ offset group. ASAP7's scan flop has only an inverted output, so a chain may inve
      - 134
    * - 4
      - pclk
-     - 784
+     - 785
    * - 1, 3, 5 to 15
      - clk_core
-     - 897 to 921
+     - 897 to 921 (chain 3: 904)
 
-The chains hold 12,791 flops. The two flops of each of the seven reset synchronizers keep their
+The chains hold 12,794 flops. Release 1.1 put ``u_regs.control[2]`` into chain 4 right after
+``u_regs.control[1]``, and ``u_regs.u_core.u_sync_hot.stage[3]`` and ``q[3]`` into chain 3 right
+after ``u_sync_hot.q[2]``. Release 1.0's chains 3 and 4 hold 902 and 784 flops. The two flops of each of the seven reset synchronizers keep their
 plain cells and stay off the chains, since ``scan_mode`` holds their outputs inactive. The tester holds ``scan_mode`` at 1,
 which puts ``scan_clk`` at the root of all three clock trees and holds the resets and clock gates
 inactive, raises ``scan_en`` to shift and lowers it to capture, and runs ``scan_clk`` at 100 MHz.

@@ -49,12 +49,16 @@ eco1-finish: eco1-eco
 
 # CHECKS OF THE ECO
 # Worst setup and hold path of each mode, release 1.0 against the ECO, each
-# timed on its own extraction.
+# timed on its own extraction; for the ECO also the worst paths through its
+# new cells.
+ECO1_NEW_CELLS := refresh_* u_regs.hot_rate_* u_regs.read_data* u_regs.id_* u_regs.address_* \
+    u_regs.control\[2\]* u_regs.u_core.u_sync_hot.*3*
 eco1-paths: finish eco1-finish
 	@mkdir -p $(ECO1)/paths
 	@PATHS_DB=$(BUILD)/final/dre_top PATHS_SPEF=$(BUILD)/final PATHS_OUT=$(ECO1)/paths/before.txt PATHS_WHEN=before \
 	    $(PNR_RUN) eco/report_paths.tcl > $(ECO1)/paths/before.log 2>&1 || { tail -n 5 $(ECO1)/paths/before.log; exit 1; }
 	@PATHS_DB=$(ECO1_DB)/final/dre_top PATHS_SPEF=$(ECO1_DB)/final PATHS_OUT=$(ECO1)/paths/after.txt PATHS_WHEN=after \
+	    PATHS_THROUGH="$(ECO1_NEW_CELLS)" \
 	    $(PNR_RUN) eco/report_paths.tcl > $(ECO1)/paths/after.log 2>&1 || { tail -n 5 $(ECO1)/paths/after.log; exit 1; }
 	@cat $(ECO1)/paths/before.txt $(ECO1)/paths/after.txt
 

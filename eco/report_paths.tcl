@@ -40,12 +40,35 @@ proc worst_paths {mode} {
     return $lines
 }
 
+# With PATHS_THROUGH (patterns of cell names), also the worst paths through
+# the outputs of those cells.
+proc worst_through {mode} {
+    set pins [get_pins -quiet [lmap pattern $::env(PATHS_THROUGH) { string cat $pattern /Y }]]
+    lappend pins {*}[get_pins -quiet [lmap pattern $::env(PATHS_THROUGH) { string cat $pattern /QN }]]
+    if {![llength $pins]} { error "no cell matches PATHS_THROUGH" }
+    set lines {}
+    foreach {check delay scene corner} {setup max slow SS hold min slow SS hold min fast FF} {
+        set path ""
+        foreach candidate [find_timing_paths -through $pins -path_delay $delay -scenes $scene -sort_by_slack -group_path_count 1] {
+            if {$path eq "" || [get_property $candidate slack] < [get_property $path slack]} { set path $candidate }
+        }
+        if {$path eq ""} { error "no $check path through the ECO cells in $mode mode at $corner" }
+        lappend lines [format "%-6s %-5s %-5s %-2s %8.1f ps  %-13s %s -> %s" "$::when*" $mode $check $corner \
+            [get_property $path slack] through_new [get_full_name [get_property $path startpoint]] \
+            [get_full_name [get_property $path endpoint]]]
+    }
+    return $lines
+}
+set through [expr {[info exists ::env(PATHS_THROUGH)] && $::env(PATHS_THROUGH) ne ""}]
+
 read_sdc constraints/dre_top_func.sdc
 set_propagated_clock [all_clocks]
 set lines [worst_paths func]
+if {$through} { lappend lines {*}[worst_through func] }
 read_sdc -mode shift constraints/dre_top_shift.sdc
 set_propagated_clock [all_clocks]
 lappend lines {*}[worst_paths shift]
+if {$through} { lappend lines {*}[worst_through shift] }
 
 set report [open $output w]
 foreach line $lines {
