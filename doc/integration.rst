@@ -58,9 +58,10 @@ Clocks
   The streams have 1.0 ns and APB 5 ns outside the block.
 - ``scan_clk`` replaces all three at their roots when ``scan_mode`` is 1.
 
-The PHY balances its DFI registers against the arrivals below. They are from run 009, midway between
-the early and late arrival (so without the 5% OCV derate), one corner a session
-(``make latency``). The port registers are those that a port of the group reaches, or that reach
+The PHY balances its DFI registers against the arrivals below. They are from run 010 on the ECO
+database, midway between the early and late arrival (so without the 5% OCV derate), one corner a
+session (``make eco1-latency``). They equal release 1.0's (run 009) but for the pclk row, which
+gained ``u_regs.control[2]`` (293 registers then, mean and maximum 0.1 ps lower). The port registers are those that a port of the group reaches, or that reach
 one, through logic only. The port budgets count from the mean over all registers of the clock,
 which is 265.7 ps for clk_core at SS and 170.7 ps at FF.
 
@@ -79,9 +80,9 @@ which is 265.7 ps for clk_core at SS and 170.7 ps at FF.
      - 113.7 / 114.9 / 115.7 ps
      - 86.1 / 87.6 / 88.3 ps
      - 70.9 / 72.6 / 73.3 ps
-   * - ``pclk``, 293 APB port registers
-     - 173.2 / 177.1 / 180.2 ps
-     - 130.2 / 132.7 / 134.7 ps
+   * - ``pclk``, 294 APB port registers
+     - 173.2 / 177.2 / 180.3 ps
+     - 130.3 / 132.7 / 134.8 ps
      - 105.0 / 107.8 / 110.2 ps
 
 The latest sink of each clock (late arrival, with the derate) is 305.4 ps at SS, 235.7 ps at TT and
@@ -107,7 +108,7 @@ Scheduled offsets
        register file's read inputs their hold
 
 Each offset is the pin's arrival midway between early and late less the mean of its channel's
-registers, on the final layout of run 009. Each pin hangs on the clk_core trunk through a branch
+registers, on the final layout of run 010; the ECO did not move them from run 009. Each pin hangs on the clk_core trunk through a branch
 buffer of its own (BUFx16f for channel 0, BUFx12f for channel 1).
 
 .. list-table::

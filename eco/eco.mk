@@ -26,7 +26,7 @@ eco1-synth: eco1-source
 	@tail -n 1 $(ECO1)/synth/units.txt
 
 eco1-run-dir:
-	@mkdir -p $(ECO1_RUN_DIR)/build $(ECO1_DB)
+	@mkdir -p $(ECO1_RUN_DIR)/build $(ECO1_DB)/logs
 	@for name in flow constraints scripts tools eco; do ln -sfn $(CURDIR)/$$name $(ECO1_RUN_DIR)/$$name; done
 	@ln -sfn $(abspath $(ECO1_DB)) $(ECO1_RUN_DIR)/build/flow
 
@@ -91,7 +91,7 @@ eco1-signoff: eco1-finish eco1-synth
 # HAND-OFF VIEWS OF RELEASE 1.1
 # The release scripts, run in the folder that sees the ECO database as
 # build/flow; the views land in build/eco1/flow/handoff.
-eco1-handoff: eco1-finish
+eco1-handoff: eco1-finish eco1-run-dir
 	@for corner in SS TT FF; do (cd $(ECO1_RUN_DIR) && CORNER=$$corner $(PNR_RUN) flow/handoff.tcl) > $(ECO1)/handoff_$$corner.log 2>&1 \
 	    || { grep -E '^(MISS|ABSTRACT)' $(ECO1)/handoff_$$corner.log; tail -n 5 $(ECO1)/handoff_$$corner.log; exit 1; }; done
 	@for mode in func shift; do (cd $(ECO1_RUN_DIR) && MODE=$$mode $(PNR_RUN) flow/write_constraints.tcl) > $(ECO1)/handoff_$$mode.log 2>&1 \
