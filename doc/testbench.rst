@@ -340,3 +340,136 @@ specification defines.
        for this. A port changes only when pclk outruns clk_core, where the link as written can fail
        as well, so no run is added.
 
+Release 1.1
+-----------
+
+Release 1.1 adds ``CONTROL.hot_rate``, which sets the refresh interval to ``T_REFI`` / 4 while the
+die is hot. The release 1.0 testbench and model stay as they are. Their changes are the patches
+``eco/hot_rate_model.patch`` and ``eco/hot_rate_bench.patch``, which ``make eco1-source`` applies
+together with the RTL patch to a copy in ``build/eco1/src``. The ECO's sign-off configuration runs
+the bench on that copy. No run is added.
+
+The model gains the ``ID`` value, a model of ``CONTROL`` (set by the bench's APB writes and cleared
+by ``presetn``) and the effective interval as a function of ``T_REFI``, the hot state and
+``hot_rate``, in which an interval of 0 counts as 1. The bench takes every expected interval from
+it. Exact distances are measured between refreshes of rank 0 while the queue is idle, because
+nothing then holds a refresh up and each one issues a fixed number of cycles after its due flag.
+Where traffic runs, the DRAM-side checker holds every rank to the interval plus or minus 150
+cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Release 1.1 checks
+   * - ``test=refresh``
+     - - With ``T_REFI`` = 1003, so that both divisions round down: refreshes exactly 1,003 cycles
+         apart with ``CONTROL`` at 0 and at 0x4 (``hot_rate`` alone), 501 at 0x1, and 250 at 0x5
+         and at 0x6 with ``tmon_hot`` high, on both channels.
+       - ``hot_rate`` set 350 cycles into a half-rate interval, past ``T_REFI`` / 4: a refresh
+         within 16 cycles of the write, and the next one 250 cycles after it.
+       - ``hot_rate`` cleared, ``hot_rate`` set, and ``hot`` cleared with ``hot_rate`` left set,
+         each written just after a refresh: the next refresh exactly 501, 250 and 1,003 cycles
+         after that one.
+       - ``T_REFI`` of 0 to 4 at the quarter rate with ``T_RFCAB`` of 16: after a Clear at each
+         value, ``refresh_overrun`` is set again on both channels, and every rank is refreshed at
+         least every 24 cycles.
+       - ``T_REFI`` = 1600 and ``T_RFCAB`` = 700, between the quarter and the half interval, with
+         reads on both ranks that re-open their rows between the rounds: no error over five
+         intervals at the half rate, then ``refresh_overrun`` on both channels at the quarter rate.
+         Once the rate and ``T_RFCAB`` are set back, the rounds drain and the traffic completes.
+   * - ``test=registers``
+     - ``CONTROL`` reads 0 after reset, 0x7 after a write of 0xFFFFFFFF, 0 after a write of its
+       complement, and each bit alone. ``ID`` reads 0x44524522. ``STATUS.hot`` stays clear with
+       ``hot_rate`` alone.
+   * - ``test=reset_core``
+     - ``CONTROL`` = 0x5 (hot, ``hot_rate``) from the start, ``T_REFI`` = 1600. A ``CONTROL`` read
+       in the first ``pclk`` cycle after the reset returns 0x5 without ``pslverr``. After the
+       Apply the first refresh comes 400 to 464 cycles after it and the next two exactly 400 apart.
+       Refreshes are now allowed before Start, next to the start sequence.
+   * - ``test=reset_fab``
+     - ``CONTROL`` = 0x5 and ``T_REFI`` = 1600 (it was 0xFFFF). The checker holds every rank to
+       400 plus or minus 150 cycles through the fabric reset. ``CONTROL`` reads 0x5 in the first
+       ``pclk`` cycle after it.
+   * - ``test=reset_apb``
+     - ``CONTROL`` = 0x5 and ``T_REFI`` = 1200 (it was the hot bit with 1000): 300 plus or minus
+       150 cycles while running. After ``presetn``, ``ID`` is read in the first ``pclk`` cycle,
+       ``CONTROL`` reads 0 and refresh returns to 1,200 plus or minus 150. ``CONTROL`` is also
+       written 0x5 before the ``presetn`` while stopped and before each of the ten pairs, and reads
+       0 in the first ``pclk`` cycle after each.
+   * - ``test=restart``
+     - the window at the hot rate comes from the model (400 cycles, as before)
+
+The twelve runs simulate 345,000 cycles together, against 283,000 for release 1.0. Run back to
+back on the development machine they take about 10.5 s, against about 9 s.
+
+On release 1.0
+~~~~~~~~~~~~~~
+
+``eco/bench_on_release.sh`` (``make eco1-bench-release``) builds the patched testbench and model
+with the release 1.0 RTL, runs ``test=refresh`` and ``test=registers`` past their first error,
+and exits 0 only if a run fails. Both runs fail:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Failures (first of each kind)
+   * - ``test=refresh``
+     - ``ch0 CONTROL 0x5: refresh interval: 501 cycles, expected exactly 250``;
+       ``ch0 CONTROL 0x6 with tmon_hot: refresh interval: 501 cycles, expected exactly 250``;
+       ``ch0 hot_rate set 350 cycles into the interval, written in cycles 33423 to 33439: refresh
+       at 33574``; ``ch1 hot_rate set early in the interval: 501 cycles, expected exactly 250``;
+       ``ERRORS 0x0000, expected 0x1010`` (no overrun at the quarter rate); 17 errors in all
+   * - ``test=registers``
+     - ``ID reads 0x44524512, expected 0x44524522``; ``CONTROL reads 0x00000003, expected
+       0x00000007``; ``CONTROL bit 2 alone reads 0x00000000, expected 0x00000004``
+
+Given the release 1.1 RTL instead (``sh eco/bench_on_release.sh build/eco1/src/rtl``), the script
+reports that no run failed and exits 1.
+
+Coverage and mutants
+~~~~~~~~~~~~~~~~~~~~
+
+On the patched copy the sign-off's checks give:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Bar
+   * - line coverage
+     - 99.8% (1,021 of 1,023)
+     - 90%
+   * - branch coverage
+     - 98.9% (462 of 467)
+     - 90%
+   * - mutants over all modules
+     - 29 of 30 caught
+     - 26
+   * - mutants in control logic
+     - 19 of 20 caught
+     - 14
+
+The two survivors are those of release 1.0 (see `Surviving mutants`_). No drawn mutant falls in the
+new logic, so four were made by hand on a copy of the patched RTL and run with ``test=refresh``,
+``test=registers``, ``test=reset_core`` and ``test=reset_apb``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Caught by
+   * - quarter interval whenever ``hot_rate`` is set, hot or not
+     - refresh (``CONTROL 0x4: refresh interval: 250 cycles, expected exactly 1003``)
+   * - ``hot_rate`` taken from the ``follow_monitor`` output of the synchronizer
+     - refresh, reset_core, reset_apb
+   * - ``CONTROL`` bit 2 reset to 1
+     - registers, reset_apb
+   * - ``hot_rate`` taken from ``CONTROL`` ahead of its synchronizer
+     - none
+
+The last one moves a change of rate by the two cycles of the synchronizer. The bench allows 16
+cycles for a change to act, because the specification gives no exact figure, so the synchronizer
+is left to the sign-off's crossings check, in which ``u_regs.control`` is a synchronized crossing.
