@@ -184,3 +184,40 @@ between clk_core and pclk. It found one failing case, outside the specified cloc
      - reset link model, which passes with a clk_core edge between any two pclk edges and fails
        without
 
+
+Release 1.1 (ECO 1)
+-------------------
+
+The change that adds ``CONTROL.hot_rate`` was worked through against the specification and the
+release 1.0 netlist before the ECO was written. Its cases:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - ``T_REFI`` of 0 to 7 at the quarter rate gives an interval of 0 or 1, so a refresh falls due in
+       every cycle, rounds pile up and the channel spends its time refreshing.
+     - minor
+     - none in the RTL, which treats 0 as 1 at every rate as release 1.0 does; the specification
+       states the case and ``refresh_overrun`` flags it
+     - ``refresh`` (``T_REFI`` 0 to 4 at 4x)
+   * - E2
+     - A hand netlist change that taps the address inputs for the ``ID`` decode gives a short path
+       to ``apb_prdata`` in shift mode, where the tester can move the address at the scan clock's
+       edge: hold -10.3 ps at SS. The release's timing ECO stage would answer it with its full
+       repair (250 buffers, 3 cells moved).
+     - serious for the ECO's targets
+     - two hold buffers on the decode inside the ECO script
+     - run 010, ``frozen`` and ``goals`` of ``dre_top_eco1``
+   * - E3
+     - ``hot_rate`` taken into clk_core without a synchronizer changes the rate two cycles early,
+       which no bench run can tell from the specified behaviour.
+     - minor
+     - the bit goes through ``u_sync_hot`` like the other ``CONTROL`` bits
+     - the sign-off's crossing check (``u_regs.control`` is a synchronized crossing)

@@ -1,5 +1,47 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 is ``dre_top`` at commit ``@COMMIT@``: release 1.0 with ``CONTROL.hot_rate``, which
+sets the refresh interval to ``T_REFI`` / 4 while the die is hot, and ``ID`` version 2 (interface
+specification, Refresh and Releases). It was made as a functional ECO on the release 1.0 database
+after its timing ECO stage (``doc/eco_hot_rate.rst``, run 010), so the ports, pin shapes and order,
+outline, clock trees and the place of every release 1.0 cell are kept: 35 cells were added, none
+removed, resized or moved, and 89 nets rerouted. From a clean checkout with an empty build folder,
+``make signoff``, ``make handoff`` and the sign-off command's record and release runs on both
+configurations gave SIGNOFF PASS with nothing pending, and every own check passed on both
+databases (run 011).
+
+What changed from release 1.0:
+
+- The RTL, reference model and testbench changes are the patches ``eco/hot_rate_rtl.patch``,
+  ``eco/hot_rate_model.patch`` and ``eco/hot_rate_bench.patch``; ``make eco1-source`` applies them
+  to a copy in ``build/eco1/src``. The release 1.0 files are unchanged, and ``make finish`` still
+  builds the release 1.0 database with the figures of run 009.
+- ``eco/hot_rate.tcl`` makes the netlist change by hand on the release database. The release's
+  timing ECO stage and finish stage then run unchanged on the result; the timing ECO stage found
+  nothing to repair.
+- ``signoff/dre_top_eco1.toml`` signs release 1.1 off with the same locked limits, a ``[frozen]``
+  table on the release database and the ECO's own targets, fixed from its plan before the first
+  ECO run.
+- ``make handoff`` builds the release 1.1 views from the ECO database into
+  ``build/eco1/flow/handoff`` (the Liberty views agree with flat timing within 0.3 ps), and those
+  of release 1.0 as before.
+- Software sees ``CONTROL`` bit 2 and ``ID`` = 0x44524522. The scan chains 3 and 4 are two and one
+  flops longer (``doc/integration.rst``, Scan).
+
+What was checked, beyond the release 1.0 list below: eqcheck proves the ECO netlist equal to the
+patched RTL; the patched testbench fails on the release 1.0 RTL (``make eco1-bench-release``); the
+own checks pass on the ECO database, with the four-state reset simulation on the patched RTL and the
+ECO netlist. What was not checked adds two items to the release 1.0 list: a hand-made mutant that
+reads ``hot_rate`` ahead of its synchronizer survives the bench, which leaves the synchronizer to the
+sign-off's crossing check, and the ECO's two hold buffers count with the logic in the hold-buffer
+check.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 of Parapet-DRE is ``dre_top`` at commit ``a2cba0c``: the LPDDR4X traffic replay
 engine, one flat block on ASAP7 at 800 MHz with 51,132 synthesized cells and seven SRAM macros. The
@@ -8,7 +50,7 @@ signoff``, ``make handoff`` and the sign-off command's release run gave SIGNOFF 
 pending, and every own check passed (run 009).
 
 What the release holds
-----------------------
+~~~~~~~~~~~~~~~~~~~~~~
 
 - RTL (``rtl/``), the self-checking testbench and its reference model (``tb/``, ``model/``), and
   the Murphi model checks.
@@ -22,7 +64,7 @@ What the release holds
   notes (``doc/``), and the run records (``runs/``).
 
 Runs behind it
---------------
+~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -39,7 +81,7 @@ Runs behind it
        bars and the record in ``runs/signoff.csv``
 
 What was checked
-----------------
+~~~~~~~~~~~~~~~~
 
 - The sign-off command: 29 checks passed, 5 not applicable (no frozen view, no antenna rules in
   the kit, no rebuilt view, no hardened level, no listed fault), under its release bars.
@@ -51,7 +93,7 @@ What was checked
 - Model checks of the replay, refresh and reset-link rules (``make model``), outside CI.
 
 What was not checked
---------------------
+~~~~~~~~~~~~~~~~~~~~
 
 - Nothing is pending in ``signoff/pending``.
 - The SRAM macros have typical timing views and no power views: timing through them, the power and
@@ -64,7 +106,7 @@ What was not checked
 - The three corners' parasitics come from one set of RC rules.
 
 Known limits of the block
--------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - clk_core must run at least as fast as ``clk_fab`` and ``pclk``, and each reset must stay low for
   two cycles of its own clock while every clock runs (interface specification, Limits on use).
