@@ -98,3 +98,11 @@ of the ECO's sign-off are:
 
 These targets are fixed in ``signoff/dre_top_eco1.toml`` before the first ECO run and are not moved
 after it.
+
+Outcome
+-------
+
+Run 010 added 35 cells: the 33 of the table and two buffers that keep hold on the ``ID`` decode in
+shift mode, which the first version missed by 10.3 ps at SS. With them the release's timing ECO
+stage found nothing to repair. No cell was removed, resized or moved, and the sign-off counts 89
+rerouted nets. Every target above is met (run 011).

@@ -152,3 +152,27 @@ sign-off. Area is the design area that the flow reports, less the 2,537 um2 of m
      - 
      - 0 deck markers
      - 9,211
+   * - 010 ECO 1 (release 1.1) on the release 1.0 database, first version
+     - timing ECO stage
+     - +168.9
+     - 0
+     - -10.3 (shift, SS, before repair)
+     - 
+     - 0 router markers
+     - not kept (250 repair buffers)
+   * - 010 ECO 1, hold buffers on the ID decode
+     - GDS
+     - +168.9
+     - 0
+     - +16.4 (shift, FF)
+     - 
+     - 0 router markers
+     - 9,331
+   * - 010 ECO 1, sign-off by parts
+     - sign-off (all checks pass)
+     - +168.9
+     - 0
+     - +16.2 (shift, FF)
+     - 
+     - 0 deck markers
+     - 9,216
