@@ -4,7 +4,7 @@ Releases
 Release 1.1
 -----------
 
-Release 1.1 is ``dre_top`` at commit ``@COMMIT@``: release 1.0 with ``CONTROL.hot_rate``, which
+Release 1.1 is ``dre_top`` at commit ``28a8e26``: release 1.0 with ``CONTROL.hot_rate``, which
 sets the refresh interval to ``T_REFI`` / 4 while the die is hot, and ``ID`` version 2 (interface
 specification, Refresh and Releases). It was made as a functional ECO on the release 1.0 database
 after its timing ECO stage (``doc/eco_hot_rate.rst``, run 010), so the ports, pin shapes and order,

@@ -15,3 +15,19 @@ dre_top,setup_slack_ns,0.168918
 dre_top,synth_cells,51132
 dre_top,timed_endpoints,52790
 dre_top,wire_length_um,321836
+dre_top-eco1,bench_ca_cmds_per_kcycle,2000
+dre_top-eco1,bench_cycles,22191
+dre_top-eco1,bench_dfi_mbytes_per_s,12800
+dre_top-eco1,cell_area_um2,9215.77
+dre_top-eco1,core_area_um2,21298.5
+dre_top-eco1,die_area_um2,21947
+dre_top-eco1,excepted_endpoints,1646
+dre_top-eco1,exceptions,28
+dre_top-eco1,hold_slack_ns,0.016169
+dre_top-eco1,max_delays_ns,2.25
+dre_top-eco1,period_ns,1.25
+dre_top-eco1,power_mw,54.3707
+dre_top-eco1,setup_slack_ns,0.168918
+dre_top-eco1,synth_cells,51149
+dre_top-eco1,timed_endpoints,52802
+dre_top-eco1,wire_length_um,322150
