@@ -12,7 +12,7 @@ ECO1_RTL = $(addprefix $(ECO1_SOURCE)/,$(RTL))
 ECO1_SOURCES := $(RTL) $(wildcard tb/*.sv tb/macros/*.sv) model/dre_model.sv design.json
 ECO1_IN_RUN_DIR = sh -c 'cd $(ECO1_RUN_DIR) && $(PNR_RUN) $$0' 
 
-.PHONY: eco1-source eco1-synth eco1-change eco1-eco eco1-finish eco1-run-dir eco1-equivalence eco1-own-checks \
+.PHONY: eco1-source eco1-synth eco1-change eco1-eco eco1-finish eco1-run-dir eco1-equivalence eco1-own-checks eco1-floorplan-bad \
         eco1-signoff eco1-handoff eco1-compare-views eco1-latency eco1-bench-release eco1-picture
 
 eco1-source:
@@ -74,11 +74,18 @@ ECO1_CHECKS = CHECK_DIR=$(ECO1)/checks LAYOUT_DB=$(ECO1_DB)/final/dre_top CLOCK_
     FLOW_PARASITICS=$(ECO1_DB)/final SCAN_NETLIST=$(ECO1_DB)/final/dre_top.v SYNTH_NETLIST=$(ECO1_DB)/final/dre_top.v \
     CHECK_RTL="$(ECO1_RTL)"
 
-eco1-own-checks: eco1-finish eco1-synth
+# The floorplan and scan rules of the placed design hold the ECO database to
+# the release's routed one: the ECO may add no miss.
+ECO1_FLOORPLAN = env PNR_RUN="$(PNR_RUN)" sh eco/compare_floorplan.sh $(BUILD)/final/dre_top.def $(ECO1_DB)/final/dre_top.def
+
+eco1-own-checks: finish eco1-finish eco1-synth
 	$(MAKE) --no-print-directory own-checks $(ECO1_CHECKS)
-	CHECK_STAGE=placed CHECK_DEF=$(ECO1_DB)/final/dre_top.def $(PNR_RUN) scripts/check_floorplan.tcl \
-	    > $(ECO1)/checks/floorplan.log 2>&1 || { grep -E '^(MISS|ERROR|FAIL)' $(ECO1)/checks/floorplan.log; exit 1; }
-	@grep -E '^(FIGURE|MISS|PASS|FAIL)' $(ECO1)/checks/floorplan.log
+	$(call run_check,floorplan,$(ECO1_FLOORPLAN) $(ECO1)/checks/floorplan)
+
+# The comparison must fail on an ECO database whose new pclk flop lost its
+# scan input.
+eco1-floorplan-bad: finish eco1-finish
+	$(call expect_miss,floorplan_bad,env ECO_DAMAGE=tests/cases/eco_chain_cut.tcl $(ECO1_FLOORPLAN) $(ECO1)/checks/floorplan_bad)
 
 # The patched testbench must fail on the release 1.0 RTL.
 eco1-bench-release: eco1-source
