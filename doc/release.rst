@@ -35,7 +35,9 @@ What changed from release 1.0:
 What was checked, beyond the release 1.0 list below: eqcheck proves the ECO netlist equal to the
 patched RTL; the patched testbench fails on the release 1.0 RTL (``make eco1-bench-release``); the
 own checks pass on the ECO database, with the four-state reset simulation on the patched RTL and the
-ECO netlist. What was not checked adds two items to the release 1.0 list: a hand-made mutant that
+ECO netlist, and the floorplan and scan rules add no miss to those of the release's routed database
+(which misses one alike: the mismatch register file's logic lies 0.8 um west of its centre, a rule
+that the placed design meets). What was not checked adds two items to the release 1.0 list: a hand-made mutant that
 reads ``hot_rate`` ahead of its synchronizer survives the bench, which leaves the synchronizer to the
 sign-off's crossing check, and the ECO's two hold buffers count with the logic in the hold-buffer
 check.
