@@ -22,7 +22,7 @@ Views
 ``make handoff`` builds every view of release 1.1 from the ECO database, after its timing ECO
 stage, into ``build/eco1/flow/handoff`` (``make eco1-handoff`` alone), and those of release 1.0
 into ``build/flow/handoff``. ``make eco1-compare-views`` and ``make compare-views`` hold each
-Liberty view to flat timing of the routed block at its corner (runs 010 and 009 have the tables).
+Liberty view to flat timing of the routed block at its corner (runs 011 and 009 have the tables).
 
 .. list-table::
    :header-rows: 1

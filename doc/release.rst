@@ -27,7 +27,7 @@ What changed from release 1.0:
   table on the release database and the ECO's own targets, fixed from its plan before the first
   ECO run.
 - ``make handoff`` builds the release 1.1 views from the ECO database into
-  ``build/eco1/flow/handoff`` (the Liberty views agree with flat timing within 0.3 ps), and those
+  ``build/eco1/flow/handoff`` (the Liberty views agree with flat timing within 0.4 ps), and those
   of release 1.0 as before.
 - Software sees ``CONTROL`` bit 2 and ``ID`` = 0x44524522. The scan chains 3 and 4 are two and one
   flops longer (``doc/integration.rst``, Scan).

@@ -75,6 +75,25 @@ miss that the ECO adds (``eco/compare_floorplan.sh``, commit ``20b1f9e``); in th
 checkout it gave 61 rules met and the one shared miss, and PASS, and it fails on an ECO database
 whose new pclk flop lost its scan input (``make eco1-floorplan-bad``: chain 4 broken, 3 new misses).
 
+Hand-off views of release 1.1
+-----------------------------
+
+``make eco1-compare-views``: each Liberty view of the ECO database against flat timing of the
+routed block at its corner, in ps (view, flat, difference; tolerance 5 ps). The abstract and both
+resolved SDC files passed their checks.
+
+.. code-block:: text
+
+   dfi0_rddata_w0[5] setup              SS    -98.9   -98.9   0.0
+   dfi1_rddata_valid_w1 setup           SS    -82.4   -82.4   0.0
+   dfi0_cs_p0[0] clock-to-output        SS    486.6   486.2   0.3
+   dfi1_address_p1[2] clock-to-output   SS    499.7   499.3   0.4
+   s_axis_tdata[17] setup               SS    375.8   375.8   0.0
+   apb_prdata[9] clock-to-output        SS    359.8   359.5   0.3
+   (TT and FF: 12 rows more, each within 0.3 ps)
+
+The SS rows equal those of release 1.0 (run 009) but for ``apb_prdata[9]``, 0.1 ps later.
+
 What failed or went unchecked
 -----------------------------
 
