@@ -26,8 +26,8 @@ Sign-off
                     error run: runs/signoff.csv has no row for dre_top-eco1: run once with --record, and commit it
    --record       SIGNOFF PASS dre_top: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
                   SIGNOFF PASS dre_top-eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
-   --release      @RELEASE_DRE_TOP@
-                  @RELEASE_ECO1@
+   --release      SIGNOFF PASS dre_top: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+                  SIGNOFF PASS dre_top-eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 The ECO configuration's own items:
 

@@ -176,3 +176,19 @@ sign-off. Area is the design area that the flow reports, less the 2,537 um2 of m
      - 
      - 0 deck markers
      - 9,216
+   * - 011 release run, clean checkout: release 1.0
+     - sign-off (SIGNOFF PASS, record, release)
+     - +168.9
+     - 0
+     - +15.7 (shift, FF)
+     - 
+     - 0 deck markers
+     - 9,211
+   * - 011 release run, clean checkout: release 1.1 (ECO 1)
+     - sign-off (SIGNOFF PASS, record, release)
+     - +168.9
+     - 0
+     - +16.2 (shift, FF)
+     - 
+     - 0 deck markers
+     - 9,216
