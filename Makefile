@@ -1,17 +1,24 @@
 include tools/tools.mk
 include scripts/checks.mk
 include eco/eco.mk
+include grade/grade_4266.mk
 
 PYTHON ?= python3
 BUILD := build/flow
 STAGE := scripts/stage.sh
+
+# A speed grade runs these rules with its own build folder, settings and RTL.
+FLOW_GRADE ?=
+export FLOW_BUILD := $(BUILD)
+export FLOW_GRADE
 RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 ifeq ($(strip $(RTL)),)
 RTL := $(wildcard rtl/*_pkg.sv) $(filter-out %_pkg.sv,$(wildcard rtl/*.sv))
 endif
-SETTINGS := flow/settings.tcl constraints/dre_top_func.sdc
+SETTINGS := flow/settings.tcl constraints/dre_top_func.sdc $(FLOW_GRADE)
+SIGNOFF_CONFIG ?= signoff/dre_top.toml
 
-.PHONY: handoff bench model signoff synth floorplan scan global-place stitch place cts repair global-route detail-route eco finish timing check-floorplan check-floorplan-bad eco-bad \
+.PHONY: handoff handoff-views bench model signoff synth floorplan scan global-place stitch place cts repair global-route detail-route eco finish timing check-floorplan check-floorplan-bad eco-bad \
         flow-checks early equivalence equivalence-final picture ci clean
 
 # FLOW STAGES
@@ -104,7 +111,7 @@ flow-checks: place
 	STAGE=6_detail_place MODE=shift $(PNR_RUN) flow/check_design.tcl
 
 early: place
-	$(SIGNOFF) run signoff/dre_top.toml --early $(BUILD)/6_detail_place.def
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD)/6_detail_place.def
 
 equivalence: place
 	@$(STAGE) equivalence "$(BUILD)/6_detail_place.v $(BUILD)/synth/dre_top.v $(RTL) $(EQUIV_SCRIPT)" "" \
@@ -123,12 +130,17 @@ equivalence-final: finish
 	@tail -n 5 $(BUILD)/logs/equivalence-final.log
 
 # HAND-OFF VIEWS
-# Release 1.0 in build/flow/handoff, then release 1.1 from the ECO database.
+# Release 1.0 in build/flow/handoff, then release 1.1 from the ECO database
+# and the 4266 grade in build/g4266/flow/handoff.
 # Routed database, GDS, abstract LEF and netlists of the routed block, a
 # Liberty view and SPEF for each corner (one session each, so no corner
 # borrows another's delays), and the constraints of both modes as the timer
 # resolves them.
-handoff: finish
+handoff: handoff-views
+	@$(MAKE) --no-print-directory eco1-handoff
+	@$(MAKE) --no-print-directory g4266-handoff
+
+handoff-views: finish
 	@for corner in SS TT FF; do CORNER=$$corner $(PNR_RUN) flow/handoff.tcl > $(BUILD)/logs/handoff_$$corner.log 2>&1 \
 	    || { grep -E '^(MISS|ABSTRACT)' $(BUILD)/logs/handoff_$$corner.log; tail -n 5 $(BUILD)/logs/handoff_$$corner.log; exit 1; }; done
 	@for mode in func shift; do MODE=$$mode $(PNR_RUN) flow/write_constraints.tcl > $(BUILD)/logs/handoff_$$mode.log 2>&1 \
@@ -136,7 +148,6 @@ handoff: finish
 	@grep -hE '^(VIEW|NETLIST|PIN|OBS|ABSTRACT|SDC)' $(BUILD)/logs/handoff_SS.log $(BUILD)/logs/handoff_TT.log \
 	    $(BUILD)/logs/handoff_FF.log $(BUILD)/logs/handoff_func.log $(BUILD)/logs/handoff_shift.log
 	@ls -l $(BUILD)/handoff
-	@$(MAKE) --no-print-directory eco1-handoff
 
 .PHONY: compare-views compare-views-bad latency
 
@@ -162,13 +173,14 @@ bench:
 model:
 	bash model/run.sh
 
-# The whole sign-off of release 1.0 and of ECO 1 (release 1.1): every stage
-# to GDS, the command, then the project's own checks of what the command
-# does not measure.
+# The whole sign-off of release 1.0, of ECO 1 (release 1.1) and of the 4266
+# grade: every stage to GDS, the command, then the project's own checks of
+# what the command does not measure.
 signoff: finish
 	$(SIGNOFF) run signoff/dre_top.toml -j $(THREADS)
 	$(MAKE) own-checks
 	$(MAKE) eco1-signoff
+	$(MAKE) g4266-signoff
 
 ci:
 	scripts/ci_flow.sh

@@ -1,11 +1,14 @@
 # Times in ps, capacitance in fF.
 
 # CLOCKS
-create_clock -name clk_core -period 1250 [get_ports clk_core]
+# clk_core runs at 1250 ps in the 3200 grade. A speed grade gives its own
+# period in CORE_PERIOD_PS, and the setup uncertainty stays 3% of it.
+set core_period [expr {[info exists ::env(CORE_PERIOD_PS)] ? $::env(CORE_PERIOD_PS) : 1250}]
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 create_clock -name clk_fab -period 2000 [get_ports clk_fab]
 create_clock -name pclk -period 10000 [get_ports pclk]
 
-set_clock_uncertainty -setup 37.5 [get_clocks clk_core]
+set_clock_uncertainty -setup [expr {$core_period * 3 / 100.0}] [get_clocks clk_core]
 set_clock_uncertainty -setup 60 [get_clocks clk_fab]
 set_clock_uncertainty -setup 300 [get_clocks pclk]
 set_clock_uncertainty -hold 10 [all_clocks]
@@ -68,7 +71,7 @@ set_output_delay {*}$apb_outside -min 0 $apb_outputs
 
 # SCAN PORTS, clk_core
 # In functional mode the scan ports are timed against clk_core, the fastest
-# clock, at a fifth of its period. scan_en is static in this mode, and the
+# clock, with 250 ps outside in every grade. scan_en is static in this mode, and the
 # bound keeps its buffer tree to the flops short. Chains in the other
 # domains show as crossings, which the bounds below cover. scan_clk is held
 # still, and the muxes pass none of it; its delay only keeps the port timed.
@@ -87,19 +90,19 @@ set_output_delay {*}$core_outside -min 0 $scan_outputs
 # level.
 set_input_delay {*}$core_outside 0 [get_ports {core_rst_n fab_rst_n presetn tmon_hot}]
 # core_rst_n, one clk_core period
-set_max_delay 1250 -ignore_clock_latency -from [get_ports core_rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
 # core_rst_n is asynchronous
 set_false_path -hold -from [get_ports core_rst_n]
 # fab_rst_n, bounded as core_rst_n
-set_max_delay 1250 -ignore_clock_latency -from [get_ports fab_rst_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports fab_rst_n]
 # fab_rst_n is asynchronous
 set_false_path -hold -from [get_ports fab_rst_n]
 # presetn, bounded as core_rst_n
-set_max_delay 1250 -ignore_clock_latency -from [get_ports presetn]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports presetn]
 # presetn is asynchronous
 set_false_path -hold -from [get_ports presetn]
 # tmon_hot, bounded as core_rst_n
-set_max_delay 1250 -ignore_clock_latency -from [get_ports tmon_hot]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports tmon_hot]
 # tmon_hot is an asynchronous level from the monitor
 set_false_path -hold -from [get_ports tmon_hot]
 
@@ -109,18 +112,18 @@ set_false_path -hold -from [get_ports tmon_hot]
 # that a synchronizer never samples bits from two different source cycles.
 # Hold compares unrelated edges on these paths and is cut.
 # ingest and mismatch FIFO pointers, clk_core to clk_fab
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fab]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_fab]
 # clk_core to clk_fab, unrelated edges
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_fab]
 # ingest and mismatch FIFO pointers, clk_fab to clk_core
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk_fab] -to [get_clocks clk_core]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_fab] -to [get_clocks clk_core]
 # clk_fab to clk_core, unrelated edges
 set_false_path -hold -from [get_clocks clk_fab] -to [get_clocks clk_core]
 # status snapshots and acknowledges, clk_core to pclk
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks pclk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks pclk]
 # clk_core to pclk, unrelated edges
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks pclk]
 # limit, start and pattern words with their toggles, pclk to clk_core
-set_max_delay 1250 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk_core]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk_core]
 # pclk to clk_core, unrelated edges
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk_core]

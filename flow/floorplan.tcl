@@ -32,15 +32,16 @@ foreach inst [$block getInsts] {
 
 # The die is 0.54 n by 0.81 n um, which keeps 1.5:1 on the site and row grid.
 # The smallest n whose core, less the keep-out, holds the cells at the target
-# utilization is taken.
+# utilization is taken. A speed grade that keeps a released outline gives its
+# n as outline_steps.
 set needed [expr {($cell_area + $macro_area) / $utilization}]
 set keepout_in_core [expr {($keepout_size - $core_margin) ** 2}]
-set steps [expr {int(ceil(sqrt($needed / (0.54 * 0.81))))}]
+set steps [expr {[info exists outline_steps] ? $outline_steps : int(ceil(sqrt($needed / (0.54 * 0.81))))}]
 while 1 {
     set die_width [expr {0.54 * $steps}]
     set die_height [expr {0.81 * $steps}]
     set core_free [expr {($die_width - 2 * $core_margin) * ($die_height - 2 * $core_margin) - $keepout_in_core}]
-    if {$core_free >= $needed} break
+    if {$core_free >= $needed || [info exists outline_steps]} break
     incr steps
 }
 set core_x0 $core_margin

@@ -101,7 +101,7 @@ set layer_map $platform_dir/KLayout/asap7.lyt
 set cell_gds [glob $platform_dir/gds/asap7sc7p5t_28_*_220121a.gds]
 
 # BUILD
-set build_dir build/flow
+set build_dir [expr {[info exists ::env(FLOW_BUILD)] && $::env(FLOW_BUILD) ne "" ? $::env(FLOW_BUILD) : "build/flow"}]
 file mkdir $build_dir
 
 proc read_libraries {} {
@@ -269,3 +269,7 @@ proc save_stage {name} {
     write_def $::build_dir/$name.def
     write_verilog -remove_cells [list $::tap_master] $::build_dir/$name.v
 }
+
+# SPEED GRADE
+# A speed grade's own settings follow the release's and may replace any of them.
+if {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) ne ""} { source $::env(FLOW_GRADE) }

@@ -1,6 +1,7 @@
-set out_dir [expr {[info exists ::env(COMPARE_DIR)] ? $::env(COMPARE_DIR) : "build/compare_views"}]
+set flow_build [expr {[info exists ::env(FLOW_BUILD)] && $::env(FLOW_BUILD) ne "" ? $::env(FLOW_BUILD) : "build/flow"}]
+set out_dir [expr {[info exists ::env(COMPARE_DIR)] ? $::env(COMPARE_DIR) : "[file dirname $flow_build]/compare_views"}]
 file mkdir $out_dir
-set view_dir [expr {[info exists ::env(VIEW_DIR)] ? $::env(VIEW_DIR) : "build/flow/handoff"}]
+set view_dir [expr {[info exists ::env(VIEW_DIR)] ? $::env(VIEW_DIR) : "$flow_build/handoff"}]
 set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : {SS TT FF}}]
 set tolerance 5.0
 

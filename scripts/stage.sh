@@ -5,7 +5,7 @@ inputs=$2
 outputs=$3
 shift 3
 
-logs=build/flow/logs
+logs=${FLOW_BUILD:-build/flow}/logs
 mkdir -p "$logs"
 stamp=$logs/$name.sha256
 

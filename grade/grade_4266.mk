@@ -1,0 +1,51 @@
+# SPEED GRADE LPDDR4X-4266: CLK_CORE AT 937.5 PS, RELEASE 1.2
+# The release 1.1 source, made as the ECO's copy, runs through the release
+# flow rules with the grade's build folder and settings.
+G4266 := build/g4266
+G4266_SOURCE := $(G4266)/src
+G4266_SETTINGS := grade/settings_4266.tcl
+G4266_PATCHES := eco/hot_rate_rtl.patch eco/hot_rate_model.patch eco/hot_rate_bench.patch grade/bench_4266.patch \
+    $(sort $(wildcard grade/timing_*.patch))
+G4266_RTL = $(addprefix $(G4266_SOURCE)/,$(RTL))
+G4266_MAKE = $(MAKE) --no-print-directory BUILD=$(G4266)/flow FLOW_GRADE=$(G4266_SETTINGS) RTL="$(G4266_RTL)" \
+    SIGNOFF_CONFIG=signoff/dre_top_4266.toml
+
+G4266_STAGES := synth floorplan scan global-place stitch place cts repair global-route detail-route eco finish \
+    timing flow-checks early equivalence equivalence-final picture latency check-floorplan compare-views
+.PHONY: g4266-source g4266-classes g4266-own-checks g4266-signoff g4266-handoff $(addprefix g4266-,$(G4266_STAGES))
+
+g4266-source:
+	@FLOW_BUILD=$(G4266)/flow $(STAGE) g4266-source "$(ECO1_SOURCES) $(G4266_PATCHES) eco/make_source.sh" "$(G4266_SOURCE)/design.json" \
+	    sh eco/make_source.sh $(G4266_SOURCE) $(G4266_PATCHES)
+
+$(addprefix g4266-,$(G4266_STAGES)): g4266-%: g4266-source
+	@$(G4266_MAKE) $*
+
+# Worst path of each clk_core path class, at placement and on the routed block.
+g4266-classes: g4266-finish
+	@env FLOW_BUILD=$(G4266)/flow FLOW_GRADE=$(G4266_SETTINGS) CLASS_STAGE=6_detail_place \
+	    $(PNR_RUN) scripts/report_classes.tcl > $(G4266)/flow/logs/classes_placed.log 2>&1 \
+	    || { tail -n 5 $(G4266)/flow/logs/classes_placed.log; exit 1; }
+	@env FLOW_BUILD=$(G4266)/flow FLOW_GRADE=$(G4266_SETTINGS) CLASS_STAGE=11_eco CLASS_SPEF=$(G4266)/flow/final \
+	    $(PNR_RUN) scripts/report_classes.tcl > $(G4266)/flow/logs/classes_routed.log 2>&1 \
+	    || { tail -n 5 $(G4266)/flow/logs/classes_routed.log; exit 1; }
+	@grep -h '^CLASS' $(G4266)/flow/logs/classes_placed.log $(G4266)/flow/logs/classes_routed.log
+
+# OWN CHECKS AND SIGN-OFF
+# The release's own checks, on the grade's floorplan, layout, extraction,
+# netlists and RTL, with the grade's settings.
+G4266_CHECKS = FLOW_GRADE=$(G4266_SETTINGS) CHECK_DIR=$(G4266)/checks FLOORPLAN_DB=$(G4266)/flow/2_floorplan \
+    LAYOUT_DB=$(G4266)/flow/final/dre_top CLOCK_DB=$(G4266)/flow/final/dre_top FLOW_PARASITICS=$(G4266)/flow/final \
+    SCAN_NETLIST=$(G4266)/flow/final/dre_top.v SYNTH_NETLIST=$(G4266)/flow/synth/dre_top.v CHECK_RTL="$(G4266_RTL)"
+
+g4266-own-checks: g4266-finish
+	$(MAKE) --no-print-directory own-checks $(G4266_CHECKS)
+	$(MAKE) --no-print-directory g4266-check-floorplan
+
+g4266-signoff: g4266-finish
+	$(SIGNOFF) run signoff/dre_top_4266.toml -j $(THREADS)
+	$(MAKE) --no-print-directory g4266-equivalence-final g4266-own-checks
+
+# HAND-OFF VIEWS
+g4266-handoff: g4266-finish
+	@$(G4266_MAKE) handoff-views

@@ -1,0 +1,26 @@
+include = ["signoff/dre_top_4266.limits.toml", "signoff/dre_top_shared.toml"]
+name = "dre_top-4266"
+design = "build/g4266/src/design.json"
+patience = 2
+
+[files]
+synth = "build/g4266/flow/synth/dre_top.v"
+def = "build/g4266/flow/final/dre_top.def"
+gds = "build/g4266/flow/final/dre_top.gds"
+
+# FROZEN
+# The grade starts from release 1.1's routed layout.
+[frozen]
+start = "build/eco1/flow/final/dre_top.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the 4266 grade takes the place of the 3200 grade on the chip: chip integration keeps the ports, pin shapes and order and the outline of release 1.1"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/dre_top_func.sdc"]
+vars = { CORE_PERIOD_PS = "937.5" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dre_top_shift.sdc"]
