@@ -32,7 +32,7 @@ What changed from release 1.0:
 - Software sees ``CONTROL`` bit 2 and ``ID`` = 0x44524522. The scan chains 3 and 4 are two and one
   flops longer (``doc/integration.rst``, Scan).
 
-What was checked, beyond the release 1.0 list below: eqcheck proves the ECO netlist equal to the
+What was checked, beyond the release 1.0 list below: the equivalence checker proves the ECO netlist equal to the
 patched RTL; the patched testbench fails on the release 1.0 RTL (``make eco1-bench-release``); the
 own checks pass on the ECO database, with the four-state reset simulation on the patched RTL and the
 ECO netlist, and the floorplan and scan rules add no miss to those of the release's routed database

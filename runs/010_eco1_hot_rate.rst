@@ -85,7 +85,7 @@ How it got there
 Equivalence
 -----------
 
-eqcheck proves the ECO netlist (``build/eco1/flow/final/dre_top.v``) equal to the patched RTL
+The equivalence checker proves the ECO netlist (``build/eco1/flow/final/dre_top.v``) equal to the patched RTL
 (``make eco1-equivalence``, 18 s), and the same netlist not equal to the release 1.0 RTL (first
 difference at ``apb_prdata[2]``). The sign-off's ``equiv`` (against the patched RTL's synthesized
 netlist) and ``rtl`` checks pass.

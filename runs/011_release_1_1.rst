@@ -64,7 +64,7 @@ Release 1.0, in ``make signoff``, and release 1.1 on the ECO database:
    FIGURE utilization_pct 52.87                 (both: one floorplan)
    FIGURE scan_flops 12791 / 12794, scan_chains_shifted 16
    FIGURE fourstate_unknown_samples 0           (RTL and netlist of each release)
-   eqcheck: EQUIVALENT (ECO netlist against the patched RTL)
+   equivalence checker: EQUIVALENT (ECO netlist against the patched RTL)
 
 All printed PASS but one. The floorplan and scan rules, which CI holds the placed design to, were
 run on the ECO's routed database and missed one rule: the cells on the nets of
