@@ -199,10 +199,14 @@ foreach channel {u_ch0 u_ch1} {
 # tolerance, so adding one wherever a tap is early made the taps leapfrog
 # each other past the insertion limit. A delay buffer behind a tap would
 # drive the top of its tree and cost several times its own delay.
+proc band_mean {band} {
+    expr {[mean_arrival [dict get $::band_pins $band] slow] + [dict get $::tap_route_allowance $band]}
+}
+
 set step 15.0
 for {set round 0} {$round < 16} {incr round} {
     set means {}
-    foreach band {dfi north south} { dict set means $band [mean_arrival [dict get $band_pins $band] slow] }
+    foreach band {dfi north south} { dict set means $band [band_mean $band] }
     puts "CTS balance round $round: [dict map {band mean} $means { format %.1f $mean }]"
     set order [lsort -real -stride 2 -index 1 $means]
     lassign $order earliest first second_band second
@@ -215,7 +219,7 @@ for {set round 0} {$round < 16} {incr round} {
         -location [dict get $tap_place $earliest] -buffer_name clk_core_${earliest}_delay -net_name clk_core_${earliest}_delayed]
     dict set tap_entries $earliest [pin_name [input_of [$block findInst [get_full_name $delay]]]]
     estimate_parasitics -placement
-    set step [expr {[mean_arrival [dict get $band_pins $earliest] slow] - $first}]
+    set step [expr {[band_mean $earliest] - $first}]
 }
 
 # MACROS ON THE REGISTER TREE
@@ -238,6 +242,11 @@ foreach {group pins offset} $offset_plan {
     foreach pin $pins { dict set offset_pins $pin [list $group $offset] }
 }
 dict for {clock pins} $sinks { dict set leaves $clock [leaf_drivers $pins] }
+# A macro is no port register, so its clk_core leaf comes from its band's
+# tree. With the DFI registers spread towards a pattern SRAM, the nearest
+# leaf was the DFI tap's own weak buffer, and the SRAM clock came 83 ps
+# after the mean.
+dict set leaves clk_core [leaf_drivers [get_pins [concat [dict get $band_pins north] [dict get $band_pins south]]]]
 foreach entry $macro_pins {
     lassign $entry clock pin
     if {[dict exists $offset_pins $pin]} continue

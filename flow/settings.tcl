@@ -71,6 +71,9 @@ set clock_max_skew 40
 set clock_leaf_slew 30
 set clock_ndr_layers M5-M6
 set clock_balance_tolerance 6.0  ;# ps, between the trunk taps and between the trees in shift mode
+# Lateness in ps that routing adds to each tap's tree beyond the tree stage's
+# estimate, counted into the tap balance.
+set tap_route_allowance {dfi 0 north 0 south 0}
 # Scheduled offsets in ps against the mean of the channel's registers, by macro clock pin.
 set offset_plan {
     q_read {u_ch0.u_queue.u_rf.u_macro/rclk u_ch1.u_queue.u_rf.u_macro/rclk} -100
