@@ -111,7 +111,7 @@ flow-checks: place
 	STAGE=6_detail_place MODE=shift $(PNR_RUN) flow/check_design.tcl
 
 early: place
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD)/6_detail_place.def
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD)/6_detail_place.def --out $(BUILD)/signoff_early
 
 equivalence: place
 	@$(STAGE) equivalence "$(BUILD)/6_detail_place.v $(BUILD)/synth/dre_top.v $(RTL) $(EQUIV_SCRIPT)" "" \
@@ -152,7 +152,7 @@ handoff-views: finish
 .PHONY: compare-views compare-views-bad latency
 
 # Each Liberty view against flat timing of the routed block at its corner.
-compare-views: handoff
+compare-views: handoff-views
 	env SESSION="$(PNR_RUN)" tclsh scripts/compare_views.tcl
 
 # The comparison must fail on a view written with ideal clocks.

@@ -14,12 +14,20 @@ for patch in "$@"; do
 done
 
 python3 - "$source_dir" <<'PY'
-import json, sys
+import json, os, sys
 source_dir = sys.argv[1]
 design = json.load(open("design.json"))
 design["files"] = [f"{source_dir}/{name}" for name in design["files"]]
 design["bench"]["files"] = [f"{source_dir}/{name}" for name in design["bench"]["files"]]
 design["model"] = f"{source_dir}/{design['model']}"
+# A speed grade gives its clock periods as PORT=NS in SOURCE_CLOCKS.
+for item in os.environ.get("SOURCE_CLOCKS", "").split():
+    port, period = item.split("=")
+    clocks = [clock for clock in design["clocks"] if clock["port"] == port]
+    if not clocks:
+        sys.exit(f"no clock {port} in design.json")
+    for clock in clocks:
+        clock["period_ns"] = clock["target_ns"] = float(period)
 with open(f"{source_dir}/design.json", "w") as out:
     json.dump(design, out, indent=2)
     out.write("\n")

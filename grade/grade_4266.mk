@@ -12,11 +12,11 @@ G4266_MAKE = $(MAKE) --no-print-directory BUILD=$(G4266)/flow FLOW_GRADE=$(G4266
 
 G4266_STAGES := synth floorplan scan global-place stitch place cts repair global-route detail-route eco finish \
     timing flow-checks early equivalence equivalence-final picture latency check-floorplan compare-views
-.PHONY: g4266-source g4266-classes g4266-own-checks g4266-signoff g4266-handoff $(addprefix g4266-,$(G4266_STAGES))
+.PHONY: g4266-source g4266-bench g4266-paths g4266-classes g4266-own-checks g4266-signoff g4266-handoff g4266-check-utilization g4266-function $(addprefix g4266-,$(G4266_STAGES))
 
 g4266-source:
 	@FLOW_BUILD=$(G4266)/flow $(STAGE) g4266-source "$(ECO1_SOURCES) $(G4266_PATCHES) eco/make_source.sh" "$(G4266_SOURCE)/design.json" \
-	    sh eco/make_source.sh $(G4266_SOURCE) $(G4266_PATCHES)
+	    env SOURCE_CLOCKS=clk_core=0.9375 sh eco/make_source.sh $(G4266_SOURCE) $(G4266_PATCHES)
 
 $(addprefix g4266-,$(G4266_STAGES)): g4266-%: g4266-source
 	@$(G4266_MAKE) $*
@@ -31,12 +31,35 @@ g4266-classes: g4266-finish
 	    || { tail -n 5 $(G4266)/flow/logs/classes_routed.log; exit 1; }
 	@grep -h '^CLASS' $(G4266)/flow/logs/classes_placed.log $(G4266)/flow/logs/classes_routed.log
 
+# Worst setup and hold path of each mode, release 1.1 at 1250 ps and the
+# grade at 937.5 ps, each on its own extraction.
+g4266-paths: g4266-finish eco1-finish
+	@mkdir -p $(G4266)/paths
+	@PATHS_DB=$(ECO1_DB)/final/dre_top PATHS_SPEF=$(ECO1_DB)/final PATHS_OUT=$(G4266)/paths/release_1_1.txt PATHS_WHEN=1.1 \
+	    $(PNR_RUN) eco/report_paths.tcl > $(G4266)/paths/release_1_1.log 2>&1 || { tail -n 5 $(G4266)/paths/release_1_1.log; exit 1; }
+	@FLOW_GRADE=$(G4266_SETTINGS) PATHS_DB=$(G4266)/flow/final/dre_top PATHS_SPEF=$(G4266)/flow/final \
+	    PATHS_OUT=$(G4266)/paths/grade.txt PATHS_WHEN=4266 \
+	    $(PNR_RUN) eco/report_paths.tcl > $(G4266)/paths/grade.log 2>&1 || { tail -n 5 $(G4266)/paths/grade.log; exit 1; }
+	@cat $(G4266)/paths/release_1_1.txt $(G4266)/paths/grade.txt
+
 # OWN CHECKS AND SIGN-OFF
 # The release's own checks, on the grade's floorplan, layout, extraction,
 # netlists and RTL, with the grade's settings.
 G4266_CHECKS = FLOW_GRADE=$(G4266_SETTINGS) CHECK_DIR=$(G4266)/checks FLOORPLAN_DB=$(G4266)/flow/2_floorplan \
     LAYOUT_DB=$(G4266)/flow/final/dre_top CLOCK_DB=$(G4266)/flow/final/dre_top FLOW_PARASITICS=$(G4266)/flow/final \
     SCAN_NETLIST=$(G4266)/flow/final/dre_top.v SYNTH_NETLIST=$(G4266)/flow/synth/dre_top.v CHECK_RTL="$(G4266_RTL)"
+
+# Utilization at the floorplan, within the window of the 53% target.
+g4266-check-utilization: g4266-floorplan
+	$(MAKE) --no-print-directory check-utilization $(G4266_CHECKS)
+
+# The twelve bench runs of the grade's copy in Verilator, at its clk_core period.
+g4266-bench: g4266-source
+	BENCH_DESIGN=$(G4266_SOURCE)/design.json BENCH_OUT=$(G4266)/bench scripts/bench.sh
+
+# The grade's lock, design and bench, as the sign-off runs them.
+g4266-function: g4266-source
+	$(SIGNOFF) run signoff/dre_top_4266.toml --only lock,design,bench -j $(THREADS) --out build/signoff/g4266_function
 
 g4266-own-checks: g4266-finish
 	$(MAKE) --no-print-directory own-checks $(G4266_CHECKS)

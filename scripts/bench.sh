@@ -4,21 +4,28 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-out=build/bench
+# A speed grade's copy gives its own design.json (BENCH_DESIGN) and build folder (BENCH_OUT).
+design=${BENCH_DESIGN:-design.json}
+out=${BENCH_OUT:-build/bench}
 cells=$FLOW_HOME/platforms/asap7/verilog/stdcell
 mkdir -p "$out"
 
 readarray -t files < <(python3 -c '
-import glob, json
-d = json.load(open("design.json"))
-for f in d["files"] + sorted(glob.glob("tb/macros/*.sv")) + d["bench"]["files"]:
+import glob, json, os, sys
+d = json.load(open(sys.argv[1]))
+macros = os.path.join(os.path.dirname(sys.argv[1]), "tb/macros/*.sv")
+for f in d["files"] + sorted(glob.glob(macros)) + d["bench"]["files"]:
     print(f)
-')
+' "$design")
 readarray -t runs < <(python3 -c '
-import json
-for p in json.load(open("design.json"))["bench"]["plusargs"]:
+import json, sys
+for p in json.load(open(sys.argv[1]))["bench"]["plusargs"]:
     print(p)
-')
+' "$design")
+period=$(python3 -c '
+import json, sys
+print(next(c["period_ns"] for c in json.load(open(sys.argv[1]))["clocks"] if c["port"] == "clk_core"))
+' "$design")
 if [ $# -gt 0 ]; then
     runs=("$*")
 fi
@@ -38,7 +45,7 @@ failed=0
 for run in "${runs[@]}"; do
     name=$(echo "$run" | tr -d '+' | tr ' =' '_-')
     read -ra args <<< "$run"
-    if timeout 120 "$out/obj/bench" "${args[@]}" +period_ns=1.25 +verilator+quiet > "$out/$name.log" 2>&1 \
+    if timeout 120 "$out/obj/bench" "${args[@]}" +period_ns=$period +verilator+quiet > "$out/$name.log" 2>&1 \
         && [ "$(grep -v '^- ' "$out/$name.log" | tail -n 1)" = "BENCH PASS" ] \
         && ! grep -q -E '^BENCH FAIL|%Error' "$out/$name.log"; then
         passed=$((passed + 1))

@@ -15,4 +15,10 @@ step make check-floorplan-bad
 step make flow-checks
 step make equivalence
 step make early
+step make g4266-place
+step make g4266-check-utilization
+step make g4266-check-floorplan
+step make g4266-flow-checks
+step make g4266-equivalence
+step make g4266-early
 echo "== flow CI passed in $(( $(date +%s) - start )) s"
