@@ -221,3 +221,106 @@ release 1.0 netlist before the ECO was written. Its cases:
      - minor
      - the bit goes through ``u_sync_hot`` like the other ``CONTROL`` bits
      - the sign-off's crossing check (``u_regs.control`` is a synchronized crossing)
+
+
+Speed grade LPDDR4X-4266 (release 1.2)
+--------------------------------------
+
+The grade's job was reviewed against the budgets at 937.5 ps before it was taken up (G1 to G5).
+The grade's plan (doc/grade_4266.rst) was then reviewed by a reviewer who had no part in it,
+against the requirements and the first layout of the grade (G6 to G10). The last rows are faults
+that the grade's runs found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The DFI output budget was first written with the clock's insertion inside it. The
+       constraints and the sign-off count it from the mean arrival at the registers, so that
+       budget would have been short by the whole insertion.
+     - serious
+     - the plan derives the 459.4 ps inside the block from the mean arrival
+     - DFI port paths at SS and FF in the grade's sign-off (run 016)
+   * - G2
+     - The release's floorplan sizing would grow the die for 27 um2 more cells, and the
+       utilization window leaves 129 um2 for growth.
+     - serious
+     - the grade keeps release 1.1's outline (``outline_steps``); its netlist fits the window
+       with 10,814 of 10,947 um2
+     - the grade's utilization check and ``frozen`` (outline, ports, pins, pin order)
+   * - G3
+     - Scaled from the 3200 grade's slack, the issue loop lacks about 122 ps around the head
+       registers, which no offset changes.
+     - serious
+     - synthesis and placement at 937.5 ps; the placed loop has +82.9 ps into the head and
+       +57.6 ps out of it, and the ``head`` group stays unused
+     - run 012 (worst path of each class), offsets table
+   * - G4
+     - The slack estimates cited the wrong run and understated the macro side.
+     - minor
+     - the placed run at 937.5 ps replaces them (queue read +135.7 ps before the offset)
+     - run 012
+   * - G5
+     - ``WRLAT`` reaches 15, while write latency set B of the 4266 bin needs 17.
+     - serious
+     - set B is a limit of use of the grade in the specification and the README
+     - the specification; no bench run uses the largest covered latencies, because the bench
+       takes none from its arguments (G12)
+   * - G6
+     - The DFI registers came out 47.7 ps before the mean arrival of all clk_core registers at
+       SS, against the sign-off's bar of 46.9 ps. The tap balance compares the taps on an
+       estimate that under-reads the band trees by about 30 ps and the DFI tree by 7 ps.
+     - serious
+     - the balance counts a routing allowance of 25 ps on the band taps
+       (``tap_route_allowance``); the DFI tap gets two more delay buffers
+     - run 015, clocks check of run 016
+   * - G7
+     - At 1066.67 MHz, reads that fail on every burst of both channels make 533 M events per
+       second against 500 M that ``m_axis`` drains, so events are dropped with
+       ``m_axis_tready`` high after about 280 such bursts per channel.
+     - serious
+     - a limit of use of the grade (clk_fab of at least 533.3 MHz for loss-free events)
+     - the specification; no bench run has that many failing bursts, so the case is not run
+   * - G8
+     - The clock pin of channel 0's pattern SRAM took its leaf from the DFI tap's tree, an RVT
+       BUFx2, and came 83 ps after the mean (insertion 346.1 ps against 350).
+     - serious
+     - macro pins on clk_core take leaves of the north and south trees only
+     - run 014 (insertion 303.1 ps), the own clock check
+   * - G9
+     - A trace of FULL entries only supplies 1,000 M records per second through the ingest,
+       against 1,067 M at the two-part command peak.
+     - minor
+     - a limit of use of the grade; DELTA and REPEAT entries carry the rate
+     - the specification; ``workload`` keeps 2,000 CA parts per 1,000 cycles
+   * - G10
+     - The plan gave 1,192 ps for the 3200 grade's logic budget (1,182.5 ps) and a DFI spread of
+       20.5 ps, and the specification's throughput section gave only the 800 MHz figures. The
+       reset link model and review row S5 state the clock ratios of the 3200 grade.
+     - minor
+     - the figures are corrected; the ratios at the grade (10.7 and 2.13) meet the same
+       condition, clk_core no slower than the far side
+     - document review
+   * - G11
+     - At 0.9375 ns five of the twelve bench runs fail on faults of the bench itself: the
+       register-file models compare ``$time`` in whole ns, so two edges 0.938 ns apart read as
+       one cycle (refresh, turnaround, packet_reset); the model retires a DES from the end of the
+       bench's APB write while the design takes it in the setup cycle (reset_apb); the checker
+       holds the normal refresh minimum when the hot bit arrives late in a longer pattern load
+       (restart).
+     - serious
+     - none in the design; the bench and models are locked and are not changed here
+     - the grade's bench check, listed open in signoff/pending; a diagnostic copy with the
+       faults mended (tests/cases/bench_4266_mended.patch)
+   * - G12
+     - Every bench run uses ``WRLAT`` 7 and ``RDLAT`` 14, so no run covers the grade's largest
+       latencies (9 and 20, or 15 and 24).
+     - minor
+     - none; the bench takes no latency from its arguments
+     - not covered by a run

@@ -10,7 +10,9 @@ mismatch events on ``m_axis``. Control, limits and pattern words are written ove
 
 This document gives what is seen at the ports and registers of release 1.1. Everything that the
 testbench checks is stated here once. Release 1.1 adds the quarter refresh rate for the hottest
-temperature range (``CONTROL.hot_rate``); see `Releases`_ for what release 1.0 did.
+temperature range (``CONTROL.hot_rate``); see `Releases`_ for what release 1.0 did. Release 1.2
+runs the same function with clk_core at 1066.67 MHz for LPDDR4X-4266 (see
+`Speed grade LPDDR4X-4266`_).
 Commands and timing follow JEDEC LPDDR4 (JESD209-4); its terms (tRCD, tFAW, RL,
 WL and so on) are used without definition.
 
@@ -778,7 +780,8 @@ event was not the last one written goes first. An event that finds its channel's
 full is dropped and counted in ``OVERFLOWS`` and the sticky error ``event_overflow``. The events of
 each channel leave on ``m_axis`` in the order of their bursts. The peak is one event per channel every
 four cycles, below both the FIFO's write rate and the stream's drain rate, so events are lost only while
-``m_axis_tready`` is held low.
+``m_axis_tready`` is held low. In the LPDDR4X-4266 grade the drain rate is below that peak (see
+`Limits on use`_).
 
 Registers
 ---------
@@ -933,11 +936,79 @@ a record whose limits and gap are met in cycle t issues in cycle t. The unpacker
 record per channel per cycle. At 800 MHz the peaks are 2,000 CA command parts per 1,000 clk_core
 cycles over both channels and 12,800 MB/s of DFI data over both channels.
 
+Speed grade LPDDR4X-4266
+------------------------
+
+Release 1.2 runs the release 1.1 function with clk_core at 0.9375 ns (1066.67 MHz). CK is
+2133 MHz and DFI stays at 1:2, so one clk_core cycle is still 2 tCK. Ports, registers and every
+rule in cycles are those above. The peaks become 8,533 MB/s of DFI data per channel, 17,066 MB/s
+over both channels, and 2,000 CA command parts per 1,000 clk_core cycles.
+
+Latencies. The DRAM counts RL and WL in tCK from the last edge of CAS-2, the second CK of cycle c.
+We take a PHY whose command path, write data path and read enable path have equal delay. Then
+``WRLAT`` = WL/2 and ``RDLAT`` = RL/2. The one tCK between the two edges of CAS-2 and tDQSS (0.75 to
+1.25 tCK) are left to the PHY's write leveling, and tDQSCK to its read gate training. tDQSCK also
+counts against the read window below. A PHY whose write data path is d cycles longer than its
+command path needs ``WRLAT`` smaller by d, and the same holds for ``RDLAT`` and its read enable path.
+
+Read data must be back within 32 cycles of c. The last beat of a burst leaves the DRAM
+1 + RL + tDQSCK + BL/2 tCK after the start of cycle c. With tDQSCK at its largest (3.5 ns, 7.5 tCK)
+that is 26.2 cycles with DBI off and 28.2 cycles with DBI on. The PHY's command delay and its read
+return (DQ to ``rddata_valid``) together must therefore stay within 5.7 cycles (5.4 ns) with DBI
+off and 3.7 cycles (3.5 ns) with DBI on.
+
+The JEDEC settings of the bin (1866 to 2133 MHz, x16) and what the grade covers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - tCK
+     - clk_core cycles
+     - Register value
+     - Covered
+   * - RL, DBI off
+     - 36
+     - 18
+     - ``RDLAT`` = 18
+     - yes, with the PHY's command delay and read return within 5.7 cycles
+   * - RL, DBI on
+     - 40
+     - 20
+     - ``RDLAT`` = 20
+     - yes, with the PHY's command delay and read return within 3.7 cycles
+   * - WL, set A
+     - 18
+     - 9
+     - ``WRLAT`` = 9
+     - yes
+   * - WL, set B
+     - 34
+     - 17
+     - ``WRLAT`` = 17
+     - no, beyond 15
+
+Set B fits only a PHY whose write data path is at least 2 cycles longer than its command path.
+The grade does not count on one, so set B is a limit of use. The other mode-register settings of the
+bin (nWR, nRTP) enter only the limit registers. With set A and DBI on, ``T_WRP`` is 33 cycles
+(tWR 18 ns), ``T_WTR`` 25 and ``T_R2W`` 20, well inside their 8 bits.
+
 Limits on use
 -------------
 
 - ``WRLAT`` from 4 to 15 and ``RDLAT`` from 4 to 24; read data within 32 cycles of its CAS-2. The expected-data FIFO of 32 words
   covers exactly this: a word waits at most 30 cycles.
+- In the LPDDR4X-4266 grade, write latency set B (WL 34 tCK) is not supported, and RL with DBI on
+  needs the PHY's command delay and read return within 3.7 cycles (5.7 with DBI off). See
+  `Speed grade LPDDR4X-4266`_.
+- In the LPDDR4X-4266 grade, ``m_axis`` drains one event per clk_fab cycle (500 M/s), while reads
+  that fail on every burst of both channels make 0.5 events per clk_core cycle (533 M/s). After
+  about 280 such bursts on each channel, events are dropped and counted in ``OVERFLOWS`` although
+  ``m_axis_tready`` stays high. Loss-free events at that peak need clk_fab of at least 533.3 MHz.
+- In the LPDDR4X-4266 grade, a trace of FULL entries only supplies 1,000 M records per second
+  through the 64-bit ingest at clk_fab, against 1,067 M when every command of both channels is a
+  two-part one, so such traffic runs at 15/16 of the command peak. DELTA and REPEAT entries carry
+  the full rate.
 - Every clock runs while any reset is low; each reset stays low for at least two cycles of its own
   clock.
 - clk_core runs at least as fast as ``clk_fab`` and ``pclk``.
@@ -960,3 +1031,6 @@ Releases
      - 2
      - ``CONTROL.hot_rate`` (bit 2, reset 0) selects ``T_REFI`` / 4 while hot. Made as a functional
        ECO on the release 1.0 layout; the ports and pin placement are unchanged.
+   * - 1.2
+     - 2
+     - speed grade LPDDR4X-4266, clk_core at 0.9375 ns. The function is that of release 1.1.

@@ -473,3 +473,118 @@ new logic, so four were made by hand on a copy of the patched RTL and run with `
 The last one moves a change of rate by the two cycles of the synchronizer. The bench allows 16
 cycles for a change to act, because the specification gives no exact figure, so the synchronizer
 is left to the sign-off's crossings check, in which ``u_regs.control`` is a synchronized crossing.
+
+Release 1.2: speed grade LPDDR4X-4266
+-------------------------------------
+
+The grade runs the release 1.1 bench and model with one more patch, ``grade/bench_4266.patch``,
+applied after the three patches of release 1.1. It changes two lines of ``tb/dre_tb.sv``: the
+default clk_core period becomes 0.9375 ns, and ``FIGURE dfi_mbytes_per_s`` counts 8,533 MB/s for
+one word per cycle, so full rate on both channels prints 17,066. The grade's copy of
+``design.json`` gives clk_core as 0.9375 ns, and the sign-off passes that period to every run as
+``+period_ns``. With the bench's 1 ps precision the half period is
+simulated as 0.469 ns, which gives a period of 0.938 ns. A ``pclk`` cycle then spans 10.66 clk_core
+cycles instead of 8, and a ``clk_fab`` cycle 2.13 instead of 1.6. No run is added.
+
+``make g4266-bench`` makes the grade's copy and runs the twelve runs of its ``design.json`` in
+Verilator at its clk_core period (``scripts/bench.sh`` with ``BENCH_DESIGN``), and ``make
+g4266-function`` runs the sign-off's own lock, design and bench checks on it.
+
+The simulator continues past an error, so its column gives the first failure of the bench's own
+checks where a register file model failed first.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verilator
+     - Simulator
+   * - ``test=workload``
+     - pass, 25,073 cycles, ``dfi_mbytes_per_s 17066``, ``ca_cmds_per_kcycle 2000``
+     - pass, 25,414 cycles, ``dfi_mbytes_per_s 17066``, ``ca_cmds_per_kcycle 2000``
+   * - ``test=reset_core``
+     - pass, 31,992 cycles
+     - pass, 33,516 cycles
+   * - ``test=reset_fab``
+     - pass, 22,216 cycles
+     - pass, 22,173 cycles
+   * - ``test=reset_apb``
+     - FAIL: ``ch1 cycle 22017: ACT issued at cycle 22017, before its gap ends at 22019``
+     - FAIL: ``ch0 cycle 23806: ACT issued at cycle 23806, before its gap ends at 23807``
+   * - ``test=restart``
+     - FAIL: ``ch0 cycle 9696: refresh of rank 0 only 522 cycles after the last``
+     - FAIL: ``ch0 cycle 9685: refresh of rank 0 only 511 cycles after the last``
+   * - ``test=refresh``
+     - FAIL: ``fakeregfile_128x64: read and write of address 97 in one cycle``
+     - FAIL: the same, and nothing else
+   * - ``test=turnaround``
+     - FAIL: ``fakeregfile_128x64: read and write of address 23 in one cycle``
+     - FAIL: the same, and nothing else
+   * - ``test=short_reset``
+     - pass, 46,150 cycles
+     - FAIL: ``fakeregfile_128x64: read and write of address 18 in one cycle``, and nothing else
+   * - ``test=packet_reset``
+     - FAIL: ``fakeregfile_128x64: read and write of address 6 in one cycle``
+     - pass, 16,544 cycles
+   * - ``test=registers``
+     - pass, 34,017 cycles
+     - pass, 34,017 cycles
+   * - ``test=random +seed=1``
+     - pass, 20,180 cycles
+     - pass, 20,552 cycles
+   * - ``test=random +seed=2``
+     - pass, 22,930 cycles
+     - pass, 22,354 cycles
+
+Seven runs pass in Verilator and five fail. The failing runs stay in the grade's bench as they are.
+Every one of the five passes at 1.25 ns with the same build. We traced each first failure to an
+assumption of the bench that held at the release clock:
+
+- The register file models compare ``$time``, which counts whole nanoseconds. Two clk_core edges
+  0.938 ns apart can round to the same value, so a record read one cycle after it was written into
+  an empty queue is reported as a read and write in one cycle. Run past their first error,
+  ``refresh``, ``turnaround`` and ``packet_reset`` report nothing else and end with ``BENCH PASS``.
+- The model lets a DES at the head retire from the cycle in which the bench's write of ``COMMAND``
+  completes. The design takes an APB write in its setup cycle, one ``pclk`` cycle earlier. At the
+  grade's ratio the start sequence is then over, and the DES retires, two cycles before that
+  completion. In ``reset_apb`` the ACT behind the DES is early by the same two cycles.
+- In ``restart`` the pattern load before the hot bit is written takes 1,727 cycles in Verilator. The interval
+  count then stands at 521, past ``T_REFI`` / 2 = 400, so a refresh falls due as soon as the bit
+  arrives, as specified, while the checker still holds the 600-cycle shortest distance of the
+  normal rate.
+- Verilator runs the APB master's delayed assignments (``<= #0.1``) one after another, so
+  ``psel`` changes 0.1 ns and ``paddr`` 0.4 ns after a request. A request made at a clk_core edge
+  less than 0.5 ns before a ``pclk`` edge puts ``psel`` on the bus with the old address at that
+  edge, and the write then takes a wait state. At 1.25 ns no clk_core edge comes closer than
+  1.025 ns before a ``pclk`` edge. It shows in ``restart`` once the first three causes are out of
+  the way.
+
+On a copy with the first three causes removed (the register file models comparing ``$realtime``,
+the model's Start one ``pclk`` cycle earlier and the window of ``restart`` cleared before the
+``CONTROL`` write), all twelve runs pass in the simulator. In Verilator, with the APB master also
+setting its outputs together, eleven pass. ``restart`` then stops in ``start_storm`` on one more
+limit of the model: two DES records that retired in a run window before a Stop are held to the
+next Start, so the model expects the ACT behind them three cycles later than it comes. None of
+these changes is part of the grade's bench, because the patch may change only the period and the
+figure.
+
+Latencies. Every run uses ``WRLAT`` = 7 and ``RDLAT`` = 14 from the bench's JEDEC limits. The random
+runs draw no latency, and ``registers`` writes 0xF and 0x3F to the staging registers but
+replaces them before any Apply. No run uses the largest values, ``WRLAT`` = 15 and ``RDLAT`` = 24,
+nor the grade's ``RDLAT`` of 18 and 20. The bench reads only ``+test``, ``+seed`` and
+``+period_ns``, so a further run entry in ``design.json`` cannot carry latencies either. A run at
+the grade's clock with the largest covered latencies is therefore missing. With 15, 24 and
+``T_R2W`` = 17 set in the JEDEC limits of the copy above, eleven runs pass in the simulator, and
+``turnaround`` fails on DQ occupancy because its own read-to-write limits are set for 7 and 14.
+
+Not checked at the grade's clock:
+
+- DQ occupancy uses the LPDDR4X-3200 values (tDQSCK 2 to 6 tCK). At 4266, tDQSCK spans 3.2 to
+  7.5 tCK, so the check allows rank switches and read-to-write turns that are too short by up to
+  2 tCK.
+- The JEDEC limits of the bench are the LPDDR4X-3200 cycle counts. The design counts cycles, so its
+  function is the same, but no run uses the grade's limit values.
+
+In the simulator ``restart`` also fails at 1.25 ns (``ch1 cycle 20706: REFab between a re-open ACT
+and its RD or WR``). That refresh round began with its PREA while the replay was stopped, and its
+REFabs came after the next Start, while the model judges them by the bench's own running flag.

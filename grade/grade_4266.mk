@@ -12,7 +12,7 @@ G4266_MAKE = $(MAKE) --no-print-directory BUILD=$(G4266)/flow FLOW_GRADE=$(G4266
 
 G4266_STAGES := synth floorplan scan global-place stitch place cts repair global-route detail-route eco finish \
     timing flow-checks early equivalence equivalence-final picture latency check-floorplan compare-views
-.PHONY: g4266-source g4266-bench g4266-paths g4266-classes g4266-own-checks g4266-signoff g4266-handoff g4266-check-utilization g4266-function $(addprefix g4266-,$(G4266_STAGES))
+.PHONY: g4266-source g4266-bench g4266-bench-mended g4266-paths g4266-classes g4266-own-checks g4266-signoff g4266-handoff g4266-check-utilization g4266-function $(addprefix g4266-,$(G4266_STAGES))
 
 g4266-source:
 	@FLOW_BUILD=$(G4266)/flow $(STAGE) g4266-source "$(ECO1_SOURCES) $(G4266_PATCHES) eco/make_source.sh" "$(G4266_SOURCE)/design.json" \
@@ -56,6 +56,13 @@ g4266-check-utilization: g4266-floorplan
 # The twelve bench runs of the grade's copy in Verilator, at its clk_core period.
 g4266-bench: g4266-source
 	BENCH_DESIGN=$(G4266_SOURCE)/design.json BENCH_OUT=$(G4266)/bench scripts/bench.sh
+
+# Diagnostic only: the same runs on a copy whose bench and model faults at
+# the grade's clock ratio are mended (doc/testbench.rst); the grade's own
+# bench stays as it is.
+g4266-bench-mended:
+	env SOURCE_CLOCKS=clk_core=0.9375 sh eco/make_source.sh $(G4266)/mended $(G4266_PATCHES) tests/cases/bench_4266_mended.patch
+	BENCH_DESIGN=$(G4266)/mended/design.json BENCH_OUT=$(G4266)/mended_bench scripts/bench.sh
 
 # The grade's lock, design and bench, as the sign-off runs them.
 g4266-function: g4266-source
