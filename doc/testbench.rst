@@ -559,14 +559,15 @@ assumption of the bench that held at the release clock:
   1.025 ns before a ``pclk`` edge. It shows in ``restart`` once the first three causes are out of
   the way.
 
-On a copy with the first three causes removed (the register file models comparing ``$realtime``,
-the model's Start one ``pclk`` cycle earlier and the window of ``restart`` cleared before the
-``CONTROL`` write), all twelve runs pass in the simulator. In Verilator, with the APB master also
-setting its outputs together, eleven pass. ``restart`` then stops in ``start_storm`` on one more
-limit of the model: two DES records that retired in a run window before a Stop are held to the
-next Start, so the model expects the ACT behind them three cycles later than it comes. None of
-these changes is part of the grade's bench, because the patch may change only the period and the
-figure.
+The faults are mended, as a diagnostic only, by ``tests/cases/bench_4266_mended.patch``: the
+register file models compare ``$realtime``; the bench records the cycle of the APB setup phase and
+the model takes Start from it; ``restart`` writes ``CONTROL`` after it lifts the refresh minimum for
+that interval; the APB master drives ``psel`` and the address together; and the model holds only
+the DES records that fall due between a Stop and the next Start. ``make g4266-bench-mended`` applies
+it to a copy of the grade's source, and all twelve runs then pass in Verilator at 0.9375 ns; they
+also pass in the simulator at 0.9375 ns and in Verilator at 1.25 ns. The grade's own bench and its
+sign-off keep the locked files, so the five runs stay failed there, and ``signoff/pending`` lists
+them with the gate-level runs, coverage and mutants that depend on them.
 
 Latencies. Every run uses ``WRLAT`` = 7 and ``RDLAT`` = 14 from the bench's JEDEC limits. The random
 runs draw no latency, and ``registers`` writes 0xF and 0x3F to the staging registers but
