@@ -5,7 +5,8 @@ These notes are for the chip team that places ``dre_top`` next to the DDR PHY. T
 registers are specified in the interface specification; the plan gives the floorplan and clocks.
 They describe release 1.1, the functional ECO on release 1.0 that adds ``CONTROL.hot_rate``
 (``doc/eco_hot_rate.rst``). The ports, pin shapes and order, outline and the place of every
-release 1.0 cell are unchanged, and so are the clock trees.
+release 1.0 cell are unchanged, and so are the clock trees. Release 1.2 adds the LPDDR4X-4266
+grade of the same block (`Speed grade LPDDR4X-4266`_).
 
 Release 1.1 for software
 ------------------------
@@ -236,6 +237,70 @@ plain cells and stay off the chains, since ``scan_mode`` holds their outputs ina
 which puts ``scan_clk`` at the root of all three clock trees and holds the resets and clock gates
 inactive, raises ``scan_en`` to shift and lowers it to capture, and runs ``scan_clk`` at 100 MHz.
 In function mode ``scan_mode`` and ``scan_en`` must be 0.
+
+Speed grade LPDDR4X-4266
+------------------------
+
+Release 1.2 adds a second grade of the same block, ``dre_top`` with the release 1.1 function and
+clk_core at 1066.67 MHz (0.9375 ns), for LPDDR4X-4266 parts. Its ports, pin shapes, pin order and
+outline are those of release 1.1, so either grade goes into the same spot. Its cells, placement
+and trees are its own. Everything above holds for it but the clock figures below, and the
+specification lists three limits of use that apply to this grade only (write latency set B, the
+event drain at clk_fab 500 MHz, traces of FULL entries only).
+
+``make handoff`` builds the grade's views into ``build/g4266/flow/handoff`` (``make g4266-handoff``
+alone), from the grade's database and with its constraints, which are the functional SDC with
+``CORE_PERIOD_PS`` set to 937.5. ``make g4266-compare-views`` holds each Liberty view to flat timing
+at its corner: within 0.5 ps on every compared arc, on run 015's layout.
+
+Clock arrivals at the port registers, midway between early and late, one corner a session (``make
+g4266-latency``, run 015's layout). The mean over all clk_core registers is 261.6 ps at SS and
+169.6 ps at FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock, registers
+     - SS min / mean / max
+     - TT min / mean / max
+     - FF min / mean / max
+   * - ``clk_core``, 300 DFI port registers
+     - 249.3 / 259.8 / 272.9 ps
+     - 180.4 / 191.5 / 205.5 ps
+     - 143.0 / 154.3 / 168.8 ps
+   * - ``clk_fab``, 141 AXI4-Stream port registers
+     - 114.4 / 116.1 / 117.2 ps
+     - 86.8 / 88.7 / 89.8 ps
+     - 71.5 / 73.6 / 74.8 ps
+   * - ``pclk``, 294 APB port registers
+     - 176.9 / 179.7 / 182.0 ps
+     - 132.7 / 134.6 / 137.6 ps
+     - 107.0 / 109.5 / 113.5 ps
+
+The latest clk_core sink (late arrival, with the derate) is 301.5 ps at SS, 229.7 ps at TT and
+191.1 ps at FF, 150.2, 118.9 and 101.9 ps for clk_fab, and 198.5, 148.4 and 122.1 ps for pclk.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Sinks
+     - Planned (SS)
+     - Achieved SS / FF
+     - Insertion SS / FF
+     - Reason
+   * - ``q_read``
+     - ``rclk`` of ``u_ch0.u_queue.u_rf.u_macro`` and ``u_ch1.u_queue.u_rf.u_macro``
+     - -100 ps
+     - -100.0 and -99.9 ps / -63.2 and -62.0 ps
+     - 162.5 and 160.9 ps / 105.1 and 108.4 ps
+     - the queue macro's read and the head decode share one cycle; the early edge also gives the
+       register file's read inputs their hold
+
+The grade has no other offset: the paths into and out of the queue head registers are balanced
+(``doc/grade_4266.rst``). Its scan chains hold the same 12,794 flops in the same sixteen chains and
+domains, with lengths of 134 (head group), 182 (clk_fab), 785 (pclk) and 897 to 921 (clk_core);
+the order within a chain follows the grade's own placement.
 
 Estimates
 ---------
