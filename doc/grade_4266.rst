@@ -172,3 +172,56 @@ Latency settings
 The JEDEC LPDDR4 latency settings of the 4266 bin that the grade covers are given in the
 specification (doc/interface.rst, Speed grade LPDDR4X-4266), with the sets that fall outside the
 WRLAT and RDLAT ranges as limits of use.
+
+Outcome
+-------
+
+The first layout at 937.5 ps (run 013) met setup and hold in both modes, and two clock targets
+needed fixes in the tree stage, both of them also review findings: a macro clock hung on the DFI
+tap's weak buffer (insertion 346.1 ps, run 014) and the DFI registers 47.7 ps before the mean of
+all registers (run 015). No Vt step, new offset or RTL patch was needed; the RTL is release 1.1's.
+The worst path of each class on the routed layout of run 015 (flow extraction, SS for setup, FF
+for hold):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Setup
+     - Hold
+   * - into the head registers
+     - +157.8 ps
+     - +34.8 ps
+   * - from the head registers to the trackers
+     - +115.9 ps
+     - +42.3 ps
+   * - queue macro read (with ``q_read``)
+     - +173.0 ps
+     - +120.5 ps
+   * - into the queue macros
+     - +253.2 ps
+     - +19.7 ps
+   * - bank and rank trackers
+     - +98.4 and +108.7 ps
+     - +17.7 and +19.3 ps
+   * - scheduler (``gap_elapsed`` to ``gap_ok``)
+     - +61.9 ps
+     - +19.4 ps
+   * - refresh
+     - +62.5 ps
+     - +16.1 ps
+   * - pattern SRAM read, pattern
+     - +357.8 ps, +182.4 ps
+     - +192.6 ps, +16.2 ps
+   * - compare, unpack
+     - +83.6 ps, +83.3 ps
+     - +18.6 ps, +19.2 ps
+   * - DFI outputs, DFI inputs
+     - +158.9 ps, +167.7 ps
+     - +22.5 ps, +28.0 ps
+   * - core registers
+     - +85.0 ps
+     - +19.3 ps
+
+SLVT came to 3.74% of cells (2.16% in release 1.1), all of it from timing repair and the clock
+tree, and leakage to 1.26 mW of 65.3 mW; IR drop was 1.51% on the worse rail (run 016).

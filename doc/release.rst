@@ -1,6 +1,42 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 adds the LPDDR4X-4266 grade of ``dre_top``: the release 1.1 function with clk_core at
+0.9375 ns (1066.67 MHz), the same ports, pin shapes, pin order and outline, and its own synthesis,
+placement, clock trees and routing (``doc/grade_4266.rst``, runs 012 to 016). The 3200 grade is
+release 1.1 as it was: ``make finish`` and ``make eco1-finish`` rebuild the routed databases of
+runs 009 and 011 byte for byte.
+
+What changed:
+
+- The functional constraints take clk_core's period from ``CORE_PERIOD_PS`` (1,250 ps when unset)
+  and derive the setup uncertainty and the crossing and reset bounds from it. The flow takes a
+  grade's settings file and build folder (``FLOW_GRADE``, ``FLOW_BUILD``); the floorplan can keep
+  a given outline (``outline_steps``).
+- The clock tree hangs clk_core macro pins on the band trees only, and its tap balance counts a
+  routing allowance per tap (0 in the 3200 grade, 25 ps on the band taps in the 4266 grade).
+  Neither changes the 3200 grade's trees.
+- ``grade/`` holds the grade's settings, make rules and bench patch; ``make g4266-source`` makes
+  its copy of the release 1.1 source, with ``design.json`` giving clk_core as 0.9375 ns.
+- ``signoff/dre_top_4266.toml`` signs the grade off with its locked limits and a ``[frozen]`` table
+  on release 1.1's routed database (ports, pins, pin order, outline). The entries that the three
+  configurations share stand once in ``signoff/dre_top_shared.toml``.
+- The specification states the JEDEC latency settings of the 4266 bin that the grade covers and
+  three limits of use of the grade (write latency set B, the event drain at clk_fab 500 MHz, traces
+  of FULL entries only).
+
+The grade is not signed off. Its layout passes every layout, timing, clock, power and IR check of
+the sign-off command and every own check, but five of the twelve bench runs fail at 0.9375 ns on
+faults of the locked bench and model, and with them their gate-level runs, coverage and mutants;
+``signoff/pending`` lists them, so the command gives SIGNOFF OPEN. A diagnostic copy of the bench
+with the faults mended passes all twelve runs (``doc/testbench.rst``, Release 1.2). What was not
+checked adds to release 1.1's list: coverage and mutants at the grade's clock, a bench run with the
+grade's largest covered latencies, the event loss case of the limits of use, the DQ occupancy check
+with the 4266 bin's tDQSCK, and the synchronizers' MTBF at the shorter period.
+
 Release 1.1
 -----------
 

@@ -192,3 +192,43 @@ sign-off. Area is the design area that the flow reports, less the 2,537 um2 of m
      - 
      - 0 deck markers
      - 9,216
+   * - 012 4266 grade, placement at 937.5 ps
+     - detailed placement
+     - +14.7
+     - 0
+     - -23.9
+     - 
+     - 
+     - 8,771
+   * - 013 4266 grade, first layout
+     - GDS (insertion 346.1 ps, DFI registers 46.8 ps from the mean)
+     - +108.5
+     - 0
+     - +15.4 (shift, FF)
+     - 2 edges
+     - 0 router markers
+     - 9,323
+   * - 014 4266 grade, macro leaves from the band trees
+     - GDS (DFI registers 47.7 ps from the mean)
+     - +25.7
+     - 0
+     - +12.5 (shift, FF)
+     - 2 edges
+     - 0 router markers
+     - 9,320
+   * - 015 4266 grade, DFI tap balanced against the mean
+     - GDS
+     - +61.9
+     - 0
+     - +9.3 (shift, FF)
+     - 1 edge
+     - 0 router markers
+     - 9,296
+   * - 016 4266 grade, sign-off of run 015
+     - sign-off (SIGNOFF FAIL: bench, gatesim, coverage, mutants on locked-bench faults; record)
+     - +73.9
+     - 0
+     - +8.9 (shift, FF)
+     - 
+     - 0 deck markers
+     - 9,181
