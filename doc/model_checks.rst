@@ -476,7 +476,7 @@ does not see the overlap, still returns its echo of the core's previous 01. The 
 as the answer, runs for one cycle and sends a snapshot toggle, and the pclk side captures it after
 the core has cleared it. So the reset link needs the clock of side a to be at least as fast as the
 clock of side b. Both links meet this: clk_core runs at eight times pclk (``u_link_p``) and 1.6
-times clk_fab (``u_link_fab``).
+times clk_fab (``u_link_fab``), and in the LPDDR4X-4266 grade at 10.7 and 2.13 times.
 
 What the reset link model leaves out
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
