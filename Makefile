@@ -17,6 +17,8 @@ RTL := $(wildcard rtl/*_pkg.sv) $(filter-out %_pkg.sv,$(wildcard rtl/*.sv))
 endif
 SETTINGS := flow/settings.tcl constraints/dre_top_func.sdc $(FLOW_GRADE)
 SIGNOFF_CONFIG ?= signoff/dre_top.toml
+# Extra arguments of the whole sign-offs of make signoff, such as --release.
+SIGNOFF_FLAGS ?=
 
 .PHONY: handoff handoff-views bench model signoff synth floorplan scan global-place stitch place cts repair global-route detail-route eco finish timing check-floorplan check-floorplan-bad eco-bad \
         flow-checks early equivalence equivalence-final picture ci clean
@@ -177,7 +179,7 @@ model:
 # grade: every stage to GDS, the command, then the project's own checks of
 # what the command does not measure.
 signoff: finish
-	$(SIGNOFF) run signoff/dre_top.toml -j $(THREADS)
+	$(SIGNOFF) run signoff/dre_top.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) own-checks
 	$(MAKE) eco1-signoff
 	$(MAKE) g4266-signoff

@@ -92,7 +92,7 @@ eco1-bench-release: eco1-source
 	sh eco/bench_on_release.sh
 
 eco1-signoff: eco1-finish eco1-synth
-	$(SIGNOFF) run signoff/dre_top_eco1.toml -j $(THREADS)
+	$(SIGNOFF) run signoff/dre_top_eco1.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory eco1-equivalence eco1-own-checks eco1-paths
 
 # HAND-OFF VIEWS OF RELEASE 1.1

@@ -72,9 +72,11 @@ g4266-own-checks: g4266-finish
 	$(MAKE) --no-print-directory own-checks $(G4266_CHECKS)
 	$(MAKE) --no-print-directory g4266-check-floorplan
 
+# The own checks come first, since the command's verdict on the grade is
+# open while its bench items are.
 g4266-signoff: g4266-finish
-	$(SIGNOFF) run signoff/dre_top_4266.toml -j $(THREADS)
 	$(MAKE) --no-print-directory g4266-equivalence-final g4266-own-checks
+	$(SIGNOFF) run signoff/dre_top_4266.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 
 # HAND-OFF VIEWS
 g4266-handoff: g4266-finish
