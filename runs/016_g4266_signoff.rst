@@ -51,3 +51,11 @@ runs.
 Power on the workload at 1066.67 MHz is 65.3 mW at SS (release 1.1: 54.4 mW), of which 46.8 mW is
 the macros' assumed power scaled to the clock, 6.0 mW the clock network and 1.26 mW leakage. IR
 drop is 1.51% on the worse rail (release 1.1: 1.34%).
+
+With the pending rows in place, the command run again with ``--record`` on the same layout wrote
+the grade's rows of ``runs/signoff.csv`` with the same figures and gave:
+
+.. code-block:: text
+
+   SIGNOFF OPEN dre_top-4266 (not signed off): 25 passed; open: bench, coverage, mutants, gatesim;
+   not applicable: antenna, rebuilt, levels, faults, record

@@ -225,7 +225,8 @@ sign-off. Area is the design area that the flow reports, less the 2,537 um2 of m
      - 0 router markers
      - 9,296
    * - 016 4266 grade, sign-off of run 015
-     - sign-off (SIGNOFF FAIL: bench, gatesim, coverage, mutants on locked-bench faults; record)
+     - sign-off (FAIL on bench, gatesim, coverage, mutants and record; then with the pending rows
+       and --record, SIGNOFF OPEN)
      - +73.9
      - 0
      - +8.9 (shift, FF)
