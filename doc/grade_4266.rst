@@ -38,12 +38,12 @@ that mean:
 
 The sign-off holds the port registers within 5% of the period of that mean, 46.9 ps at this
 period. The DFI registers of both channels hang on their own tap of the trunk beside the port, as
-in the 3200 grade, where they spread from 238.1 to 256.0 ps at SS around a mean of 263 ps. The DFI
+in the 3200 grade, where they spread from 238.1 to 256.0 ps at SS around a mean of 265.7 ps. The DFI
 tap must therefore be balanced against the mean of all registers, not only against the other
 taps. The insertion limit of 350 ps is held on its own and is not part of the DFI budget.
 
 The insertion delay of the 3200 grade's tree was 305 ps at the latest sink (late arrival) at SS,
-against a mean of 263 ps midway between early and late arrival. Late arrival runs about 20 ps
+against a mean of 265.7 ps midway between early and late arrival. Late arrival runs about 20 ps
 above midway there, so a late group on the channel registers could be at most about 65 ps later
 than the mean before it meets the 350 ps limit.
 
