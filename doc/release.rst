@@ -4,7 +4,8 @@ Releases
 Release 1.2
 -----------
 
-Release 1.2 adds the LPDDR4X-4266 grade of ``dre_top``: the release 1.1 function with clk_core at
+Release 1.2 is commit ``fa49afa`` (release run 017). It adds the LPDDR4X-4266 grade of
+``dre_top``: the release 1.1 function with clk_core at
 0.9375 ns (1066.67 MHz), the same ports, pin shapes, pin order and outline, and its own synthesis,
 placement, clock trees and routing (``doc/grade_4266.rst``, runs 012 to 016). The 3200 grade is
 release 1.1 as it was: ``make finish`` and ``make eco1-finish`` rebuild the routed databases of
@@ -31,7 +32,9 @@ What changed:
 The grade is not signed off. Its layout passes every layout, timing, clock, power and IR check of
 the sign-off command and every own check, but five of the twelve bench runs fail at 0.9375 ns on
 faults of the locked bench and model, and with them their gate-level runs, coverage and mutants;
-``signoff/pending`` lists them, so the command gives SIGNOFF OPEN. A diagnostic copy of the bench
+``signoff/pending`` lists them, so the command gives SIGNOFF OPEN, and SIGNOFF FAIL on exactly
+those items under its release bars (run 017). Releases 1.0 and 1.1 gave SIGNOFF PASS under the
+release bars in the same run, with every figure as in run 011. A diagnostic copy of the bench
 with the faults mended passes all twelve runs (``doc/testbench.rst``, Release 1.2). What was not
 checked adds to release 1.1's list: coverage and mutants at the grade's clock, a bench run with the
 grade's largest covered latencies, the event loss case of the limits of use, the DQ occupancy check

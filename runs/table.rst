@@ -233,3 +233,27 @@ sign-off. Area is the design area that the flow reports, less the 2,537 um2 of m
      - 
      - 0 deck markers
      - 9,181
+   * - 017 release run, clean checkout: release 1.0
+     - sign-off (SIGNOFF PASS under the release bars)
+     - +168.9
+     - 0
+     - +15.7 (shift, FF)
+     - 
+     - 0 deck markers
+     - 9,211
+   * - 017 release run, clean checkout: release 1.1 (ECO 1)
+     - sign-off (SIGNOFF PASS under the release bars)
+     - +168.9
+     - 0
+     - +16.2 (shift, FF)
+     - 
+     - 0 deck markers
+     - 9,216
+   * - 017 release run, clean checkout: 4266 grade
+     - sign-off (SIGNOFF FAIL under the release bars on the pending bench items only)
+     - +73.9
+     - 0
+     - +8.9 (shift, FF)
+     - 
+     - 0 deck markers
+     - 9,181
