@@ -9,16 +9,26 @@ step() {
     echo "== $* took $(( $(date +%s) - begin )) s"
 }
 
-step make place
-step make check-floorplan
-step make check-floorplan-bad
-step make flow-checks
-step make equivalence
-step make early
-step make g4266-place
-step make g4266-check-utilization
-step make g4266-check-floorplan
-step make g4266-flow-checks
-step make g4266-equivalence
-step make g4266-early
-echo "== flow CI passed in $(( $(date +%s) - start )) s"
+case ${1:-} in
+release)
+    step make place
+    step make check-floorplan
+    step make check-floorplan-bad
+    step make flow-checks
+    step make equivalence
+    step make early
+    ;;
+g4266)
+    step make g4266-place
+    step make g4266-check-utilization
+    step make g4266-check-floorplan
+    step make g4266-flow-checks
+    step make g4266-equivalence
+    step make g4266-early
+    ;;
+*)
+    echo "usage: scripts/ci_flow.sh release|g4266" >&2
+    exit 2
+    ;;
+esac
+echo "== flow CI of $1 passed in $(( $(date +%s) - start )) s"
