@@ -38,7 +38,11 @@ release bars in the same run, with every figure as in run 011. A diagnostic copy
 with the faults mended passes all twelve runs (``doc/testbench.rst``, Release 1.2). What was not
 checked adds to release 1.1's list: coverage and mutants at the grade's clock, a bench run with the
 grade's largest covered latencies, the event loss case of the limits of use, the DQ occupancy check
-with the 4266 bin's tDQSCK, and the synchronizers' MTBF at the shorter period.
+with the 4266 bin's tDQSCK, and the synchronizers' MTBF at the shorter period. After the release,
+diagnostic copies of the bench ran the first three (``make g4266-bench-latency`` and ``make
+g4266-event-rate``, ``doc/testbench.rst``, Release 1.2). They change no file of the release and
+stand outside its sign-off. The event loss starts at about the 230th failing burst, not the 280th
+that the interface specification of release 1.2 gave, and the specification now says so.
 
 Release 1.1
 -----------

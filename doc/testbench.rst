@@ -569,22 +569,96 @@ also pass in the simulator at 0.9375 ns and in Verilator at 1.25 ns. The grade's
 sign-off keep the locked files, so the five runs stay failed there, and ``signoff/pending`` lists
 them with the gate-level runs, coverage and mutants that depend on them.
 
-Latencies. Every run uses ``WRLAT`` = 7 and ``RDLAT`` = 14 from the bench's JEDEC limits. The random
-runs draw no latency, and ``registers`` writes 0xF and 0x3F to the staging registers but
-replaces them before any Apply. No run uses the largest values, ``WRLAT`` = 15 and ``RDLAT`` = 24,
-nor the grade's ``RDLAT`` of 18 and 20. The bench reads only ``+test``, ``+seed`` and
-``+period_ns``, so a further run entry in ``design.json`` cannot carry latencies either. A run at
-the grade's clock with the largest covered latencies is therefore missing. With 15, 24 and
-``T_R2W`` = 17 set in the JEDEC limits of the copy above, eleven runs pass in the simulator, and
-``turnaround`` fails on DQ occupancy because its own read-to-write limits are set for 7 and 14.
+Latencies and tDQSCK. Every run uses ``WRLAT`` = 7 and ``RDLAT`` = 14 from the bench's JEDEC
+limits. The random runs draw no latency, and ``registers`` writes 0xF and 0x3F to the staging
+registers but replaces them before any Apply. The bench reads only ``+test``, ``+seed`` and
+``+period_ns``, so a further run entry in ``design.json`` cannot carry latencies. The DQ occupancy
+check holds the LPDDR4X-3200 tDQSCK range of 2 to 6 tCK, and the bench's limits are the 3200 cycle
+counts. At 4266, tDQSCK (1.5 to 3.5 ns) spans 3.2 to 7.5 tCK.
 
-Not checked at the grade's clock:
+Two more diagnostic patches, applied to the mended copy, cover the grade's latencies. The first,
+``tests/cases/bench_dqsck_4266.patch``, gives the DQ checker tDQSCK of 3 to 8 tCK. The second,
+``tests/cases/bench_latency_grade.patch``, programs write latency set A and RL with DBI on, the
+grade's largest covered setting, with the limits that follow from them in the bench's JEDEC limits
+and in ``turnaround``'s own read-to-write limit. In tCK of 0.46875 ns, with BL/2 = 8 and tWPRE = 2:
 
-- DQ occupancy uses the LPDDR4X-3200 values (tDQSCK 2 to 6 tCK). At 4266, tDQSCK spans 3.2 to
-  7.5 tCK, so the check allows rank switches and read-to-write turns that are too short by up to
-  2 tCK.
-- The JEDEC limits of the bench are the LPDDR4X-3200 cycle counts. The design counts cycles, so its
-  function is the same, but no run uses the grade's limit values.
+.. list-table::
+   :header-rows: 1
+
+   * - Limit
+     - 3200 bench
+     - WRLAT 9, RDLAT 20
+     - Derivation at 4266
+   * - ``T_R2W``
+     - 15
+     - 20
+     - RL 40 + 8 (tDQSCK) + 8 - WL 18 + 2 = 40 tCK
+   * - ``T_WRP``
+     - 26
+     - 33
+     - WL 18 + 8 + 1 + 39 (tWR 18 ns) = 66 tCK
+   * - ``T_WTR``
+     - 20
+     - 25
+     - WL 18 + 8 + 1 + 22 (tWTR 10 ns) = 49 tCK
+
+``make g4266-bench-latency`` builds that copy in ``build/g4266/latency`` and runs the twelve runs in
+Verilator at 0.9375 ns. All twelve pass (``workload`` with ``dfi_mbytes_per_s 17066``). The latency
+patch alone on release 1.1's copy passes all twelve at 1.25 ns, which needs no mended fault. The
+register maxima, ``WRLAT`` = 15 and ``RDLAT`` = 24 (``tests/cases/bench_latency_range.patch``,
+``T_R2W`` 18, ``T_WRP`` 39, ``T_WTR`` 31), also pass all twelve on the mended copy at 0.9375 ns, with
+the 3200 and with the 4266 tDQSCK. That setting covers the register range only: RL 48 tCK is no
+setting of the bin, and a DRAM's last beat would come 32.2 cycles after CAS-2 before any PHY delay.
+These are Verilator runs only. The simulator was not run on them.
+
+The DQ check with the grade's tDQSCK is seen to fail. On the mended copy with only the tDQSCK patch,
+so with ``WRLAT`` 7, ``RDLAT`` 14 and the bench's ``T_R2W`` of 15, eight of the twelve runs fail
+(``ch0 cycle 7067: write burst on rank 0 overlaps the read burst``), since a 4266 part needs
+RL 28 + 8 + 8 - WL 14 + 2 = 32 tCK, 16 cycles. The design issued each write at the programmed
+``T_R2W``. The grade's sign-off bench therefore judges DQ against its own 3200 limits and tDQSCK,
+which agree with each other, and not against a 4266 part. The same happens with ``turnaround``'s own
+``T_R2W`` of 15 left in the latency copy.
+
+Event loss. The interface specification says that in the grade, reads that fail on every burst of
+both channels overrun ``m_axis`` with ``m_axis_tready`` high. ``tests/cases/bench_event_rate.patch``
+adds the diagnostic run ``event_rate`` to a copy of the grade's bench. It loads 600 reads on one open
+row of each channel, with the entries of the two channels alternating, before Start, so that the
+channels read in step at the command peak. The PHY model flips every burst, and ``m_axis_tready``
+must stay high. A monitor on ``m_axis`` takes the first gap in each channel's read numbers as the
+first loss. The run measures both clock periods and predicts the loss point. Each burst of 4
+clk_core cycles makes 2 events and drains 4 Tc/Tf, and the store of 35 events loses about 7 to the
+crossing, so the first loss comes near (30.5 - 4.5 Tc/Tf) / (2 - 4 Tc/Tf) bursts. The run fails
+unless ``EVENTS`` is 600 on each channel and equals the events received plus ``OVERFLOWS``, and
+unless the first loss lies within 10% of the prediction, or no event is lost where none is
+predicted. ``make g4266-event-rate`` runs it in Verilator at both clk_core periods with clk_fab at
+2.0 ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, ch0 / ch1
+     - 0.9375 ns (simulated 0.938)
+     - 1.25 ns
+   * - predicted first loss
+     - burst 229
+     - none
+   * - events made
+     - 600 / 600
+     - 600 / 600
+   * - events received
+     - 577 / 577
+     - 600 / 600
+   * - ``OVERFLOWS``
+     - 23 / 23
+     - 0 / 0
+   * - first loss
+     - burst 230 / 238 (cycles 11,051 / 11,083)
+     - none
+
+Both pass. With the prediction moved by 100 bursts the run fails (``ch0: first loss at burst 230,
+expected at 329 within 10%``). The specification's first figure, about 280 bursts, left out the
+crossing terms and was corrected. The bench has no clk_fab argument, so a run at 533.3 MHz, which
+the specification gives for loss-free events, was not made.
 
 In the simulator ``restart`` also fails at 1.25 ns (``ch1 cycle 20706: REFab between a re-open ACT
 and its RD or WR``). That refresh round began with its PREA while the replay was stopped, and its
