@@ -10,3 +10,4 @@ PNR_RUN = $(PNR) -threads $(THREADS) -no_splash -exit
 EQUIV_SCRIPT = tools/eqcheck.sh
 EQUIV_RUN = $(EQUIV_SCRIPT)
 export SYNTH EQUIV
+BENCH_SIM = tools/bench_sim.sh
