@@ -605,11 +605,12 @@ and in ``turnaround``'s own read-to-write limit. In tCK of 0.46875 ns, with BL/2
 ``make g4266-bench-latency`` builds that copy in ``build/g4266/latency`` and runs the twelve runs in
 Verilator at 0.9375 ns. All twelve pass (``workload`` with ``dfi_mbytes_per_s 17066``). The latency
 patch alone on release 1.1's copy passes all twelve at 1.25 ns, which needs no mended fault. The
-register maxima, ``WRLAT`` = 15 and ``RDLAT`` = 24 (``tests/cases/bench_latency_range.patch``,
-``T_R2W`` 18, ``T_WRP`` 39, ``T_WTR`` 31), also pass all twelve on the mended copy at 0.9375 ns, with
-the 3200 and with the 4266 tDQSCK. That setting covers the register range only: RL 48 tCK is no
-setting of the bin, and a DRAM's last beat would come 32.2 cycles after CAS-2 before any PHY delay.
-These are Verilator runs only. The simulator was not run on them.
+register maxima, ``WRLAT`` = 15 and ``RDLAT`` = 24 (``make g4266-bench-latency
+LATENCY_PATCH=tests/cases/bench_latency_range.patch``, with ``T_R2W`` 18, ``T_WRP`` 39 and ``T_WTR``
+31), also pass all twelve at 0.9375 ns. That setting covers the register range only: RL 48 tCK is
+no setting of the bin, and a DRAM's last beat would come 32.2 cycles after CAS-2 before any PHY
+delay. ``make g4266-sim-latency`` runs the same copy in the simulator, which also passes all twelve
+runs at both settings, and ``make g4266-sim-mended`` passes all twelve on the mended copy alone.
 
 The DQ check with the grade's tDQSCK is seen to fail. On the mended copy with only the tDQSCK patch,
 so with ``WRLAT`` 7, ``RDLAT`` 14 and the bench's ``T_R2W`` of 15, eight of the twelve runs fail
@@ -655,7 +656,8 @@ predicted. ``make g4266-event-rate`` runs it in Verilator at both clk_core perio
      - burst 230 / 238 (cycles 11,051 / 11,083)
      - none
 
-Both pass. With the prediction moved by 100 bursts the run fails (``ch0: first loss at burst 230,
+Both pass, and ``make g4266-sim-event-rate`` gives the same figures in the simulator. With the
+prediction moved by 100 bursts the run fails (``ch0: first loss at burst 230,
 expected at 329 within 10%``). The specification's first figure, about 280 bursts, left out the
 crossing terms and was corrected. The bench has no clk_fab argument, so a run at 533.3 MHz, which
 the specification gives for loss-free events, was not made.

@@ -5,7 +5,8 @@ set -u
 cd "$(dirname "$0")/.."
 
 source_dir=build/g4266/event_rate
-out=build/g4266/event_rate_bench
+out=${EVENT_RATE_OUT:-build/g4266/event_rate_bench}
+runner=${BENCH_RUNNER:-scripts/bench.sh}
 
 # PATCHED COPY
 env SOURCE_CLOCKS=clk_core=0.9375 sh eco/make_source.sh "$source_dir" \
@@ -18,7 +19,7 @@ failed=0
 for period in 0.9375 1.25; do
     log=$out/period_$period.log
     mkdir -p "$out"
-    if BENCH_DESIGN=$source_dir/design.json BENCH_OUT=$out scripts/bench.sh +test=event_rate +period_ns=$period \
+    if BENCH_DESIGN=$source_dir/design.json BENCH_OUT=$out $runner +test=event_rate +period_ns=$period \
         > "$log" 2>&1; then
         echo "pass  event_rate at $period ns"
     else

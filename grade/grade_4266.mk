@@ -12,7 +12,7 @@ G4266_MAKE = $(MAKE) --no-print-directory BUILD=$(G4266)/flow FLOW_GRADE=$(G4266
 
 G4266_STAGES := synth floorplan scan global-place stitch place cts repair global-route detail-route eco finish \
     timing flow-checks early equivalence equivalence-final picture latency check-floorplan compare-views
-.PHONY: g4266-source g4266-bench g4266-bench-mended g4266-bench-latency g4266-event-rate g4266-paths g4266-classes g4266-own-checks g4266-signoff g4266-handoff g4266-check-utilization g4266-function $(addprefix g4266-,$(G4266_STAGES))
+.PHONY: g4266-source g4266-bench g4266-mended-source g4266-bench-mended g4266-latency-source g4266-bench-latency g4266-event-rate g4266-sim-mended g4266-sim-latency g4266-sim-event-rate g4266-paths g4266-classes g4266-own-checks g4266-signoff g4266-handoff g4266-check-utilization g4266-function $(addprefix g4266-,$(G4266_STAGES))
 
 g4266-source:
 	@FLOW_BUILD=$(G4266)/flow $(STAGE) g4266-source "$(ECO1_SOURCES) $(G4266_PATCHES) eco/make_source.sh" "$(G4266_SOURCE)/design.json" \
@@ -60,21 +60,37 @@ g4266-bench: g4266-source
 # Diagnostic only: the same runs on a copy whose bench and model faults at
 # the grade's clock ratio are mended (doc/testbench.rst); the grade's own
 # bench stays as it is.
-g4266-bench-mended:
+g4266-mended-source:
 	env SOURCE_CLOCKS=clk_core=0.9375 sh eco/make_source.sh $(G4266)/mended $(G4266_PATCHES) tests/cases/bench_4266_mended.patch
+
+g4266-bench-mended: g4266-mended-source
 	BENCH_DESIGN=$(G4266)/mended/design.json BENCH_OUT=$(G4266)/mended_bench scripts/bench.sh
 
 # Diagnostic only: the mended copy with the grade's tDQSCK in the DQ checker,
 # its largest covered latencies (WRLAT 9, RDLAT 20) and the limits that follow.
-g4266-bench-latency:
+# LATENCY_PATCH=tests/cases/bench_latency_range.patch gives the register maxima.
+LATENCY_PATCH ?= tests/cases/bench_latency_grade.patch
+g4266-latency-source:
 	env SOURCE_CLOCKS=clk_core=0.9375 sh eco/make_source.sh $(G4266)/latency $(G4266_PATCHES) tests/cases/bench_4266_mended.patch \
-	    tests/cases/bench_dqsck_4266.patch tests/cases/bench_latency_grade.patch
+	    tests/cases/bench_dqsck_4266.patch $(LATENCY_PATCH)
+
+g4266-bench-latency: g4266-latency-source
 	BENCH_DESIGN=$(G4266)/latency/design.json BENCH_OUT=$(G4266)/latency_bench scripts/bench.sh
 
 # Diagnostic only: event loss at the command peak with m_axis_tready high,
 # at the grade's clk_core period and at 1.25 ns.
 g4266-event-rate:
 	grade/bench_event_rate.sh
+
+# The diagnostic copies in the simulator, several runs at a time.
+g4266-sim-mended: g4266-mended-source
+	BENCH_DESIGN=$(G4266)/mended/design.json BENCH_OUT=$(G4266)/mended_sim $(BENCH_SIM)
+
+g4266-sim-latency: g4266-latency-source
+	BENCH_DESIGN=$(G4266)/latency/design.json BENCH_OUT=$(G4266)/latency_sim $(BENCH_SIM)
+
+g4266-sim-event-rate:
+	BENCH_RUNNER=$(BENCH_SIM) EVENT_RATE_OUT=$(G4266)/event_rate_sim grade/bench_event_rate.sh
 
 # The grade's lock, design and bench, as the sign-off runs them.
 g4266-function: g4266-source
