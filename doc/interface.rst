@@ -1006,7 +1006,8 @@ Limits on use
   store gains 0.125 events a burst. It holds 35 (the mismatch FIFO, two waiting places and the
   output register), less about 7 taken up while the first event and the read pointer cross into
   clk_fab, so from about the 230th such burst on each channel events are dropped and counted in
-  ``OVERFLOWS`` although ``m_axis_tready`` stays high. Loss-free events at that peak need clk_fab of at least 533.3 MHz.
+  ``OVERFLOWS`` although ``m_axis_tready`` stays high. Loss-free events at that peak need clk_fab
+  of at least 533.3 MHz.
 - In the LPDDR4X-4266 grade, a trace of FULL entries only supplies 1,000 M records per second
   through the 64-bit ingest at clk_fab, against 1,067 M when every command of both channels is a
   two-part one, so such traffic runs at 15/16 of the command peak. DELTA and REPEAT entries carry

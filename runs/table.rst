@@ -257,3 +257,7 @@ sign-off. Area is the design area that the flow reports, less the 2,537 um2 of m
      - 
      - 0 deck markers
      - 9,181
+
+Run 018 built no layout. It ran diagnostic copies of the 4266 grade's bench for its largest
+covered latencies, its tDQSCK and the event loss of its limits of use
+(``runs/018_g4266_bench_diagnostics.rst``).
