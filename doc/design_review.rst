@@ -289,7 +289,7 @@ that the grade's runs found.
      - a limit of use of the grade (clk_fab of at least 533.3 MHz for loss-free events)
      - diagnostic run ``event_rate`` (``make g4266-event-rate``, not in the sign-off's bench): at
        0.9375 ns the first loss is at bursts 230 and 238 of 600, every drop is counted in
-       ``OVERFLOWS``; at 1.25 ns no event is lost
+       ``OVERFLOWS``; at 1.25 ns no event is lost (run 018)
    * - G8
      - The clock pin of channel 0's pattern SRAM took its leaf from the DFI tap's tree, an RVT
        BUFx2, and came 83 ps after the mean (insertion 346.1 ps against 350).
@@ -328,8 +328,8 @@ that the grade's runs found.
      - none in the design; the locked bench takes no latency from its arguments, so a
        diagnostic patch programs them with the limits that follow from them
      - ``make g4266-bench-latency``: all twelve runs pass at ``WRLAT`` 9 and ``RDLAT`` 20 on the
-       mended copy with the grade's tDQSCK, and at 15 and 24 (Verilator only); not in the
-       sign-off's bench
+       mended copy with the grade's tDQSCK, and at 15 and 24, in Verilator and in the
+       simulator (run 018); not in the sign-off's bench
    * - G13
      - The grade's bench checks DQ occupancy with the LPDDR4X-3200 tDQSCK of 2 to 6 tCK and
        programs the 3200 limits. With the 4266 tDQSCK of 3 to 8 tCK its ``T_R2W`` of 15 leaves
@@ -339,4 +339,4 @@ that the grade's runs found.
      - none in the design, which issues the write at the programmed ``T_R2W``; the
        specification's formula gives 16 at ``WRLAT`` 7 and ``RDLAT`` 14 at this clock
      - diagnostic only: with ``tests/cases/bench_dqsck_4266.patch`` eight runs fail on the 3200
-       limits and all twelve pass with the limits of G12's run
+       limits and all twelve pass with the limits of G12's run (run 018)

@@ -39,8 +39,8 @@ with the faults mended passes all twelve runs (``doc/testbench.rst``, Release 1.
 checked adds to release 1.1's list: coverage and mutants at the grade's clock, a bench run with the
 grade's largest covered latencies, the event loss case of the limits of use, the DQ occupancy check
 with the 4266 bin's tDQSCK, and the synchronizers' MTBF at the shorter period. After the release,
-diagnostic copies of the bench ran the first three (``make g4266-bench-latency`` and ``make
-g4266-event-rate``, ``doc/testbench.rst``, Release 1.2). They change no file of the release and
+diagnostic copies of the bench ran the latencies, the event loss case and the DQ check with the
+4266 tDQSCK (run 018, ``make g4266-bench-latency`` and ``make g4266-event-rate``). They change no file of the release and
 stand outside its sign-off. The event loss starts at about the 230th failing burst, not the 280th
 that the interface specification of release 1.2 gave, and the specification now says so.
 
