@@ -9,9 +9,13 @@ out=${EVENT_RATE_OUT:-build/g4266/event_rate_bench}
 runner=${BENCH_RUNNER:-scripts/bench.sh}
 
 # PATCHED COPY
-env SOURCE_CLOCKS=clk_core=0.9375 sh eco/make_source.sh "$source_dir" \
-    eco/hot_rate_rtl.patch eco/hot_rate_model.patch eco/hot_rate_bench.patch grade/bench_4266.patch \
-    $(ls grade/timing_*.patch 2>/dev/null | sort) tests/cases/bench_event_rate.patch > /dev/null || exit 1
+# The grade's patches come from make, in its order.
+if [ -z "${EVENT_RATE_PATCHES:-}" ]; then
+    echo "FAIL  EVENT_RATE_PATCHES is not set (run make g4266-event-rate)"
+    exit 1
+fi
+env SOURCE_CLOCKS=clk_core=0.9375 sh eco/make_source.sh "$source_dir" $EVENT_RATE_PATCHES \
+    tests/cases/bench_event_rate.patch > /dev/null || exit 1
 
 # RUNS
 # The first +period_ns on the command line is the one the bench takes.

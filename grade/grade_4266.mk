@@ -5,6 +5,7 @@ G4266 := build/g4266
 G4266_SOURCE := $(G4266)/src
 G4266_SETTINGS := grade/settings_4266.tcl
 G4266_PATCHES := eco/hot_rate_rtl.patch eco/hot_rate_model.patch eco/hot_rate_bench.patch grade/bench_4266.patch \
+    grade/bench_4266_clock_ratio.patch grade/bench_4266_dqsck.patch grade/bench_4266_latency.patch \
     $(sort $(wildcard grade/timing_*.patch))
 G4266_RTL = $(addprefix $(G4266_SOURCE)/,$(RTL))
 G4266_MAKE = $(MAKE) --no-print-directory BUILD=$(G4266)/flow FLOW_GRADE=$(G4266_SETTINGS) RTL="$(G4266_RTL)" \
@@ -12,7 +13,7 @@ G4266_MAKE = $(MAKE) --no-print-directory BUILD=$(G4266)/flow FLOW_GRADE=$(G4266
 
 G4266_STAGES := synth floorplan scan global-place stitch place cts repair global-route detail-route eco finish \
     timing flow-checks early equivalence equivalence-final picture latency check-floorplan compare-views
-.PHONY: g4266-source g4266-bench g4266-mended-source g4266-bench-mended g4266-latency-source g4266-bench-latency g4266-event-rate g4266-sim-mended g4266-sim-latency g4266-sim-event-rate g4266-paths g4266-classes g4266-own-checks g4266-signoff g4266-handoff g4266-check-utilization g4266-function $(addprefix g4266-,$(G4266_STAGES))
+.PHONY: g4266-source g4266-bench g4266-range-source g4266-bench-range g4266-sim-range g4266-jedec-source g4266-bench-jedec g4266-sim-jedec g4266-sim-jedec-miss g4266-event-rate g4266-sim-event-rate g4266-paths g4266-classes g4266-own-checks g4266-signoff g4266-handoff g4266-check-utilization g4266-function $(addprefix g4266-,$(G4266_STAGES))
 
 g4266-source:
 	@FLOW_BUILD=$(G4266)/flow $(STAGE) g4266-source "$(ECO1_SOURCES) $(G4266_PATCHES) eco/make_source.sh" "$(G4266_SOURCE)/design.json" \
@@ -57,40 +58,49 @@ g4266-check-utilization: g4266-floorplan
 g4266-bench: g4266-source
 	BENCH_DESIGN=$(G4266_SOURCE)/design.json BENCH_OUT=$(G4266)/bench scripts/bench.sh
 
-# Diagnostic only: the same runs on a copy whose bench and model faults at
-# the grade's clock ratio are mended (doc/testbench.rst); the grade's own
-# bench stays as it is.
-g4266-mended-source:
-	env SOURCE_CLOCKS=clk_core=0.9375 sh eco/make_source.sh $(G4266)/mended $(G4266_PATCHES) tests/cases/bench_4266_mended.patch
+# DIAGNOSTIC COPIES
+# Each is the grade's copy with one more bench patch. The grade's own bench
+# stays as it is.
 
-g4266-bench-mended: g4266-mended-source
-	BENCH_DESIGN=$(G4266)/mended/design.json BENCH_OUT=$(G4266)/mended_bench scripts/bench.sh
+# Register maxima: WRLAT 15, RDLAT 24 and the limits that follow.
+g4266-range-source:
+	env SOURCE_CLOCKS=clk_core=0.9375 sh eco/make_source.sh $(G4266)/range $(G4266_PATCHES) tests/cases/bench_latency_range.patch
 
-# Diagnostic only: the mended copy with the grade's tDQSCK in the DQ checker,
-# its largest covered latencies (WRLAT 9, RDLAT 20) and the limits that follow.
-# LATENCY_PATCH=tests/cases/bench_latency_range.patch gives the register maxima.
-LATENCY_PATCH ?= tests/cases/bench_latency_grade.patch
-g4266-latency-source:
-	env SOURCE_CLOCKS=clk_core=0.9375 sh eco/make_source.sh $(G4266)/latency $(G4266_PATCHES) tests/cases/bench_4266_mended.patch \
-	    tests/cases/bench_dqsck_4266.patch $(LATENCY_PATCH)
+g4266-bench-range: g4266-range-source
+	BENCH_DESIGN=$(G4266)/range/design.json BENCH_OUT=$(G4266)/range_bench scripts/bench.sh
 
-g4266-bench-latency: g4266-latency-source
-	BENCH_DESIGN=$(G4266)/latency/design.json BENCH_OUT=$(G4266)/latency_bench scripts/bench.sh
+g4266-sim-range: g4266-range-source
+	BENCH_DESIGN=$(G4266)/range/design.json BENCH_OUT=$(G4266)/range_sim $(BENCH_SIM)
 
-# Diagnostic only: event loss at the command peak with m_axis_tready high,
-# at the grade's clk_core period and at 1.25 ns.
+# Every limit of the 4266 bin, from the JEDEC values at tCK 0.46875 ns.
+# JEDEC_MEND=tests/cases/model_reopen_start.patch adds the model mend that
+# restart needs in the simulator.
+g4266-jedec-source:
+	env SOURCE_CLOCKS=clk_core=0.9375 sh eco/make_source.sh $(G4266)/jedec $(G4266_PATCHES) tests/cases/bench_limits_jedec_4266.patch \
+	    $(JEDEC_MEND)
+
+g4266-bench-jedec: g4266-jedec-source
+	BENCH_DESIGN=$(G4266)/jedec/design.json BENCH_OUT=$(G4266)/jedec_bench scripts/bench.sh
+
+g4266-sim-jedec: g4266-jedec-source
+	BENCH_DESIGN=$(G4266)/jedec/design.json BENCH_OUT=$(G4266)/jedec_sim $(BENCH_SIM)
+
+# The listed miss: without the mend, restart alone fails in the simulator, on
+# the model's re-open flag. This target fails if anything else changes.
+g4266-sim-jedec-miss: g4266-jedec-source
+	@status=0; BENCH_DESIGN=$(G4266)/jedec/design.json BENCH_OUT=$(G4266)/jedec_sim $(BENCH_SIM) \
+	    > $(G4266)/jedec_sim.log 2>&1 || status=$$?; cat $(G4266)/jedec_sim.log; \
+	test $$status -ne 0 && grep -qx '11 passed, 1 failed' $(G4266)/jedec_sim.log \
+	    && grep -q '^FAIL  +test=restart: .*REFab between a re-open ACT and its RD or WR' $(G4266)/jedec_sim.log \
+	    || { echo "the JEDEC copy no longer fails exactly on the listed miss"; exit 1; }
+
+# Event loss at the command peak with m_axis_tready high, at the grade's
+# clk_core period and at 1.25 ns.
 g4266-event-rate:
-	grade/bench_event_rate.sh
-
-# The diagnostic copies in the simulator, several runs at a time.
-g4266-sim-mended: g4266-mended-source
-	BENCH_DESIGN=$(G4266)/mended/design.json BENCH_OUT=$(G4266)/mended_sim $(BENCH_SIM)
-
-g4266-sim-latency: g4266-latency-source
-	BENCH_DESIGN=$(G4266)/latency/design.json BENCH_OUT=$(G4266)/latency_sim $(BENCH_SIM)
+	EVENT_RATE_PATCHES="$(G4266_PATCHES)" grade/bench_event_rate.sh
 
 g4266-sim-event-rate:
-	BENCH_RUNNER=$(BENCH_SIM) EVENT_RATE_OUT=$(G4266)/event_rate_sim grade/bench_event_rate.sh
+	EVENT_RATE_PATCHES="$(G4266_PATCHES)" BENCH_RUNNER=$(BENCH_SIM) EVENT_RATE_OUT=$(G4266)/event_rate_sim grade/bench_event_rate.sh
 
 # The grade's lock, design and bench, as the sign-off runs them.
 g4266-function: g4266-source
