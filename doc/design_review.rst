@@ -270,8 +270,8 @@ that the grade's runs found.
      - ``WRLAT`` reaches 15, while write latency set B of the 4266 bin needs 17.
      - serious
      - set B is a limit of use of the grade in the specification and the README
-     - the specification; no bench run uses the largest covered latencies, because the bench
-       takes none from its arguments (G12)
+     - the specification; the grade's bench runs ``WRLAT`` 9 and ``RDLAT`` 20, the largest
+       covered latencies (G12)
    * - G6
      - The DFI registers came out 47.7 ps before the mean arrival of all clk_core registers at
        SS, against the sign-off's bar of 46.9 ps. The tap balance compares the taps on an
@@ -288,8 +288,9 @@ that the grade's runs found.
      - serious
      - a limit of use of the grade (clk_fab of at least 533.3 MHz for loss-free events)
      - diagnostic run ``event_rate`` (``make g4266-event-rate``, not in the sign-off's bench): at
-       0.9375 ns the first loss is at bursts 230 and 238 of 600, every drop is counted in
-       ``OVERFLOWS``; at 1.25 ns no event is lost (run 018)
+       0.9375 ns the first loss is at bursts 230 and 238 of 600 (run 018), and 228 and 237 on
+       the grade's bench of release 1.3 (run 019), every drop counted in ``OVERFLOWS``; at
+       1.25 ns no event is lost
    * - G8
      - The clock pin of channel 0's pattern SRAM took its leaf from the DFI tap's tree, an RVT
        BUFx2, and came 83 ps after the mean (insertion 346.1 ps against 350).
@@ -318,25 +319,28 @@ that the grade's runs found.
        holds the normal refresh minimum when the hot bit arrives late in a longer pattern load
        (restart).
      - serious
-     - none in the design; the bench and models are locked and are not changed here
-     - the grade's bench check, listed open in signoff/pending; a diagnostic copy with the
-       faults mended (tests/cases/bench_4266_mended.patch)
+     - none in the design; release 1.3 takes the mends of run 018 into the bench: the macro
+       models compare ``$realtime`` in every configuration, and
+       ``grade/bench_4266_clock_ratio.patch`` mends the model, the APB master and restart
+     - the grade's sign-off, run 019 and release run 020: all twelve runs pass, and so do the
+       gate-level runs, coverage and mutants at 0.9375 ns
    * - G12
      - Every bench run uses ``WRLAT`` 7 and ``RDLAT`` 14, so no run covers the grade's largest
        latencies (9 and 20, or 15 and 24).
      - minor
-     - none in the design; the locked bench takes no latency from its arguments, so a
-       diagnostic patch programs them with the limits that follow from them
-     - ``make g4266-bench-latency``: all twelve runs pass at ``WRLAT`` 9 and ``RDLAT`` 20 on the
-       mended copy with the grade's tDQSCK, and at 15 and 24, in Verilator and in the
-       simulator (run 018); not in the sign-off's bench
+     - none in the design; the grade's bench programs ``WRLAT`` 9 and ``RDLAT`` 20 with the
+       limits that follow (``grade/bench_4266_latency.patch``)
+     - the grade's sign-off, run 019 and release run 020; the register maxima 15 and 24 in the
+       diagnostic copy ``make g4266-bench-range`` (twelve of twelve, run 018)
    * - G13
      - The grade's bench checks DQ occupancy with the LPDDR4X-3200 tDQSCK of 2 to 6 tCK and
        programs the 3200 limits. With the 4266 tDQSCK of 3 to 8 tCK its ``T_R2W`` of 15 leaves
        a write burst 2 tCK into the read burst before it, so a read-to-write turn that a 4266
        part cannot take passes.
      - minor
-     - none in the design, which issues the write at the programmed ``T_R2W``; the
-       specification's formula gives 16 at ``WRLAT`` 7 and ``RDLAT`` 14 at this clock
-     - diagnostic only: with ``tests/cases/bench_dqsck_4266.patch`` eight runs fail on the 3200
-       limits and all twelve pass with the limits of G12's run (run 018)
+     - none in the design, which issues the write at the programmed ``T_R2W``; the grade's bench
+       checks tDQSCK of 3 to 8 tCK (``grade/bench_4266_dqsck.patch``) with ``T_R2W`` 20; the
+       other limits stay the 3200 counts, and a diagnostic copy programs every limit of the bin
+       (``make g4266-bench-jedec``)
+     - the grade's sign-off, run 019 and release run 020; with the 3200 ``T_R2W`` eight runs fail
+       the DQ check (run 018); the JEDEC copy passes twelve of twelve in Verilator (run 019)

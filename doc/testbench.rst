@@ -300,7 +300,8 @@ Not checked
 - The refresh limits ``T_RFCAB``, ``T_RFCPB`` and ``T_PBR2PBR`` are held as lower bounds only, since
   the bench does not choose when a refresh issues.
 - How soon a Start or Stop acts: the bench knows only that the core has taken it once its busy bit
-  reads clear.
+  reads clear, and the model's Start bound lies 7 cycles before the design's first command (see
+  `Start bound`_).
 - The edge on which the mismatch FIFO's register file writes, and whether the APB side of the reset
   link sees the core reset. Both are surviving mutants, described below.
 - ``tmon_hot`` and ``CONTROL`` changes are checked through the refresh rate, not cycle by cycle.
@@ -474,121 +475,61 @@ The last one moves a change of rate by the two cycles of the synchronizer. The b
 cycles for a change to act, because the specification gives no exact figure, so the synchronizer
 is left to the sign-off's crossings check, in which ``u_regs.control`` is a synchronized crossing.
 
-Release 1.2: speed grade LPDDR4X-4266
--------------------------------------
+Speed grade LPDDR4X-4266
+------------------------
 
-The grade runs the release 1.1 bench and model with one more patch, ``grade/bench_4266.patch``,
-applied after the three patches of release 1.1. It changes two lines of ``tb/dre_tb.sv``: the
-default clk_core period becomes 0.9375 ns, and ``FIGURE dfi_mbytes_per_s`` counts 8,533 MB/s for
-one word per cycle, so full rate on both channels prints 17,066. The grade's copy of
-``design.json`` gives clk_core as 0.9375 ns, and the sign-off passes that period to every run as
-``+period_ns``. With the bench's 1 ps precision the half period is
-simulated as 0.469 ns, which gives a period of 0.938 ns. A ``pclk`` cycle then spans 10.66 clk_core
-cycles instead of 8, and a ``clk_fab`` cycle 2.13 instead of 1.6. No run is added.
-
-``make g4266-bench`` makes the grade's copy and runs the twelve runs of its ``design.json`` in
-Verilator at its clk_core period (``scripts/bench.sh`` with ``BENCH_DESIGN``), and ``make
-g4266-function`` runs the sign-off's own lock, design and bench checks on it.
-
-The simulator continues past an error, so its column gives the first failure of the bench's own
-checks where a register file model failed first.
+The grade runs the release 1.1 bench and model with four more patches, applied in this order after
+the three patches of release 1.1. ``make g4266-source`` makes the copy in ``build/g4266/src``, and
+its ``design.json`` gives clk_core as 0.9375 ns, which the sign-off passes to every run as
+``+period_ns``. With the bench's 1 ps precision the half period is simulated as 0.469 ns, so the
+period is 0.938 ns. A ``pclk`` cycle then spans 10.66 clk_core cycles instead of 8, and a
+``clk_fab`` cycle 2.13 instead of 1.6. No run is added.
 
 .. list-table::
    :header-rows: 1
 
-   * - Run
-     - Verilator
-     - Simulator
-   * - ``test=workload``
-     - pass, 25,073 cycles, ``dfi_mbytes_per_s 17066``, ``ca_cmds_per_kcycle 2000``
-     - pass, 25,414 cycles, ``dfi_mbytes_per_s 17066``, ``ca_cmds_per_kcycle 2000``
-   * - ``test=reset_core``
-     - pass, 31,992 cycles
-     - pass, 33,516 cycles
-   * - ``test=reset_fab``
-     - pass, 22,216 cycles
-     - pass, 22,173 cycles
-   * - ``test=reset_apb``
-     - FAIL: ``ch1 cycle 22017: ACT issued at cycle 22017, before its gap ends at 22019``
-     - FAIL: ``ch0 cycle 23806: ACT issued at cycle 23806, before its gap ends at 23807``
-   * - ``test=restart``
-     - FAIL: ``ch0 cycle 9696: refresh of rank 0 only 522 cycles after the last``
-     - FAIL: ``ch0 cycle 9685: refresh of rank 0 only 511 cycles after the last``
-   * - ``test=refresh``
-     - FAIL: ``fakeregfile_128x64: read and write of address 97 in one cycle``
-     - FAIL: the same, and nothing else
-   * - ``test=turnaround``
-     - FAIL: ``fakeregfile_128x64: read and write of address 23 in one cycle``
-     - FAIL: the same, and nothing else
-   * - ``test=short_reset``
-     - pass, 46,150 cycles
-     - FAIL: ``fakeregfile_128x64: read and write of address 18 in one cycle``, and nothing else
-   * - ``test=packet_reset``
-     - FAIL: ``fakeregfile_128x64: read and write of address 6 in one cycle``
-     - pass, 16,544 cycles
-   * - ``test=registers``
-     - pass, 34,017 cycles
-     - pass, 34,017 cycles
-   * - ``test=random +seed=1``
-     - pass, 20,180 cycles
-     - pass, 20,552 cycles
-   * - ``test=random +seed=2``
-     - pass, 22,930 cycles
-     - pass, 22,354 cycles
+   * - Patch
+     - Change
+   * - ``grade/bench_4266.patch``
+     - default clk_core period 0.9375 ns; ``FIGURE dfi_mbytes_per_s`` counts 8,533 MB/s for one
+       word per cycle, so full rate on both channels prints 17,066
+   * - ``grade/bench_4266_clock_ratio.patch``
+     - the model takes Start from the cycle of the APB setup phase, in which the design takes a
+       write, and holds only the DES records that fall due between a Stop and the next Start; the
+       APB master drives ``psel`` and the address together; ``restart`` lifts the refresh minimum
+       before it writes the hot bit
+   * - ``grade/bench_4266_dqsck.patch``
+     - the DQ occupancy check holds tDQSCK of 3 to 8 tCK (1.5 to 3.5 ns at tCK 0.46875 ns)
+   * - ``grade/bench_4266_latency.patch``
+     - ``WRLAT`` 9 and ``RDLAT`` 20 (write latency set A, RL with DBI on), with the ``T_R2W``,
+       ``T_WRP`` and ``T_WTR`` that follow, in the bench's JEDEC limits and in ``turnaround``'s
+       own read-to-write limit
 
-Seven runs pass in Verilator and five fail. The failing runs stay in the grade's bench as they are.
-Every one of the five passes at 1.25 ns with the same build. We traced each first failure to an
-assumption of the bench that held at the release clock:
+The register file models in ``tb/macros`` compare ``$realtime``. They compared ``$time`` in
+whole nanoseconds up to release 1.2, which is exact at 1.25 ns but reads two edges 0.938 ns apart
+as one cycle. Every configuration's bench, gate-level runs and macro models read these files.
 
-- The register file models compare ``$time``, which counts whole nanoseconds. Two clk_core edges
-  0.938 ns apart can round to the same value, so a record read one cycle after it was written into
-  an empty queue is reported as a read and write in one cycle. Run past their first error,
-  ``refresh``, ``turnaround`` and ``packet_reset`` report nothing else and end with ``BENCH PASS``.
-- The model lets a DES at the head retire from the cycle in which the bench's write of ``COMMAND``
-  completes. The design takes an APB write in its setup cycle, one ``pclk`` cycle earlier. At the
-  grade's ratio the start sequence is then over, and the DES retires, two cycles before that
-  completion. In ``reset_apb`` the ACT behind the DES is early by the same two cycles.
-- In ``restart`` the pattern load before the hot bit is written takes 1,727 cycles in Verilator. The interval
-  count then stands at 521, past ``T_REFI`` / 2 = 400, so a refresh falls due as soon as the bit
-  arrives, as specified, while the checker still holds the 600-cycle shortest distance of the
-  normal rate.
-- Verilator runs the APB master's delayed assignments (``<= #0.1``) one after another, so
-  ``psel`` changes 0.1 ns and ``paddr`` 0.4 ns after a request. A request made at a clk_core edge
-  less than 0.5 ns before a ``pclk`` edge puts ``psel`` on the bus with the old address at that
-  edge, and the write then takes a wait state. At 1.25 ns no clk_core edge comes closer than
-  1.025 ns before a ``pclk`` edge. It shows in ``restart`` once the first three causes are out of
-  the way.
+Limits
+~~~~~~
 
-The faults are mended, as a diagnostic only, by ``tests/cases/bench_4266_mended.patch``: the
-register file models compare ``$realtime``; the bench records the cycle of the APB setup phase and
-the model takes Start from it; ``restart`` writes ``CONTROL`` after it lifts the refresh minimum for
-that interval; the APB master drives ``psel`` and the address together; and the model holds only
-the DES records that fall due between a Stop and the next Start. ``make g4266-bench-mended`` applies
-it to a copy of the grade's source, and all twelve runs then pass in Verilator at 0.9375 ns; they
-also pass in the simulator at 0.9375 ns and in Verilator at 1.25 ns. The grade's own bench and its
-sign-off keep the locked files, so the five runs stay failed there, and ``signoff/pending`` lists
-them with the gate-level runs, coverage and mutants that depend on them.
-
-Latencies and tDQSCK. Every run uses ``WRLAT`` = 7 and ``RDLAT`` = 14 from the bench's JEDEC
-limits. The random runs draw no latency, and ``registers`` writes 0xF and 0x3F to the staging
-registers but replaces them before any Apply. The bench reads only ``+test``, ``+seed`` and
-``+period_ns``, so a further run entry in ``design.json`` cannot carry latencies. The DQ occupancy
-check holds the LPDDR4X-3200 tDQSCK range of 2 to 6 tCK, and the bench's limits are the 3200 cycle
-counts. At 4266, tDQSCK (1.5 to 3.5 ns) spans 3.2 to 7.5 tCK.
-
-Two more diagnostic patches, applied to the mended copy, cover the grade's latencies. The first,
-``tests/cases/bench_dqsck_4266.patch``, gives the DQ checker tDQSCK of 3 to 8 tCK. The second,
-``tests/cases/bench_latency_grade.patch``, programs write latency set A and RL with DBI on, the
-grade's largest covered setting, with the limits that follow from them in the bench's JEDEC limits
-and in ``turnaround``'s own read-to-write limit. In tCK of 0.46875 ns, with BL/2 = 8 and tWPRE = 2:
+The bench programs six limits for the 4266 bin and keeps the 3200 cycle counts for the rest. In
+tCK of 0.46875 ns, with BL/2 = 8 and tWPRE = 2:
 
 .. list-table::
    :header-rows: 1
 
    * - Limit
      - 3200 bench
-     - WRLAT 9, RDLAT 20
+     - Grade's bench
      - Derivation at 4266
+   * - tDQSCK in the DQ check
+     - 2 to 6 tCK
+     - 3 to 8 tCK
+     - 1.5 to 3.5 ns
+   * - ``WRLAT``, ``RDLAT``
+     - 7, 14
+     - 9, 20
+     - WL 18 (set A), RL 40 (DBI on)
    * - ``T_R2W``
      - 15
      - 20
@@ -602,37 +543,252 @@ and in ``turnaround``'s own read-to-write limit. In tCK of 0.46875 ns, with BL/2
      - 25
      - WL 18 + 8 + 1 + 22 (tWTR 10 ns) = 49 tCK
 
-``make g4266-bench-latency`` builds that copy in ``build/g4266/latency`` and runs the twelve runs in
-Verilator at 0.9375 ns. All twelve pass (``workload`` with ``dfi_mbytes_per_s 17066``). The latency
-patch alone on release 1.1's copy passes all twelve at 1.25 ns, which needs no mended fault. The
-register maxima, ``WRLAT`` = 15 and ``RDLAT`` = 24 (``make g4266-bench-latency
-LATENCY_PATCH=tests/cases/bench_latency_range.patch``, with ``T_R2W`` 18, ``T_WRP`` 39 and ``T_WTR``
-31), also pass all twelve at 0.9375 ns. That setting covers the register range only: RL 48 tCK is
-no setting of the bin, and a DRAM's last beat would come 32.2 cycles after CAS-2 before any PHY
-delay. ``make g4266-sim-latency`` runs the same copy in the simulator, which also passes all twelve
-runs at both settings, and ``make g4266-sim-mended`` passes all twelve on the mended copy alone.
+``T_RCD`` 15, ``T_RP`` 15, ``T_RPAB`` 17, ``T_RAS`` 34, ``T_RC`` 48, ``T_RTP`` 6, ``T_RRD`` 8,
+``T_FAW`` 32, ``T_CCD`` 4, ``T_PPD`` 2, ``T_CAS`` 4, ``T_RANK`` 7, ``T_RFCAB`` 224, ``T_RFCPB``
+112, ``T_PBR2PBR`` 72 and ``T_REFI`` 3123 are still the 3200 counts, and so are the values that
+single runs set. At 0.9375 ns most of them are shorter in nanoseconds than the bin allows (``T_RCD``
+is 14.1 ns against tRCD of 18 ns, ``T_RFCAB`` 210 ns against 280 ns), so the bench drives a faster
+part than a real 4266 one. The checker holds the design to the programmed counts, which is what the
+design's function is judged by. The diagnostic copy below programs the bin's own counts.
 
-The DQ check with the grade's tDQSCK is seen to fail. On the mended copy with only the tDQSCK patch,
-so with ``WRLAT`` 7, ``RDLAT`` 14 and the bench's ``T_R2W`` of 15, eight of the twelve runs fail
-(``ch0 cycle 7067: write burst on rank 0 overlaps the read burst``), since a 4266 part needs
-RL 28 + 8 + 8 - WL 14 + 2 = 32 tCK, 16 cycles. The design issued each write at the programmed
-``T_R2W``. The grade's sign-off bench therefore judges DQ against its own 3200 limits and tDQSCK,
-which agree with each other, and not against a 4266 part. The same happens with ``turnaround``'s own
-``T_R2W`` of 15 left in the latency copy.
+Results
+~~~~~~~
+
+Run 019 ran the sign-off's bench, gate-level, coverage and mutant checks on the grade's copy at
+0.9375 ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verilator, cycles
+   * - ``test=workload``
+     - 25,499, ``dfi_mbytes_per_s 17066``, ``ca_cmds_per_kcycle 2000``
+   * - ``test=reset_core``
+     - 33,516
+   * - ``test=reset_fab``
+     - 22,269
+   * - ``test=reset_apb``
+     - 31,171
+   * - ``test=restart``
+     - 43,154
+   * - ``test=refresh``
+     - 68,794
+   * - ``test=turnaround``
+     - 28,388
+   * - ``test=short_reset``
+     - 46,150
+   * - ``test=packet_reset``
+     - 16,597
+   * - ``test=registers``
+     - 34,028
+   * - ``test=random +seed=1``
+     - 21,128
+   * - ``test=random +seed=2``
+     - 23,858
+
+All twelve pass, and so do the same runs on the synthesized and the final netlist from each of the
+four starting states. Coverage and mutants are the grade's own, on its copy at its clock:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - 4266 grade
+     - Release 1.1
+     - Bar
+   * - line coverage
+     - 99.8% (1,021 of 1,023)
+     - 99.8% (1,021 of 1,023)
+     - 90%
+   * - branch coverage
+     - 98.9% (462 of 467)
+     - 98.9% (462 of 467)
+     - 90%
+   * - mutants over all modules
+     - 29 of 30 caught
+     - 29 of 30 caught
+     - 85%
+   * - mutants in control logic
+     - 19 of 20 caught
+     - 19 of 20 caught
+     - 70%
+
+The two survivors are those of release 1.0 and 1.1 (see `Surviving mutants`_). The bench that
+would kill each is locked, so each is listed here with its test:
+
+- ``wclk`` of ``u_mismatch.u_rf.u_macro`` inverted: an assertion in the bench, or in the register
+  file model, that ``wclk`` rises only with clk_core, or a gate-level run with the macro's write
+  setup time in its model. Zero-delay simulation cannot tell the two edges apart.
+- ``u_rst_core_at_p.held_n`` stuck at 0: a run that reads ``STATUS.core_reset`` in the first
+  ``pclk`` cycle after ``presetn`` rises at power-up, with ``core_rst_n`` already high, and expects
+  it clear. The mutant clears it one ``pclk`` cycle later. The specification gives no cycle for
+  that bit, so the run needs a specified figure first.
+
+The points not covered are release 1.1's, at the same lines: the two lines of the ``RDLAT`` clamp
+above 24 in ``dre_compare`` (lines 46 and 47), and the branches at ``dre_bank_timer`` line 54,
+``dre_compare`` line 46, ``dre_refresh`` line 66 and ``dre_scheduler`` lines 427 and 508.
+
+At release 1.2
+~~~~~~~~~~~~~~
+
+Release 1.2 ran the grade with ``grade/bench_4266.patch`` alone, and five runs failed at
+0.9375 ns on faults of the bench at the new clock ratio, not of the design (run 017, review row
+G11): the register file models' ``$time`` (``refresh``, ``turnaround``, ``packet_reset``), the
+model's Start taken from the end of the APB write, two cycles after the design takes it
+(``reset_apb``), and the 600-cycle refresh minimum held against a hot bit that arrived 521 cycles
+into the interval (``restart``). Behind the last, Verilator ran the APB master's staggered delayed
+assignments so that ``psel`` reached the bus up to 0.4 ns ahead of the address. Run 018 mended each
+in a diagnostic copy, and release 1.3 takes the mends into the bench as above. Every run gave
+BENCH PASS at 1.25 ns with the release 1.2 bench, and the configurations at 1.25 ns pass with the
+corrected macro models as before.
+
+Start bound
+~~~~~~~~~~~
+
+The model's bound on a Start is cycle m, the clk_core cycle in which the ``pclk`` edge that ends
+the APB setup phase of the ``COMMAND`` write falls. It is used in one place only: a DES held over a
+Stop retires at m. The first command after a Start, the start sequence's PREA, is not held to m at
+all, and the model accepts it from the bench's request on. The design cannot act before the write
+has crossed into clk_core:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Edge
+   * - ``command_request`` toggles on the setup edge (``dre_regs``)
+     - within cycle m
+   * - first and second synchronizer flop (``dre_sync``, ``command_view``)
+     - m+1, m+2
+   * - ``pulse_pending[0]``, then ``start`` (``dre_regs_core``)
+     - m+3, m+4
+   * - the scheduler takes the Start (``running``, ``seq_active``)
+     - m+5
+   * - ``issue_part`` is the PREA, then the DFI command register
+     - m+6, m+7
+
+So the first PREA leaves DFI 7 cycles after the bound at the earliest (8 when the first flop
+resolves late), and a record behind a held DES 9 cycles after it with both ranks enabled. An
+instrumented copy of the design put the first PREA at exactly m+7 in all 74 pairs of a Start and
+a channel in the twelve runs. The bound therefore leaves 7 cycles open: copies of the RTL made to start 1, 2 and 4 cycles
+early (one synchronizer flop, also no ``pulse_pending``, no synchronizer and no pipeline) pass all
+twelve runs of the grade's bench. The release 1.1 bench at 1.25 ns, whose bound came from the
+write's completion at m+9 in Verilator, fails ``restart`` on each of them. The sign-off's crossing
+check holds the synchronizer of ``u_regs.command_request``, but a Start made early inside clk_core
+(``pulse_pending`` dropped) is seen by no check.
+
+A bound of m+7 for the start PREA and for a held DES, about 25 lines in the bench and the model,
+catches all three copies (8 runs fail) and passes the design. It was tried in a scratch copy only,
+because the bench and model are locked and the specification gives no figure for how soon a Start
+acts. The same holds for a ``COMMAND`` write with both Apply and Start, which no run makes.
+
+Diagnostic copies
+~~~~~~~~~~~~~~~~~
+
+Three copies of the grade's bench stand outside its sign-off. Each is the grade's copy with one
+more patch.
+
+JEDEC limits. ``tests/cases/bench_limits_jedec_4266.patch`` programs every limit from the JEDEC
+LPDDR4 values of the 4266 bin at tCK 0.46875 ns, each rounded up to whole tCK and then to whole
+clk_core cycles (``T_REFI``, a maximum, rounded down). The density is the 3200 bench's (tRFCab
+280 ns). ``make g4266-bench-jedec`` runs it in Verilator and ``make g4266-sim-jedec`` in the
+simulator.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Limit
+     - JEDEC at 4266
+     - 3200 bench
+     - JEDEC copy
+   * - ``T_RCD``, ``T_RP``
+     - 18 ns
+     - 15
+     - 20
+   * - ``T_RPAB``
+     - 21 ns
+     - 17
+     - 23
+   * - ``T_RAS``
+     - 42 ns
+     - 34
+     - 45
+   * - ``T_RC``
+     - tRAS + tRPpb, 60 ns
+     - 48
+     - 64
+   * - ``T_RTP``
+     - tRTP 7.5 ns, 8 nCK
+     - 6
+     - 8
+   * - ``T_RRD``, ``T_FAW``
+     - 7.5 ns, 30 ns
+     - 8, 32
+     - 8, 32
+   * - ``T_CCD``, ``T_CAS``, ``T_PPD``
+     - 8, 8, 4 nCK
+     - 4, 4, 2
+     - 4, 4, 2
+   * - ``T_WRP``, ``T_WTR``, ``T_R2W``
+     - as above
+     - 26, 20, 15
+     - 33, 25, 20
+   * - ``T_RANK``
+     - BL/2 + 5 + tRPST 1 nCK
+     - 7
+     - 7
+   * - ``T_RFCAB``, ``T_RFCPB``, ``T_PBR2PBR``
+     - 280, 140, 90 ns
+     - 224, 112, 72
+     - 299, 150, 96
+   * - ``T_REFI``
+     - 3.904 us
+     - 3123
+     - 4164
+
+Two runs set values that no 4266 part allows at these limits, and the patch changes them:
+``registers`` sets ``T_RFCAB`` back to 299 (it was 224), and the quarter-rate phase of ``refresh``
+uses ``T_REFI`` 1403 (it was 1003, whose quarter of 250 cycles is shorter than ``T_RFCAB``). Both
+divisions still round down. The other runs' shorter ``T_REFI`` values only refresh more often.
+
+All twelve runs pass in Verilator. ``workload`` gives ``dfi_mbytes_per_s 17066``, as with the 3200
+counts, so no limit binds: its window lies inside 64 back-to-back reads of one open row with
+refresh held off, which only ``T_CCD`` and ``T_CAS`` space, and those are the same in both bins.
+The bench has no throughput window with row changes, so the figure does not show what the longer
+row limits cost. ``reset_core`` and ``reset_fab`` take about twice as many cycles, since each
+refresh round at 400 cycles keeps a rank busy for about 322 of them.
+
+In the simulator eleven runs pass and ``restart`` fails (``ch1 cycle 26099: REFab between a
+re-open ACT and its RD or WR``). The design follows the specification: a Stop held the WR of a
+re-open ACT, the start sequence's PREA at the next Start closed the bank, the pending refresh went
+first, and the row was opened again before its WR. The model keeps its re-open flag through the
+Stop and that PREA, and judges refreshes by the bench's own running flag, which rose between the
+round's two REFabs. ``tests/cases/model_reopen_start.patch`` clears the flag at the start
+sequence's PREA, and ``restart`` then passes with the same 54,635 cycles (``make g4266-sim-jedec
+JEDEC_MEND=tests/cases/model_reopen_start.patch``). The failure stays in the copy as a listed
+miss, which ``make g4266-sim-jedec-miss`` holds, and the locked model is not changed. The same
+message appeared in the simulator at 1.25 ns in run 018. With the grade's own limits all twelve
+runs pass in the simulator.
+
+Register maxima. ``tests/cases/bench_latency_range.patch`` programs ``WRLAT`` 15 and ``RDLAT`` 24,
+with ``T_R2W`` 18, ``T_WRP`` 39 and ``T_WTR`` 31. That setting covers the register range only: RL 48
+tCK is no setting of the bin, and a DRAM's last beat would come 32.2 cycles after CAS-2 before any
+PHY delay. ``make g4266-bench-range`` and ``make g4266-sim-range`` run it.
 
 Event loss. The interface specification says that in the grade, reads that fail on every burst of
 both channels overrun ``m_axis`` with ``m_axis_tready`` high. ``tests/cases/bench_event_rate.patch``
-adds the diagnostic run ``event_rate`` to a copy of the grade's bench. It loads 600 reads on one open
-row of each channel, with the entries of the two channels alternating, before Start, so that the
-channels read in step at the command peak. The PHY model flips every burst, and ``m_axis_tready``
-must stay high. A monitor on ``m_axis`` takes the first gap in each channel's read numbers as the
-first loss. The run measures both clock periods and predicts the loss point. Each burst of 4
-clk_core cycles makes 2 events and drains 4 Tc/Tf, and the store of 35 events loses about 7 to the
-crossing, so the first loss comes near (30.5 - 4.5 Tc/Tf) / (2 - 4 Tc/Tf) bursts. The run fails
-unless ``EVENTS`` is 600 on each channel and equals the events received plus ``OVERFLOWS``, and
-unless the first loss lies within 10% of the prediction, or no event is lost where none is
-predicted. ``make g4266-event-rate`` runs it in Verilator at both clk_core periods with clk_fab at
-2.0 ns:
+adds the run ``event_rate``. It loads 600 reads on one open row of each channel, with the entries of
+the two channels alternating, before Start, so that the channels read in step at the command peak.
+The PHY model flips every burst, and ``m_axis_tready`` must stay high. A monitor on ``m_axis``
+takes the first gap in each channel's read numbers as the first loss. The run measures both clock
+periods and predicts the loss point. Each burst of 4 clk_core cycles makes 2 events and drains 4
+Tc/Tf, and the store of 35 events loses about 7 to the crossing, so the first loss comes near
+(30.5 - 4.5 Tc/Tf) / (2 - 4 Tc/Tf) bursts. The run fails unless ``EVENTS`` is 600 on each channel
+and equals the events received plus ``OVERFLOWS``, and unless the first loss lies within 10% of the
+prediction, or no event is lost where none is predicted. ``make g4266-event-rate`` runs it in
+Verilator at both clk_core periods with clk_fab at 2.0 ns, and ``make g4266-sim-event-rate`` in
+the simulator:
 
 .. list-table::
    :header-rows: 1
@@ -647,21 +803,22 @@ predicted. ``make g4266-event-rate`` runs it in Verilator at both clk_core perio
      - 600 / 600
      - 600 / 600
    * - events received
-     - 577 / 577
+     - 576 / 577
      - 600 / 600
    * - ``OVERFLOWS``
-     - 23 / 23
+     - 24 / 23
      - 0 / 0
    * - first loss
-     - burst 230 / 238 (cycles 11,051 / 11,083)
+     - burst 228 / 237 (cycles 11,049 / 11,085)
      - none
 
-Both pass, and ``make g4266-sim-event-rate`` gives the same figures in the simulator. With the
-prediction moved by 100 bursts the run fails (``ch0: first loss at burst 230,
-expected at 329 within 10%``). The specification's first figure, about 280 bursts, left out the
-crossing terms and was corrected. The bench has no clk_fab argument, so a run at 533.3 MHz, which
-the specification gives for loss-free events, was not made.
+Both pass, in Verilator and in the simulator alike (run 019). On the release 1.2 bench the first
+loss came at bursts 230 and 238 (run 018).
 
-In the simulator ``restart`` also fails at 1.25 ns (``ch1 cycle 20706: REFab between a re-open ACT
-and its RD or WR``). That refresh round began with its PREA while the replay was stopped, and its
-REFabs came after the next Start, while the model judges them by the bench's own running flag.
+With the prediction moved by 100 bursts the run fails (run 018). The bench has no clk_fab argument,
+so a run at 533.3 MHz, which the specification gives for loss-free events, was not made.
+
+The DQ check with the grade's tDQSCK is seen to fail: with the 3200 ``T_R2W`` of 15 and
+``WRLAT`` 7 / ``RDLAT`` 14, eight of the twelve runs fail (``ch0 cycle 7067: write burst on rank 0
+overlaps the read burst``), since a 4266 part needs RL 28 + 8 + 8 - WL 14 + 2 = 32 tCK, 16 cycles
+(run 018).

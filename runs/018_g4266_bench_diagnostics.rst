@@ -65,3 +65,7 @@ pointer cross into clk_fab; it now gives about 230.
 Not run: the copies' coverage and mutants, gate-level runs of the copies, and a clk_fab of
 533.3 MHz (the bench has no clk_fab argument). The simulator goes on past errors, so its verdict
 counts a run as passed only with no error line (``tools/README.rst``).
+
+Release 1.3 took the mended, tDQSCK and latency copies into the grade's bench, and their make
+targets and patches were removed then (run 019). The register maxima and the event loss run on the
+grade's copy since then.
