@@ -1,6 +1,57 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 is commit ``1168871`` (release run 020). It signs the LPDDR4X-4266 grade off: the
+layout, RTL and constraints of release 1.2's grade are unchanged, and its bench now checks the
+grade at its own clock ratio, latencies and tDQSCK. From a clean checkout with an empty build
+folder, all three configurations gave SIGNOFF PASS under the sign-off command's release bars, with
+nothing pending, and every own check passed (run 020).
+
+What changed:
+
+- The register file models in ``tb/macros`` compare ``$realtime`` instead of ``$time`` in whole
+  nanoseconds, for every configuration. Releases 1.0 and 1.1 were signed off again on them, and
+  their routed databases are those of runs 009 and 011 byte for byte.
+- The grade's copy applies four bench patches after release 1.1's three (``G4266_PATCHES``):
+  ``grade/bench_4266.patch`` (clk_core period, throughput figure), ``grade/bench_4266_clock_ratio.patch``
+  (the model takes Start from the APB setup cycle and holds only the DES records due between a
+  Stop and the next Start, the APB master drives ``psel`` and the address together, ``restart``
+  lifts the refresh minimum before it writes the hot bit), ``grade/bench_4266_dqsck.patch``
+  (tDQSCK of 3 to 8 tCK) and ``grade/bench_4266_latency.patch`` (``WRLAT`` 9, ``RDLAT`` 20 and
+  the ``T_R2W``, ``T_WRP`` and ``T_WTR`` that follow). The other limits stay the 3200 cycle counts
+  (``doc/testbench.rst``, Speed grade LPDDR4X-4266).
+- ``signoff/pending`` is empty.
+- Diagnostic copies of the grade's bench, outside its sign-off: every limit of the 4266 bin from
+  its JEDEC values (``make g4266-bench-jedec``), the register maxima (``make g4266-bench-range``)
+  and the event loss with ``m_axis_tready`` high (``make g4266-event-rate``). The copies of release
+  1.2's diagnostics that the grade's bench now holds are gone.
+
+What was checked, beyond release 1.2: the grade's twelve bench runs, the same on the synthesized
+and final netlists, coverage (99.8% of lines, 98.9% of branches) and mutants (29 of 30, 19 of 20
+in control logic) at 0.9375 ns; releases 1.0 and 1.1 again on the corrected macro models
+(no recorded figure of either moved). The grade's record run wrote two moved figures, both from
+its bench: ``bench_cycles`` 25,499 (was 25,073) and ``power_mw`` 65.250 (was 65.261).
+
+What was not checked adds to release 1.2's list:
+
+- The model's Start bound lies 7 clk_core cycles before the design's first command, and no run
+  catches a Start up to 4 cycles early (``doc/testbench.rst``, Start bound).
+- The grade's bench programs the 3200 cycle counts for every limit but the six of the 4266 bin.
+  The JEDEC copy passes all twelve runs in Verilator and gives 17,066 MB/s, and in the simulator
+  fails ``restart`` on the model's re-open flag, a listed miss with its mend in
+  ``tests/cases/model_reopen_start.patch``.
+- The two mutants that survive at 1.25 ns survive at 0.9375 ns, each listed with the run that
+  would catch it (``doc/testbench.rst``, Speed grade LPDDR4X-4266).
+- The record runs of releases 1.0 and 1.1 were not repeated in run 020. Their ``make signoff``
+  runs matched every recorded figure, and their rows stay those of run 011.
+- Still open from release 1.2: the synchronizers' MTBF at 0.9375 ns (no metastability data), the
+  queue macro's write-to-read spacing with ``rclk`` 100 ps early (typical-only views), a run at
+  clk_fab 533.3 MHz, DRC on 50 of 247 windows, one RC set for every corner, and the surviving
+  ``hot_rate`` synchronizer-bypass mutant.
+
 Release 1.2
 -----------
 
@@ -35,13 +86,13 @@ faults of the locked bench and model, and with them their gate-level runs, cover
 ``signoff/pending`` lists them, so the command gives SIGNOFF OPEN, and SIGNOFF FAIL on exactly
 those items under its release bars (run 017). Releases 1.0 and 1.1 gave SIGNOFF PASS under the
 release bars in the same run, with every figure as in run 011. A diagnostic copy of the bench
-with the faults mended passes all twelve runs (``doc/testbench.rst``, Release 1.2). What was not
+with the faults mended passes all twelve runs (``doc/testbench.rst``, At release 1.2). What was not
 checked adds to release 1.1's list: coverage and mutants at the grade's clock, a bench run with the
 grade's largest covered latencies, the event loss case of the limits of use, the DQ occupancy check
 with the 4266 bin's tDQSCK, and the synchronizers' MTBF at the shorter period. After the release,
 diagnostic copies of the bench ran the latencies, the event loss case and the DQ check with the
-4266 tDQSCK (run 018, ``make g4266-bench-latency`` and ``make g4266-event-rate``). They change no file of the release and
-stand outside its sign-off. The event loss starts at about the 230th failing burst, not the 280th
+4266 tDQSCK (run 018). They changed no file of the release and stood outside its sign-off;
+release 1.3 takes the mends, latencies and tDQSCK into the grade's bench. The event loss starts at about the 230th failing burst, not the 280th
 that the interface specification of release 1.2 gave, and the specification now says so.
 
 Release 1.1

@@ -257,7 +257,41 @@ sign-off. Area is the design area that the flow reports, less the 2,537 um2 of m
      - 
      - 0 deck markers
      - 9,181
+   * - 019 4266 grade, corrected bench, on run 015's layout
+     - sign-off (SIGNOFF PASS under the release bars)
+     - +73.9
+     - 0
+     - +8.9 (shift, FF)
+     - 
+     - 0 deck markers
+     - 9,181
+   * - 020 release run, clean checkout: release 1.0
+     - sign-off (SIGNOFF PASS under the release bars)
+     - +168.9
+     - 0
+     - +15.7 (shift, FF)
+     - 
+     - 0 deck markers
+     - 9,211
+   * - 020 release run, clean checkout: release 1.1 (ECO 1)
+     - sign-off (SIGNOFF PASS under the release bars)
+     - +168.9
+     - 0
+     - +16.2 (shift, FF)
+     - 
+     - 0 deck markers
+     - 9,216
+   * - 020 release run, clean checkout: 4266 grade
+     - sign-off (SIGNOFF PASS under the release bars)
+     - +73.9
+     - 0
+     - +8.9 (shift, FF)
+     - 
+     - 0 deck markers
+     - 9,181
 
 Run 018 built no layout. It ran diagnostic copies of the 4266 grade's bench for its largest
 covered latencies, its tDQSCK and the event loss of its limits of use
-(``runs/018_g4266_bench_diagnostics.rst``).
+(``runs/018_g4266_bench_diagnostics.rst``). Run 019 signed the grade off on run 015's layout with
+the corrected bench (``runs/019_g4266_signoff_corrected_bench.rst``), and run 020 is the release
+run of release 1.3 (``runs/020_release_1_3.rst``).
