@@ -16,11 +16,13 @@ ifeq ($(strip $(RTL)),)
 RTL := $(wildcard rtl/*_pkg.sv) $(filter-out %_pkg.sv,$(wildcard rtl/*.sv))
 endif
 SETTINGS := flow/settings.tcl constraints/dre_top_func.sdc $(FLOW_GRADE)
+# The database that repair starts from: 7_spares where a grade places spare cells.
+TREE_STAGE ?= 7_cts
 SIGNOFF_CONFIG ?= signoff/dre_top.toml
 # Extra arguments of the whole sign-offs of make signoff, such as --release.
 SIGNOFF_FLAGS ?=
 
-.PHONY: handoff handoff-views bench model signoff synth floorplan scan global-place stitch place cts repair global-route detail-route eco finish timing check-floorplan check-floorplan-bad eco-bad \
+.PHONY: handoff handoff-views bench model signoff synth floorplan scan global-place stitch place cts spares repair global-route detail-route eco finish timing check-floorplan check-floorplan-bad eco-bad \
         flow-checks early equivalence equivalence-final picture ci clean
 
 # FLOW STAGES
@@ -55,8 +57,17 @@ cts: place
 	@$(STAGE) cts "$(BUILD)/6_detail_place.odb flow/cts.tcl $(SETTINGS)" "$(BUILD)/7_cts.odb" \
 	    $(PNR_RUN) flow/cts.tcl
 
-repair: cts
-	@$(STAGE) repair "$(BUILD)/7_cts.odb flow/repair.tcl $(SETTINGS) constraints/dre_top_shift.sdc" "$(BUILD)/8_repair.odb" \
+# A grade with spare cells adds them once the trees are built, with every
+# placed cell locked, so that its trees stay those of the same placement
+# without spares. Repair then starts from that database.
+spares: cts
+	@test "$(TREE_STAGE)" = 7_spares || { echo "spares: this configuration has no spare cells"; exit 1; }
+	@$(STAGE) spares "$(BUILD)/7_cts.odb flow/spares.tcl $(SETTINGS)" "$(BUILD)/7_spares.odb" \
+	    $(PNR_RUN) flow/spares.tcl
+	@grep -E "^SPARES [0-9]+ groups" $(BUILD)/logs/spares.log
+
+repair: $(if $(filter 7_spares,$(TREE_STAGE)),spares,cts)
+	@$(STAGE) repair "$(BUILD)/$(TREE_STAGE).odb flow/repair.tcl $(SETTINGS) constraints/dre_top_shift.sdc" "$(BUILD)/8_repair.odb" \
 	    $(PNR_RUN) flow/repair.tcl
 
 global-route: repair

@@ -1,7 +1,7 @@
 source flow/settings.tcl
 # The constraints are read with the tree built, so that the port budgets
 # count from each clock's mean arrival.
-load_stage_corners 7_cts
+load_stage_corners $tree_stage
 release_scan_enable
 set_propagated_clock [all_clocks]
 unset_dont_use {*_ASAP7_75t_SL}
@@ -44,7 +44,8 @@ estimate_parasitics -placement
 report_clock_slack $build_dir/reports/8_repair_shift.txt
 
 # SHARES
-# SLVT share of the cells and hold buffer share of the cell area.
+# SLVT share of the cells and hold buffer share of the cell area, spare
+# cells left out.
 set cells 0
 set slvt 0
 set area 0.0
@@ -54,6 +55,7 @@ foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master getType] in {CORE_WELLTAP ENDCAP CORE_SPACER}} continue
     if {[string match TAPCELL* [$master getName]]} continue
+    if {[info exists spare_prefix] && [string match $spare_prefix* [$inst getName]]} continue
     incr cells
     if {[string match *_ASAP7_75t_SL [$master getName]]} { incr slvt }
     set cell_area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]

@@ -61,6 +61,8 @@ set asynchronous_inputs [concat $reset_inputs tmon_hot]
 set offset_groups {head {u_ch*.u_queue.head*}}
 
 # CLOCK TREE
+# The database that repair starts from, once the trees are built.
+set tree_stage 7_cts
 # SLVT buffers throughout, so that the insertion stays well under 350 ps.
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set clock_root_buffer BUFx12_ASAP7_75t_SL

@@ -9,11 +9,11 @@ G4266_PATCHES := eco/hot_rate_rtl.patch eco/hot_rate_model.patch eco/hot_rate_be
     $(sort $(wildcard grade/timing_*.patch))
 G4266_RTL = $(addprefix $(G4266_SOURCE)/,$(RTL))
 G4266_MAKE = $(MAKE) --no-print-directory BUILD=$(G4266)/flow FLOW_GRADE=$(G4266_SETTINGS) RTL="$(G4266_RTL)" \
-    SIGNOFF_CONFIG=signoff/dre_top_4266.toml
+    SIGNOFF_CONFIG=signoff/dre_top_4266.toml TREE_STAGE=7_spares
 
-G4266_STAGES := synth floorplan scan global-place stitch place cts repair global-route detail-route eco finish \
+G4266_STAGES := synth floorplan scan global-place stitch place cts spares repair global-route detail-route eco finish \
     timing flow-checks early equivalence equivalence-final picture latency check-floorplan compare-views
-.PHONY: g4266-source g4266-bench g4266-range-source g4266-bench-range g4266-sim-range g4266-jedec-source g4266-bench-jedec g4266-sim-jedec g4266-sim-jedec-miss g4266-event-rate g4266-sim-event-rate g4266-paths g4266-classes g4266-own-checks g4266-signoff g4266-handoff g4266-check-utilization g4266-function $(addprefix g4266-,$(G4266_STAGES))
+.PHONY: g4266-source g4266-picture-spares g4266-check-spares g4266-check-spares-bad g4266-check-spares-placed g4266-bench g4266-range-source g4266-bench-range g4266-sim-range g4266-jedec-source g4266-bench-jedec g4266-sim-jedec g4266-sim-jedec-miss g4266-event-rate g4266-sim-event-rate g4266-paths g4266-classes g4266-own-checks g4266-signoff g4266-handoff g4266-check-utilization g4266-function $(addprefix g4266-,$(G4266_STAGES))
 
 g4266-source:
 	@FLOW_BUILD=$(G4266)/flow $(STAGE) g4266-source "$(ECO1_SOURCES) $(G4266_PATCHES) eco/make_source.sh" "$(G4266_SOURCE)/design.json" \
@@ -48,7 +48,8 @@ g4266-paths: g4266-finish eco1-finish
 # netlists and RTL, with the grade's settings.
 G4266_CHECKS = FLOW_GRADE=$(G4266_SETTINGS) CHECK_DIR=$(G4266)/checks FLOORPLAN_DB=$(G4266)/flow/2_floorplan \
     LAYOUT_DB=$(G4266)/flow/final/dre_top CLOCK_DB=$(G4266)/flow/final/dre_top FLOW_PARASITICS=$(G4266)/flow/final \
-    SCAN_NETLIST=$(G4266)/flow/final/dre_top.v SYNTH_NETLIST=$(G4266)/flow/synth/dre_top.v CHECK_RTL="$(G4266_RTL)"
+    SCAN_NETLIST=$(G4266)/flow/final/dre_top.v SYNTH_NETLIST=$(G4266)/flow/synth/dre_top.v CHECK_RTL="$(G4266_RTL)" \
+    SPARE_PREFIX=spare_
 
 # Utilization at the floorplan, within the window of the 53% target.
 g4266-check-utilization: g4266-floorplan
@@ -108,7 +109,23 @@ g4266-function: g4266-source
 
 g4266-own-checks: g4266-finish
 	$(MAKE) --no-print-directory own-checks $(G4266_CHECKS)
+	$(MAKE) --no-print-directory check-spares $(G4266_CHECKS)
 	$(MAKE) --no-print-directory g4266-check-floorplan
+
+# The spare cells on the routed layout, and on a copy that lost one group and
+# one tie connection, which must fail.
+g4266-check-spares: g4266-finish
+	$(MAKE) --no-print-directory check-spares $(G4266_CHECKS)
+
+g4266-check-spares-bad: g4266-finish
+	$(MAKE) --no-print-directory check-spares-bad $(G4266_CHECKS)
+
+own-checks-bad: g4266-check-spares-bad
+
+# The same two once the spares are in, for CI.
+g4266-check-spares-placed: g4266-spares
+	$(MAKE) --no-print-directory check-spares check-spares-bad $(G4266_CHECKS) LAYOUT_DB=$(G4266)/flow/7_spares \
+	    CHECK_DIR=$(G4266)/checks_placed
 
 # The own checks come first, since the command's verdict on the grade is
 # open while its bench items are.
@@ -119,3 +136,9 @@ g4266-signoff: g4266-finish
 # HAND-OFF VIEWS
 g4266-handoff: g4266-finish
 	@$(G4266_MAKE) handoff-views
+
+# Cell density of the routed grade with its spare groups marked.
+G4266_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef \
+    asap7sc7p5t_28_SL_1x_220121a.lef fakeregfile_64x64.lef fakeregfile_128x64.lef fakeregfile_32x46.lef fakeram_256x64.lef)
+g4266-picture-spares: g4266-finish
+	python3 scripts/picture_density.py --mark spare_ $(G4266)/flow/final/dre_top.def $(G4266)/flow/final/dre_top_spares.png $(G4266_LEFS)

@@ -2,6 +2,13 @@ source scripts/load_layout.tcl
 
 set hold_limit 8.0
 
+# SPARE CELLS
+# Spares are unused until an ECO takes them, so they count neither as cells
+# nor as hold buffers, though the kit holds buffers and delay cells.
+proc spare {inst} {
+    expr {[info exists ::spare_prefix] && $::spare_prefix ne "" && [string first $::spare_prefix [$inst getName]] == 0}
+}
+
 # CLOCK NETWORK
 # Every cell that drives a clock pin, traced back from the pins through
 # buffers, inverters and clock muxes to the flops or ports. Tracing stops at
@@ -9,7 +16,7 @@ set hold_limit 8.0
 proc sequential {master} { expr {[$master isBlock] || [regexp {^(SDF|DFF|ICG|DHL|DLL)} [$master getName]]} }
 set queue {}
 foreach inst [$block getInsts] {
-    if {![sequential [$inst getMaster]]} continue
+    if {![sequential [$inst getMaster]] || [spare $inst]} continue
     foreach iterm [$inst getITerms] {
         if {[[$iterm getMTerm] getName] in {CLK clk rclk wclk} && [$iterm getNet] ne "NULL"} { lappend queue [$iterm getNet] }
     }
@@ -42,7 +49,12 @@ set total 0.0
 set hold_area 0.0
 set hold_count 0
 set unknown {}
+set spares 0
 foreach inst [logic_cells] {
+    if {[spare $inst]} {
+        incr spares
+        continue
+    }
     set master [$inst getMaster]
     set area [master_area $master]
     set total [expr {$total + $area}]
@@ -59,6 +71,7 @@ if {[llength $unknown]} {
     puts "ERROR [llength $unknown] buffers of unknown origin, such as [lrange $unknown 0 4]"
     exit 2
 }
+if {$spares} { puts "NOTE $spares spare cells left out" }
 set share [expr {100.0 * $hold_area / $total}]
 puts [format "NOTE %d hold cells, %.1f of %.1f um2 of cells" $hold_count $hold_area $total]
 puts [format "FIGURE hold_buffer_area_pct %.2f" $share]

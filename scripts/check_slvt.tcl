@@ -1,7 +1,19 @@
 source scripts/load_layout.tcl
 
 set slvt_limit 35.0
-set cells [logic_cells]
+
+# Spares are unused until an ECO takes them, so they are left out.
+set cells {}
+set spares 0
+foreach inst [logic_cells] {
+    if {[info exists spare_prefix] && $spare_prefix ne "" && [string first $spare_prefix [$inst getName]] == 0} {
+        incr spares
+        continue
+    }
+    lappend cells $inst
+}
+if {$spares} { puts "NOTE $spares spare cells left out" }
+
 set counts {}
 foreach inst $cells {
     if {![regexp {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> flavour]} {

@@ -20,7 +20,7 @@ TIMING_RUN = env CHECK_DEF=$(CLOCK_DB).def CHECK_SPEF=$(call spef_for,SS) $(LAYO
 .PHONY: own-checks own-checks-bad check-slvt check-clock check-offsets check-hold-buffers \
         check-utilization check-scan-shift check-fourstate check-slvt-bad check-clock-bad \
         check-offsets-bad check-hold-buffers-bad check-utilization-bad \
-        check-scan-shift-bad check-fourstate-bad
+        check-scan-shift-bad check-fourstate-bad check-spares check-spares-bad
 
 # A check passes only when its script exits 0 and prints PASS; the log keeps
 # the rest. $(1) names the log, $(2) is the command.
@@ -71,6 +71,14 @@ check-utilization-bad:
 	$(call expect_miss,utilization_bad,env CHECK_DEF=$(FLOORPLAN_DB).def CHECK_DAMAGE=tests/cases/core_rows_removed.tcl \
 	    $(LAYOUT_RUN) scripts/check_utilization.tcl)
 
+# Spare cells, for a configuration whose settings plan them.
+check-spares:
+	$(call run_check,spares,env CHECK_DEF=$(LAYOUT_DB).def $(LAYOUT_RUN) scripts/check_spares.tcl)
+
+check-spares-bad:
+	$(call expect_miss,spares_bad,env CHECK_DEF=$(LAYOUT_DB).def CHECK_DAMAGE=tests/cases/spares_damaged.tcl \
+	    $(LAYOUT_RUN) scripts/check_spares.tcl)
+
 # CLOCKS AT SS
 check-clock:
 	$(call run_check,clock,env CHECK_MODE=func CHECK_CORNER=ss $(TIMING_RUN) scripts/check_clock.tcl)
@@ -88,7 +96,8 @@ check-offsets-bad:
 
 # NETLISTS
 check-scan-shift:
-	$(call run_check,scan_shift,python3 scripts/scan_shift.py $(SCAN_NETLIST) $(CHECK_DIR)/scan --threads $(CHECK_THREADS))
+	$(call run_check,scan_shift,python3 scripts/scan_shift.py $(SCAN_NETLIST) $(CHECK_DIR)/scan --threads $(CHECK_THREADS) \
+	    $(if $(SPARE_PREFIX),--spare-prefix $(SPARE_PREFIX)))
 
 check-fourstate:
 	$(call run_check,fourstate_rtl,tools/fourstate.sh $(CHECK_DIR)/fourstate_rtl rtl $(CHECK_RTL))

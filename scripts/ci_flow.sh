@@ -25,6 +25,7 @@ g4266)
     step make g4266-flow-checks
     step make g4266-equivalence
     step make g4266-early
+    step make g4266-check-spares-placed
     ;;
 *)
     echo "usage: scripts/ci_flow.sh release|g4266" >&2

@@ -40,7 +40,7 @@ def read_def(path, sizes):
         width, height = sizes[master]
         if match.group(5) in ("E", "W", "FE", "FW"):
             width, height = height, width
-        cells.append((master, float(match.group(3)) / units, float(match.group(4)) / units, width, height))
+        cells.append((match.group(1), master, float(match.group(3)) / units, float(match.group(4)) / units, width, height))
     if not cells:
         raise SystemExit("no placed components in the DEF")
     return die, cells
@@ -66,14 +66,20 @@ def write_png(path, pixels, width, height):
 
 
 def main():
-    def_path, png_path, lef_files = sys.argv[1], sys.argv[2], sys.argv[3:]
+    arguments = sys.argv[1:]
+    marked = None
+    if arguments[:1] == ["--mark"]:
+        marked, arguments = arguments[1], arguments[2:]
+    def_path, png_path, lef_files = arguments[0], arguments[1], arguments[2:]
     sizes, blocks = read_sizes(lef_files)
     die, cells = read_def(def_path, sizes)
     columns = int((die[2] - die[0]) / BIN_UM) + 1
     rows = int((die[3] - die[1]) / BIN_UM) + 1
     area = [[0.0] * columns for _ in range(rows)]
     macro = [[False] * columns for _ in range(rows)]
-    for master, x, y, width, height in cells:
+    mark = [[False] * columns for _ in range(rows)]
+    marks = 0
+    for name, master, x, y, width, height in cells:
         if master in blocks:
             for row in range(int(y / BIN_UM), min(rows, int((y + height) / BIN_UM) + 1)):
                 for column in range(int(x / BIN_UM), min(columns, int((x + width) / BIN_UM) + 1)):
@@ -84,15 +90,24 @@ def main():
         column = min(columns - 1, int((x + width / 2) / BIN_UM))
         row = min(rows - 1, int((y + height / 2) / BIN_UM))
         area[row][column] += width * height
+        if marked and name.replace("\\", "").startswith(marked):
+            mark[row][column] = True
+            marks += 1
     pixels = []
     for row in reversed(range(rows)):
         line = []
         for column in range(columns):
             pixel = (150, 150, 170) if macro[row][column] else colour(area[row][column] / (BIN_UM * BIN_UM))
+            if mark[row][column]:
+                pixel = (40, 220, 255)
             line.extend([pixel] * SCALE)
         pixels.extend([line] * SCALE)
     write_png(png_path, pixels, columns * SCALE, rows * SCALE)
     print(f"PICTURE {len(cells)} components, {columns} x {rows} bins of {BIN_UM} um, {png_path}")
+    if marked:
+        if not marks:
+            raise SystemExit(f"no component is named {marked}*")
+        print(f"PICTURE {marks} components named {marked}* marked")
 
 
 if __name__ == "__main__":

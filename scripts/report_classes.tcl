@@ -5,7 +5,8 @@
 # the flow's extraction.
 source flow/settings.tcl
 set stage $::env(CLASS_STAGE)
-set tree [expr {![string match *place* $stage]}]
+if {![regexp {^([0-9]+)_} $stage -> number]} { error "stage $stage has no number" }
+set tree [expr {$number >= 7}]
 load_stage_corners $stage constraints/dre_top_func.sdc $tree
 if {[info exists ::env(CLASS_SPEF)] && $::env(CLASS_SPEF) ne ""} {
     read_spef -corner slow $::env(CLASS_SPEF)/dre_top_SS.spef

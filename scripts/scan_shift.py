@@ -13,6 +13,7 @@ parser.add_argument("--top", default="dre_top")
 parser.add_argument("--chains", type=int, default=16)
 parser.add_argument("--macro-models", default="tb/macros/*.sv")
 parser.add_argument("--threads", type=int, default=2)
+parser.add_argument("--spare-prefix", default="", help="spare flops, which stay off the chains")
 args = parser.parse_args()
 
 here = os.path.dirname(os.path.abspath(__file__))
@@ -56,6 +57,11 @@ for statement in body.split(";"):
         loads.setdefault(net, []).append((name, pin))
 
 scan_flops = {name for name, (master, _) in instances.items() if master.startswith("SDF")}
+# Spare flops are left out, so a chain that runs into one breaks there.
+if args.spare_prefix:
+    spare_flops = {name for name in scan_flops if name.lstrip("\\").startswith(args.spare_prefix)}
+    scan_flops -= spare_flops
+    print(f"FIGURE spare_flops {len(spare_flops)}")
 if not scan_flops:
     fail("no scan flops in the netlist")
 
