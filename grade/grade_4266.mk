@@ -13,7 +13,7 @@ G4266_MAKE = $(MAKE) --no-print-directory BUILD=$(G4266)/flow FLOW_GRADE=$(G4266
 
 G4266_STAGES := synth floorplan scan global-place stitch place cts spares repair global-route detail-route eco finish \
     timing flow-checks early equivalence equivalence-final picture latency check-floorplan compare-views
-.PHONY: g4266-source g4266-picture-spares g4266-check-spares g4266-check-spares-bad g4266-check-spares-placed g4266-bench g4266-range-source g4266-bench-range g4266-sim-range g4266-jedec-source g4266-bench-jedec g4266-sim-jedec g4266-sim-jedec-miss g4266-event-rate g4266-sim-event-rate g4266-paths g4266-classes g4266-own-checks g4266-signoff g4266-handoff g4266-check-utilization g4266-function $(addprefix g4266-,$(G4266_STAGES))
+.PHONY: g4266-source g4266-crowding g4266-picture-spares g4266-check-spares g4266-check-spares-bad g4266-check-spares-placed g4266-bench g4266-range-source g4266-bench-range g4266-sim-range g4266-jedec-source g4266-bench-jedec g4266-sim-jedec g4266-sim-jedec-miss g4266-event-rate g4266-sim-event-rate g4266-paths g4266-classes g4266-own-checks g4266-signoff g4266-handoff g4266-check-utilization g4266-function $(addprefix g4266-,$(G4266_STAGES))
 
 g4266-source:
 	@FLOW_BUILD=$(G4266)/flow $(STAGE) g4266-source "$(ECO1_SOURCES) $(G4266_PATCHES) eco/make_source.sh" "$(G4266_SOURCE)/design.json" \
@@ -132,6 +132,19 @@ g4266-check-spares-placed: g4266-spares
 g4266-signoff: g4266-finish
 	$(MAKE) --no-print-directory g4266-equivalence-final g4266-own-checks
 	$(SIGNOFF) run signoff/dre_top_4266.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+
+# Cell density in the issue loop of each channel and at the DFI port
+# registers: before the spares (7_cts), with them (7_spares) and routed. A
+# report, not a check: it fails only when it cannot find a box.
+G4266_CROWDING_DEFS ?= $(G4266)/flow/7_cts.def $(G4266)/flow/7_spares.def $(G4266)/flow/final/dre_top.def
+g4266-crowding: g4266-finish
+	@mkdir -p $(G4266)/checks
+	@for def in $(G4266_CROWDING_DEFS); do \
+	    echo "== $$def"; \
+	    env CHECK_DEF=$$def FLOW_GRADE=$(G4266_SETTINGS) $(LAYOUT_RUN) scripts/spare_crowding.tcl \
+	        > $(G4266)/checks/crowding.log 2>&1 || { tail -n 5 $(G4266)/checks/crowding.log; exit 1; }; \
+	    grep -E '^(REGION|FIGURE)' $(G4266)/checks/crowding.log; \
+	done
 
 # HAND-OFF VIEWS
 g4266-handoff: g4266-finish

@@ -18,19 +18,19 @@ dre_top,wire_length_um,321836
 dre_top-4266,bench_ca_cmds_per_kcycle,2000
 dre_top-4266,bench_cycles,25499
 dre_top-4266,bench_dfi_mbytes_per_s,17066
-dre_top-4266,cell_area_um2,9180.72
+dre_top-4266,cell_area_um2,9300
 dre_top-4266,core_area_um2,21298.5
 dre_top-4266,die_area_um2,21947
 dre_top-4266,excepted_endpoints,1646
 dre_top-4266,exceptions,28
-dre_top-4266,hold_slack_ns,0.008943
+dre_top-4266,hold_slack_ns,0.013051
 dre_top-4266,max_delays_ns,1.9375
 dre_top-4266,period_ns,0.9375
-dre_top-4266,power_mw,65.2501
-dre_top-4266,setup_slack_ns,0.07386
+dre_top-4266,power_mw,65.2507
+dre_top-4266,setup_slack_ns,0.072738
 dre_top-4266,synth_cells,51231
 dre_top-4266,timed_endpoints,52802
-dre_top-4266,wire_length_um,331094
+dre_top-4266,wire_length_um,332295
 dre_top-eco1,bench_ca_cmds_per_kcycle,2000
 dre_top-eco1,bench_cycles,22191
 dre_top-eco1,bench_dfi_mbytes_per_s,12800
