@@ -2,6 +2,7 @@ include tools/tools.mk
 include scripts/checks.mk
 include eco/eco.mk
 include grade/grade_4266.mk
+include scripts/start_window.mk
 
 PYTHON ?= python3
 BUILD := build/flow

@@ -306,6 +306,47 @@ What each reset does alone:
 Note that ``CONTROL`` lives on the APB side, so ``presetn`` alone clears the hot bit, the monitor
 enable and the hot rate, and software must write them again.
 
+``STATUS.core_reset`` after ``presetn``. The APB side counts as seeing a core reset until the link
+between pclk and clk_core has finished its handshake and three more ``pclk`` cycles have passed.
+Let p be the first ``pclk`` edge that samples ``presetn`` high, and let cycle p + k begin at edge
+p + k. A read of ``STATUS`` returns the bit as it stands in its first access cycle, the cycle after
+the setup phase. With ``core_rst_n`` high, the bit reads 1 up to cycle p + K - 1 and 0 from cycle
+p + K on. K depends on how far the handshake got before p:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Edges before p
+     - K
+   * - power-up (both resets low), ``core_rst_n`` sampled high at j edges before p
+     - j = 2 or more
+     - 8
+   * -
+     - j = 1
+     - 9
+   * -
+     - j = 0 (both released at p)
+     - 10
+   * - ``presetn`` alone, sampled low at L edges before p
+     - L = 5 or more
+     - 8
+   * -
+     - L = 4
+     - 9
+   * -
+     - L = 3
+     - 10
+   * -
+     - L = 2
+     - 11
+
+An edge that samples a reset as it changes counts on whichever side it resolved. The figures are the
+same at both clk_core periods and at any phase of clk_core against ``pclk``, because the core side
+answers each step of the handshake well within one ``pclk`` cycle. The ``presetn`` rows assume that
+the link was idle when ``presetn`` fell, with no core reset in the 16 ``pclk`` cycles before
+(Model checks, "Reset link model").
+
 Trace input
 -----------
 
@@ -644,6 +685,60 @@ command pair under way, if any, and issues no further trace command. Records sta
 the next Start continues from the head. Refresh goes on while stopped, and the data of bursts already
 issued completes. Stop holds the head whatever its command, so a DES retires only while the replay
 runs.
+
+Start timing
+~~~~~~~~~~~~
+
+The core takes a ``COMMAND`` write at the ``pclk`` edge that ends its setup phase, not at the end of
+its access phase. The Start toggle then passes the two-flop synchronizer into clk_core, and the
+command pulse, the scheduler, the issue register and the DFI register each add one cycle. Let that
+setup edge fall in clk_core cycle m, and the edge that ends the access phase in cycle n = m + d.
+The first command after the Start leaves DFI in cycle m + 7, or in m + 8 when the first synchronizer
+flop resolves late, which is n - d + 7 or n - d + 8. One ``pclk`` cycle is 8 clk_core cycles at
+1.25 ns, so d is always 8. At 0.9375 ns it is 10.67 cycles, so d is 10 when the setup edge falls in
+the first 0.3125 ns of its clk_core cycle and 11 otherwise. Counted from the end of the access phase
+the window is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clk_core period
+     - d
+     - Earliest
+     - Latest
+   * - 1.25 ns (releases 1.0 and 1.1)
+     - 8
+     - n - 1
+     - n
+   * - 0.9375 ns (LPDDR4X-4266)
+     - 10
+     - n - 3
+     - n - 2
+   * - 0.9375 ns (LPDDR4X-4266)
+     - 11
+     - n - 4
+     - n - 3
+   * - either
+     -
+     - n - 4
+     - n
+
+So the first command can leave before ``apb_pready`` ends the write. The window holds for a Start
+that is taken (no ``pslverr``, replay stopped) on a ready channel. The first command is then the
+start sequence's PREA to the lowest enabled rank. With both ranks enabled, the PREA to rank 1
+follows when it is legal, at the earliest one cycle later. A DES that Stop held at the head issues
+nothing and retires no earlier than the cycle after the sequence's last PREA, so the record behind
+it is never the first command, and its gap counts from that DES. Two things move the first command
+past the window, and nothing else does:
+
+- its own limits (``T_PPD``, ``T_RFCAB`` of the rank, and ``T_RAS``, ``T_WRP``, ``T_RTP`` or the
+  ACT limits of a closed bank): the PREA then leaves in the first cycle in which they are met;
+- a refresh round that is pending when the scheduler takes the Start (cycle m + 5, or m + 6 when
+  the flop resolves late): the round goes first, and its first command is then the first command
+  after the Start.
+
+A Start written while a sequence that the channel began on becoming ready is still pending may
+share that sequence, whose PREA follows the rules of `Start sequence`_ instead.
 
 Refresh
 -------
