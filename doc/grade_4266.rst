@@ -180,48 +180,78 @@ The first layout at 937.5 ps (run 013) met setup and hold in both modes, and two
 needed fixes in the tree stage, both of them also review findings: a macro clock hung on the DFI
 tap's weak buffer (insertion 346.1 ps, run 014) and the DFI registers 47.7 ps before the mean of
 all registers (run 015). No Vt step, new offset or RTL patch was needed; the RTL is release 1.1's.
-The worst path of each class on the routed layout of run 015 (flow extraction, SS for setup, FF
-for hold):
+The worst path of each class on the routed layout of run 015 (release 1.3) and of run 021 (release
+1.4, with spares), from ``make g4266-classes`` (flow extraction, SS for setup, FF for hold). At
+placement (``6_detail_place``) the two are the same database, and every class has run 012's slack
+figures. Release 1.3's figures were made again from its own commit in this session's build, and
+equal run 015's:
 
 .. list-table::
    :header-rows: 1
 
    * - Class
-     - Setup
-     - Hold
+     - Setup, 1.3
+     - Setup, 1.4
+     - Hold, 1.3
+     - Hold, 1.4
    * - into the head registers
      - +157.8 ps
+     - +160.6 ps
      - +34.8 ps
+     - +34.9 ps
    * - from the head registers to the trackers
      - +115.9 ps
+     - +118.6 ps
      - +42.3 ps
+     - +43.7 ps
    * - queue macro read (with ``q_read``)
      - +173.0 ps
+     - +173.0 ps
      - +120.5 ps
+     - +120.7 ps
    * - into the queue macros
      - +253.2 ps
+     - +257.3 ps
      - +19.7 ps
+     - +20.0 ps
    * - bank and rank trackers
      - +98.4 and +108.7 ps
+     - +101.3 and +105.3 ps
      - +17.7 and +19.3 ps
+     - +18.1 and +19.2 ps
    * - scheduler (``gap_elapsed`` to ``gap_ok``)
      - +61.9 ps
+     - +60.6 ps
      - +19.4 ps
+     - +19.6 ps
    * - refresh
      - +62.5 ps
+     - +62.4 ps
      - +16.1 ps
+     - +18.9 ps
    * - pattern SRAM read, pattern
      - +357.8 ps, +182.4 ps
+     - +356.3 ps, +177.5 ps
      - +192.6 ps, +16.2 ps
+     - +192.6 ps, +18.0 ps
    * - compare, unpack
      - +83.6 ps, +83.3 ps
+     - +85.3 ps, +98.1 ps
      - +18.6 ps, +19.2 ps
+     - +18.6 ps, +19.1 ps
    * - DFI outputs, DFI inputs
      - +158.9 ps, +167.7 ps
+     - +157.1 ps, +171.5 ps
      - +22.5 ps, +28.0 ps
+     - +24.3 ps, +26.0 ps
    * - core registers
      - +85.0 ps
+     - +84.3 ps
      - +19.3 ps
+     - +19.3 ps
+
+Every class holds in both. The largest move is unpack setup, 14.8 ps better, and the worst of
+all, the scheduler's ``gap_elapsed`` to ``gap_ok``, lost 1.3 ps to 60.6 ps.
 
 SLVT came to 3.74% of cells (2.16% in release 1.1), all of it from timing repair and the clock
 tree, and leakage to 1.26 mW of 65.3 mW; IR drop was 1.51% on the worse rail (run 016).

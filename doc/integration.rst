@@ -251,11 +251,13 @@ event drain at clk_fab 500 MHz, traces of FULL entries only).
 ``make handoff`` builds the grade's views into ``build/g4266/flow/handoff`` (``make g4266-handoff``
 alone), from the grade's database and with its constraints, which are the functional SDC with
 ``CORE_PERIOD_PS`` set to 937.5. ``make g4266-compare-views`` holds each Liberty view to flat timing
-at its corner: within 0.5 ps on every compared arc, on run 015's layout.
+at its corner: within 0.5 ps on every compared arc, on run 015's layout (release 1.3) and on run
+022's (release 1.4).
 
 Clock arrivals at the port registers, midway between early and late, one corner a session (``make
-g4266-latency``, run 015's layout). The mean over all clk_core registers is 261.6 ps at SS and
-169.6 ps at FF.
+g4266-latency`` on run 021's layout, release 1.4). The trees are release 1.3's, since the spares go
+in after them; the routed clock wires moved run 015's port-register figures by at most 0.8 ps and its latest
+sinks by at most 2.3 ps.
 
 .. list-table::
    :header-rows: 1
@@ -265,20 +267,21 @@ g4266-latency``, run 015's layout). The mean over all clk_core registers is 261.
      - TT min / mean / max
      - FF min / mean / max
    * - ``clk_core``, 300 DFI port registers
-     - 249.3 / 259.8 / 272.9 ps
-     - 180.4 / 191.5 / 205.5 ps
-     - 143.0 / 154.3 / 168.8 ps
+     - 249.2 / 259.7 / 273.0 ps
+     - 180.3 / 191.4 / 205.6 ps
+     - 143.0 / 154.2 / 168.9 ps
    * - ``clk_fab``, 141 AXI4-Stream port registers
-     - 114.4 / 116.1 / 117.2 ps
-     - 86.8 / 88.7 / 89.8 ps
-     - 71.5 / 73.6 / 74.8 ps
+     - 113.6 / 115.4 / 116.5 ps
+     - 86.2 / 88.1 / 89.4 ps
+     - 70.9 / 73.1 / 74.4 ps
    * - ``pclk``, 294 APB port registers
-     - 176.9 / 179.7 / 182.0 ps
-     - 132.7 / 134.6 / 137.6 ps
-     - 107.0 / 109.5 / 113.5 ps
+     - 176.9 / 179.9 / 182.3 ps
+     - 132.6 / 134.7 / 138.1 ps
+     - 107.1 / 109.6 / 113.9 ps
 
-The latest clk_core sink (late arrival, with the derate) is 301.5 ps at SS, 229.7 ps at TT and
-191.1 ps at FF, 150.2, 118.9 and 101.9 ps for clk_fab, and 198.5, 148.4 and 122.1 ps for pclk.
+The latest clk_core sink (late arrival, with the derate) is 299.3 ps at SS, 227.5 ps at TT and
+188.8 ps at FF, 149.5, 118.4 and 101.5 ps for clk_fab, and 199.6, 148.7 and 122.4 ps for pclk
+(release 1.3: 301.5, 229.7 and 191.1 ps; 150.2, 118.9 and 101.9 ps; 198.5, 148.4 and 122.1 ps).
 
 .. list-table::
    :header-rows: 1
@@ -292,8 +295,8 @@ The latest clk_core sink (late arrival, with the derate) is 301.5 ps at SS, 229.
    * - ``q_read``
      - ``rclk`` of ``u_ch0.u_queue.u_rf.u_macro`` and ``u_ch1.u_queue.u_rf.u_macro``
      - -100 ps
-     - -100.0 and -99.9 ps / -63.2 and -62.0 ps
-     - 162.5 and 160.9 ps / 105.1 and 108.4 ps
+     - -99.9 and -99.9 ps / -63.1 and -62.0 ps
+     - 160.7 and 159.0 ps / 103.3 and 106.4 ps
      - the queue macro's read and the head decode share one cycle; the early edge also gives the
        register file's read inputs their hold
 
@@ -301,6 +304,38 @@ The grade has no other offset: the paths into and out of the queue head register
 (``doc/grade_4266.rst``). Its scan chains hold the same 12,794 flops in the same sixteen chains and
 domains, with lengths of 134 (head group), 182 (clk_fab), 785 (pclk) and 897 to 921 (clk_core);
 the order within a chain follows the grade's own placement.
+
+Metal-only changes
+------------------
+
+Release 1.4's LPDDR4X-4266 grade carries 45 groups of spare cells (``doc/spares.rst``), and its next
+change is to be made on that layout with metal and via edits only. The 3200 grade of release 1.1
+has no spares, so any change to it needs every layer again.
+
+- A group holds two SDFHx1 flops, NAND2, NOR2, INV, AOI21, AOI22, OAI21, OAI22, AO22 (the 2:1
+  select), XOR2, BUFx2, BUFx4 and HB1xp67 cells, all RVT, with three TIELO cells and one TIEHI of
+  its own. ``build/g4266/flow/reports/7_spares.txt`` lists every spare with its master and place,
+  and the layout picture of run 021 marks the groups.
+- A spare is taken by moving its inputs from the group's ``spare_g<NN>_lo<I>`` nets to the signals
+  and connecting its output. Inputs left on the tie nets stay there, and the open TIEHI gives a
+  constant 1. A spare flop's CLK goes to the nearest leaf net of its clock, which adds only that
+  wire and one pin to the leaf.
+- The change may edit signal routing on M1 to M7 and the vias between them. M8 and M9 carry the
+  supply and stay as they are, and so do the cells, their places and fill.
+- The change's sign-off configuration holds it to this with the ``[frozen]`` check, started from
+  release 1.4's routed layout:
+
+  .. code-block:: toml
+
+     [frozen]
+     start = "build/release_1_4/dre_top.def"
+     keep = ["ports", "pins", "pin_order", "outline", "base_layers"]
+     layers = ["M8", "V8", "M9"]
+     reason = "a metal-only change on release 1.4's 4266 grade"
+
+  The start is a copy of release 1.4's routed DEF (``make g4266-finish`` at the release commit),
+  taken before the change is laid out, since the grade's build folder then holds the changed
+  layout.
 
 Estimates
 ---------

@@ -299,11 +299,12 @@ Not checked
   the order within each channel is checked there.
 - The refresh limits ``T_RFCAB``, ``T_RFCPB`` and ``T_PBR2PBR`` are held as lower bounds only, since
   the bench does not choose when a refresh issues.
-- How soon a Start or Stop acts: the bench knows only that the core has taken it once its busy bit
-  reads clear, and the model's Start bound lies 7 cycles before the design's first command (see
-  `Start bound`_).
+- How soon a Stop acts: the bench knows only that the core has taken it once its busy bit reads
+  clear. How soon a Start acts is specified now, but the locked bench holds it only to the APB
+  setup edge (see `Start bound`_, which also gives the patch that checks it).
 - The edge on which the mismatch FIFO's register file writes, and whether the APB side of the reset
-  link sees the core reset. Both are surviving mutants, described below.
+  link sees the core reset. Both are surviving mutants, described below. The second is killed by the
+  same patch.
 - ``tmon_hot`` and ``CONTROL`` changes are checked through the refresh rate, not cycle by cycle.
 - Scan mode: ``scan_mode`` stays 0 in every run.
 
@@ -335,11 +336,12 @@ specification defines.
        The core side takes either as a new request. The reset link model (Model checks, "Reset link
        model") shows that with a clk_core edge between any two pclk edges no reset sequence or
        power-up state leads to a false, lost or doubled Start or a stale snapshot slice, with this
-       input working or stuck. The mutant only moves the end of the flush where both resets
-       overlap. At the testbench's power-up, where ``core_rst_n`` rises 2.3 ns before ``presetn``,
-       ``STATUS.core_reset`` clears one ``pclk`` cycle later, and the specification gives no cycle
-       for this. A port changes only when pclk outruns clk_core, where the link as written can fail
-       as well, so no run is added.
+       input working or stuck. What the mutant moves is the cycle in which ``STATUS.core_reset``
+       clears: the pclk side no longer works on the handshake while only its own reset is asserted,
+       so the bit reads 0 from cycle p + 10 after ``presetn`` wherever the design gives p + 8 or
+       p + 9 (p + 11 after a two-cycle ``presetn``, as in the design). No run of the locked bench
+       reads the bit in those cycles. The interface specification now gives the cycle (Clocks and
+       resets), and ``tests/cases/bench_start_window.patch`` kills the mutant (see `Start bound`_).
 
 Release 1.1
 -----------
@@ -620,10 +622,9 @@ would kill each is locked, so each is listed here with its test:
 - ``wclk`` of ``u_mismatch.u_rf.u_macro`` inverted: an assertion in the bench, or in the register
   file model, that ``wclk`` rises only with clk_core, or a gate-level run with the macro's write
   setup time in its model. Zero-delay simulation cannot tell the two edges apart.
-- ``u_rst_core_at_p.held_n`` stuck at 0: a run that reads ``STATUS.core_reset`` in the first
-  ``pclk`` cycle after ``presetn`` rises at power-up, with ``core_rst_n`` already high, and expects
-  it clear. The mutant clears it one ``pclk`` cycle later. The specification gives no cycle for
-  that bit, so the run needs a specified figure first.
+- ``u_rst_core_at_p.held_n`` stuck at 0: reads of ``STATUS.core_reset`` in the cycles around its
+  specified clear after ``presetn``. ``tests/cases/bench_start_window.patch`` adds them to
+  ``registers``, which then fails on the copy with this mutant (see `Start bound`_).
 
 The points not covered are release 1.1's, at the same lines: the two lines of the ``RDLAT`` clamp
 above 24 in ``dre_compare`` (lines 46 and 47), and the branches at ``dre_bank_timer`` line 54,
@@ -646,11 +647,10 @@ corrected macro models as before.
 Start bound
 ~~~~~~~~~~~
 
-The model's bound on a Start is cycle m, the clk_core cycle in which the ``pclk`` edge that ends
-the APB setup phase of the ``COMMAND`` write falls. It is used in one place only: a DES held over a
-Stop retires at m. The first command after a Start, the start sequence's PREA, is not held to m at
-all, and the model accepts it from the bench's request on. The design cannot act before the write
-has crossed into clk_core:
+The interface specification ("Start timing") puts the first command after a Start in cycle m + 7,
+or m + 8 when the first synchronizer flop resolves late, where m is the clk_core cycle in which the
+``pclk`` edge that ends the setup phase of the ``COMMAND`` write falls. The figures follow from the
+path of the write into clk_core:
 
 .. list-table::
    :header-rows: 1
@@ -668,20 +668,143 @@ has crossed into clk_core:
    * - ``issue_part`` is the PREA, then the DFI command register
      - m+6, m+7
 
-So the first PREA leaves DFI 7 cycles after the bound at the earliest (8 when the first flop
-resolves late), and a record behind a held DES 9 cycles after it with both ranks enabled. An
-instrumented copy of the design put the first PREA at exactly m+7 in all 74 pairs of a Start and
-a channel in the twelve runs. The bound therefore leaves 7 cycles open: copies of the RTL made to start 1, 2 and 4 cycles
-early (one synchronizer flop, also no ``pulse_pending``, no synchronizer and no pipeline) pass all
-twelve runs of the grade's bench. The release 1.1 bench at 1.25 ns, whose bound came from the
-write's completion at m+9 in Verilator, fails ``restart`` on each of them. The sign-off's crossing
-check holds the synchronizer of ``u_regs.command_request``, but a Start made early inside clk_core
-(``pulse_pending`` dropped) is seen by no check.
+Counted from the end of the access phase, in cycle n, that is n - 1 to n at 1.25 ns and n - 4 to
+n - 2 at 0.9375 ns. In the bench the ``pclk`` edges never meet a clk_core edge at either period,
+so the first flop never resolves late and the design gives m + 7.
 
-A bound of m+7 for the start PREA and for a held DES, about 25 lines in the bench and the model,
-catches all three copies (8 runs fail) and passes the design. It was tried in a scratch copy only,
-because the bench and model are locked and the specification gives no figure for how soon a Start
-acts. The same holds for a ``COMMAND`` write with both Apply and Start, which no run makes.
+The locked bench holds a Start only to m. The grade's model retires a DES held over a Stop no
+earlier than m, the model of releases 1.0 and 1.1 no earlier than the cycle in which the write
+completes (m + 9 at 1.25 ns in Verilator), and neither holds the start sequence's PREA at all.
+So copies of the RTL that start 1, 2 or 4 cycles early pass every run of the grade's bench.
+
+``tests/cases/bench_start_window.patch`` checks the window and the cycle in which
+``STATUS.core_reset`` clears. It touches only lines that the three configurations share, so the one
+patch applies on top of the locked files (release 1.0), on top of ``eco/hot_rate_model.patch`` and
+``eco/hot_rate_bench.patch`` (release 1.1) and on top of the grade's patches. It is not yet part of
+any sign-off bench.
+
+- A monitor takes m from the ``pclk`` edge that ends the setup phase of every ``COMMAND`` write and
+  reads ``pslverr`` 10 ps after it. A Start that is answered without ``pslverr`` and begins a start
+  sequence of its own gives each rank of that sequence a floor of m + 7. In the model, a PREA read
+  as the start sequence's before its floor leaves that reading without a next view ("start PREA to
+  rank R at cycle C, before the Start can act at F"). A Start that may share a sequence still
+  pending, and the sequence of a channel that becomes ready through an Apply or ``init_complete``,
+  get no floor, because the window does not apply to them.
+- If the first command on the channel after such a Start is a PREA, it must leave by m + 8 or by
+  the first cycle that the checker's limits allowed for a PREA to that rank at the setup edge,
+  whichever is later ("start PREA to rank R after the Start's latest cycle L"). A late PREA that
+  could also open an all-bank refresh round (banks of the rank open in some view) fails unless the
+  next command is a REFab to that rank. Any other first command ends the watch, since only a
+  refresh round may go first. Within 1,100 cycles of an Apply the latest cycle is not checked,
+  because the checker's limits may then be the smaller of the old and new value.
+- ``registers`` gains a last phase that resets ``presetn`` alone for 2, 3, 4 and 6 ``pclk``
+  cycles, then both resets with ``core_rst_n`` released 0, 1 and 3 edges ahead of ``presetn``, and
+  reads ``STATUS`` once in the last cycle in which ``core_reset`` must read 1 and once in the first
+  in which it must read 0 (14 resets, K from 8 to 11).
+
+The patch leaves the bound on a record behind a held DES as it is. The specification lets that DES
+retire in the cycle after the sequence's last PREA, so with one rank enabled and gaps of 0 the
+record may leave in m + 9. The grade's bound (m) lies below that, but the bound of releases 1.0
+and 1.1 (the write's completion, m + 9, so the record from m + 10) is one cycle tighter than the
+specification. No run has failed on it, and the patch leaves it open.
+
+Five RTL copies in ``tests/cases`` are plain patches of the locked RTL, each applied after the
+grade's patches:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - Change
+   * - ``rtl_start_early1_one_flop.patch``
+     - the Start toggle passes one synchronizer flop instead of two (1 cycle early)
+   * - ``rtl_start_early2_no_pending.patch``
+     - one flop, and ``start`` set from the toggle without ``pulse_pending`` (2 cycles early)
+   * - ``rtl_start_early4_unsynchronized.patch``
+     - ``start`` decoded straight from the ``pclk`` toggle (4 cycles early)
+   * - ``rtl_start_late2_two_stages.patch``
+     - two more registers behind ``pulse_pending`` (2 cycles late)
+   * - ``rtl_core_reset_at_p_stuck.patch``
+     - ``far_rst_b_n`` of ``u_link_p`` tied to ``scan_mode``, which is mutant 94 (``held_n`` of
+       ``u_rst_core_at_p`` stuck at 0)
+
+``make start-window`` makes each configuration's copy with the patch and each RTL copy on the grade
+with and without it, builds and runs all twelve runs of each in Verilator through
+``scripts/bench.sh``, THREADS benches at a time on THREADS processors, and judges them. A
+configuration must pass every run. A copy must fail at least one run on its own check, and every
+run that fails must fail on a check of the bench, not on the build, a crash or a time-out; without
+the patch it must pass. With THREADS=4, beside a layout run, the benches took 885 s in run 021, nearly all of it in the 13
+Verilator builds, so the target stays out of CI, whose lanes would share those processors.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Bench
+     - Runs passed, failed
+     - Failing check
+   * - release 1.0
+     - release 1.0 with the patch
+     - 12, 0
+     -
+   * - release 1.1
+     - release 1.1 with the patch
+     - 12, 0
+     -
+   * - 4266 grade
+     - grade with the patch
+     - 12, 0
+     -
+   * - ``start_early1_one_flop``
+     - grade
+     - 12, 0
+     -
+   * -
+     - grade with the patch
+     - 4, 8
+     - start PREA before the Start can act (7 runs), PREA between a refresh PREA and its REFab
+       (``turnaround``)
+   * - ``start_early2_no_pending``
+     - grade
+     - 12, 0
+     -
+   * -
+     - grade with the patch
+     - 4, 8
+     - as above
+   * - ``start_early4_unsynchronized``
+     - grade
+     - 12, 0
+     -
+   * -
+     - grade with the patch
+     - 4, 8
+     - as above
+   * - ``start_late2_two_stages``
+     - grade
+     - 12, 0
+     -
+   * -
+     - grade with the patch
+     - 7, 5
+     - start PREA after the Start's latest cycle (``reset_apb``, ``restart``, ``refresh``,
+       ``short_reset``, ``registers``)
+   * - ``core_reset_at_p_stuck``
+     - grade
+     - 12, 0
+     -
+   * -
+     - grade with the patch
+     - 11, 1
+     - ``registers``: ``STATUS.core_reset 1 in pclk cycle 9 after presetn (presetn alone, low at 4
+       edges), expected 0``
+
+The runs that pass keep their printed figures, except that ``registers`` runs longer: 34,526 cycles
+at release 1.0 (27,991 before), 35,462 at release 1.1 (28,927) and 42,738 in the grade (34,028).
+The early copies pass ``workload``, ``reset_core``, ``reset_fab`` and ``packet_reset``, where every
+Start follows the Apply that made the channel ready and shares its sequence. In ``turnaround`` the
+early PREA was also readable as a refresh PREA, and that reading failed one command later. The
+mutant fails at the first read that tells it apart from the design, ``presetn`` alone for 4 cycles.
 
 Diagnostic copies
 ~~~~~~~~~~~~~~~~~
@@ -770,6 +893,11 @@ JEDEC_MEND=tests/cases/model_reopen_start.patch``). The failure stays in the cop
 miss, which ``make g4266-sim-jedec-miss`` holds, and the locked model is not changed. The same
 message appeared in the simulator at 1.25 ns in run 018. With the grade's own limits all twelve
 runs pass in the simulator.
+
+The mend changes no run of the three sign-off benches. Applied to the copies of release 1.0,
+release 1.1 and the grade (``make start-reopen``, run 021), all twelve runs pass in Verilator with and without it, and every printed
+figure (``cycles`` of each run, ``dfi_mbytes_per_s`` 12,800 at 1.25 ns and 17,066 in the grade,
+``ca_cmds_per_kcycle`` 2,000) is the same, so in those benches the flag decides no verdict.
 
 Register maxima. ``tests/cases/bench_latency_range.patch`` programs ``WRLAT`` 15 and ``RDLAT`` 24,
 with ``T_R2W`` 18, ``T_WRP`` 39 and ``T_WTR`` 31. That setting covers the register range only: RL 48

@@ -70,9 +70,11 @@ start-window: start-window-sources
 # THE RE-OPEN MEND ON THE SIGN-OFF BENCHES
 # Whether tests/cases/model_reopen_start.patch changes any run of the three sign-off benches: each
 # configuration's bench is built with and without it, and every run's verdict and printed figures
-# must be the same in both. A bench that fails to build or prints no verdict fails the target.
-REOPEN := build/start_reopen
-REOPEN_MEND := tests/cases/model_reopen_start.patch
+# must be the same in both. A bench that fails to build or prints no verdict fails the target. It
+# fails on a mend that does change a run: make start-reopen REOPEN=build/start_reopen_bad
+# REOPEN_MEND=tests/cases/bench_start_window.patch, whose registers run is longer.
+REOPEN ?= build/start_reopen
+REOPEN_MEND ?= tests/cases/model_reopen_start.patch
 REOPEN_CONFIGS := release_1_0 release_1_1 g4266
 REOPEN_BENCHES = $(REOPEN_CONFIGS) $(addsuffix _mended,$(REOPEN_CONFIGS))
 
