@@ -344,3 +344,23 @@ that the grade's runs found.
        (``make g4266-bench-jedec``)
      - the grade's sign-off, run 019 and release run 020; with the 3200 ``T_R2W`` eight runs fail
        the DQ check (run 018); the JEDEC copy passes twelve of twelve in Verilator (run 019)
+   * - G14
+     - Spare cells placed before the clock tree took sites that the tree builder used, and the
+       grade's trees came out different: clk_core insertion 326.6 ps against 301.5 ps, and the
+       DFI registers 25 ps after the rest of the clk_core registers.
+     - serious
+     - the spares go in after the tree (stage ``spares`` between the tree and repair), so that
+       the placement and trees stay release 1.3's byte for byte (``doc/spares.rst``)
+     - run 021: ``6_detail_place`` and ``7_cts`` equal release 1.3's; insertion 299.3 ps, the DFI
+       port registers 13.3 ps from their mean; the grade's record and release sign-offs (runs 021
+       and 022)
+   * - G15
+     - The specification gave no window for the first command after a Start, nor a cycle for
+       ``STATUS.core_reset`` to clear after ``presetn``, so copies of the RTL that start up to 4
+       cycles early and mutant 94 passed every run.
+     - minor
+     - none in the design; the interface specification gives both (Start timing; Clocks and
+       resets), and ``tests/cases/bench_start_window.patch`` checks them outside the locked bench
+     - run 021: ``make start-window`` passes on the three configurations and kills the copies that
+       start 1, 2 and 4 cycles early and 2 late, and mutant 94; the sign-off's benches do not carry
+       the patch

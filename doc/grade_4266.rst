@@ -183,7 +183,7 @@ all registers (run 015). No Vt step, new offset or RTL patch was needed; the RTL
 The worst path of each class on the routed layout of run 015 (release 1.3) and of run 021 (release
 1.4, with spares), from ``make g4266-classes`` (flow extraction, SS for setup, FF for hold). At
 placement (``6_detail_place``) the two are the same database, and every class has run 012's slack
-figures. Release 1.3's figures were made again from its own commit in this session's build, and
+figures. Release 1.3's figures were made again from its own commit in run 021, and
 equal run 015's:
 
 .. list-table::

@@ -1,6 +1,62 @@
 Releases
 ========
 
+Release 1.4
+-----------
+
+Release 1.4 is commit ``1e43be3`` (release run 022). It lays the LPDDR4X-4266 grade out again with
+45 groups of spare cells, so that the grade's next change can be made with metal and via edits
+only (``doc/spares.rst``; ``doc/integration.rst``, Metal-only changes). The grade's RTL, function,
+constraints, ports, pin shapes, pin order and outline are release 1.3's, and so are its
+floorplan, placement, scan chains and clock trees, byte for byte up to the tree stage. The 3200
+grade stays release 1.1, without spares, and the layouts of releases 1.0 and 1.1 are byte for
+byte those of release 1.3's commit. From a clean checkout with an empty build folder, all three
+configurations gave SIGNOFF PASS under the sign-off command's release bars, with nothing pending,
+and every own check passed (run 022).
+
+What changed:
+
+- The grade's flow has a stage ``spares`` after the clock tree (``flow/spares.tcl``), with the
+  kit, count and places in ``grade/settings_4266.tcl``. It adds 1,080 cells (24 in each group: two
+  SDFHx1 flops, 18 gates, buffers and delay cells, four tie cells), 119.4 um2, 1.72% of the cells.
+  Releases 1.0 and 1.1 do not run it.
+- ``make g4266-check-spares`` checks the spares on the routed layout (placed, tied, unloaded, in
+  no chain and on no clock net, outside every halo and the keep-out, within 30 um of every logic
+  cell and every flop of each clock domain), and ``make g4266-check-spares-bad`` (in ``make
+  own-checks-bad``) sees it fail on a copy that lost a group and a tie connection. The SLVT,
+  hold-buffer and scan checks leave the spares out by their prefix.
+- Five recorded figures of the grade moved, each by the spares (run 021): cell area 9,180.72 to
+  9,300 um2, wire length 331,094 to 332,295 um, setup slack 73.86 to 72.74 ps, hold slack 8.94 to
+  13.05 ps and power 65.2501 to 65.2507 mW.
+- The interface specification gives the window of the first command after a Start (Start timing)
+  and the ``pclk`` cycle in which ``STATUS.core_reset`` reads clear after ``presetn`` (Clocks and
+  resets). ``tests/cases/bench_start_window.patch`` checks both against the locked model and
+  bench, which it does not edit; ``make start-window`` shows it passing on all three
+  configurations and killing the RTL copies that start 1, 2 and 4 cycles early, one that starts 2
+  cycles late, and mutant 94 (``doc/testbench.rst``, Start bound).
+
+What was checked, beyond release 1.3: the grade's layout with spares through the whole sign-off,
+with and without the record flag and under the release bars; the spare check; the worst path of
+each clk_core class at placement and after routing against release 1.3's; release 1.0's and
+1.1's routed DEFs against a build of release 1.3's commit; the Start window and reset-status
+patch on the three configurations and five RTL copies (run 021); whether the model's re-open
+mend changes any run of the three sign-off benches (it changes none, ``make start-reopen``).
+
+What was not checked adds to release 1.3's list:
+
+- The Start window and the ``STATUS.core_reset`` cycle are checked by a patch outside the
+  sign-off's benches, which are locked, and ``make start-window`` (15 minutes) is not in CI. Mutant
+  94 still survives the sign-off's mutant run. A record behind a DES held over a Stop is still
+  bounded one cycle tighter than the specification in the benches of releases 1.0 and 1.1.
+- No metal-only change has been made on the spares, and the sign-off's ``[frozen]`` check with
+  ``base_layers`` has not run on one. The DEF does not carry the ``dont_touch`` flags of the spare
+  gates, so a change that starts from the routed DEF must set them again (the spare check finds
+  the spares by their prefix, not by the flag).
+- The clk_core flops' worst reach, 27.8 um, leaves about 2 um to the plan's 30 um.
+- The record runs of releases 1.0 and 1.1 were not repeated in run 022, nor the grade's, whose
+  record run is run 021's on the same layout. The release bars compared every recorded figure of
+  the three, and none differed.
+
 Release 1.3
 -----------
 

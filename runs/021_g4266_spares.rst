@@ -78,6 +78,9 @@ routed DEF and the same classes as run 015. Release 1.4 is this run.
    * - DFI port registers at SS: spread from their mean
      - 13.1 ps (249.3 to 272.9 ps, mean 259.8)
      - 13.3 ps (249.2 to 273.0 ps, mean 259.7)
+   * - clk_core port registers from their mean, worst corner (sign-off, limit 46.9 ps)
+     - 26.6 ps (FF)
+     - 24.6 ps (FF)
    * - ``q_read`` offsets at SS
      - -100.0 and -99.9 ps
      - -99.9 and -99.9 ps
@@ -170,6 +173,10 @@ Start window
    same  release_1_0: 12 passed, 0 failed, 14 figures alike
    same  release_1_1: 12 passed, 0 failed, 14 figures alike
    same  g4266: 12 passed, 0 failed, 14 figures alike
+
+On a mend that does change a run, the Start-window patch given as ``REOPEN_MEND``, the same target
+fails as it should: ``DIFF`` for all three, the ``registers`` run longer in each (34,028 against
+42,738 cycles in the grade).
 
 Picture
 -------
