@@ -66,7 +66,7 @@ Kit of one group
 
 Every cell is RVT. The threshold flavour is set by implant layers, so a metal-only change cannot
 change it, and RVT is what 94% of the grade's logic uses (release 1.3's routed grade: 58,342 RVT,
-1,176 LVT and 2,311 SLVT cells of 61,836, the SLVT ones in the clock trees and timing repair). A fix
+1,176 LVT and 2,311 SLVT cells of 61,829, the SLVT ones in the clock trees and timing repair). A fix
 that needs SLVT speed is not a metal-only change.
 
 The kit follows the grade's own cell mix and the one functional change made so far. Release 1.1's
@@ -99,7 +99,7 @@ Count
      - 1,080 (900 gates and flops, 180 tie cells)
    * - spare cell area
      - 119.4 um2
-   * - share of the routed grade's 62,809 cells
+   * - share of the routed grade's 62,919 cells with logic
      - 1.72%
 
 A change the size of release 1.1's takes the flops of two groups and the gates of four or five
