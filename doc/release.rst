@@ -45,8 +45,8 @@ mend changes any run of the three sign-off benches (it changes none, ``make star
 What was not checked adds to release 1.3's list:
 
 - The Start window and the ``STATUS.core_reset`` cycle are checked by a patch outside the
-  sign-off's benches, which are locked, and ``make start-window`` (15 minutes) is not in CI. Mutant
-  94 still survives the sign-off's mutant run. A record behind a DES held over a Stop is still
+  sign-off's benches, which are locked (``make start-window``, which CI runs). Mutant 94 still
+  survives the sign-off's mutant run. A record behind a DES held over a Stop is still
   bounded one cycle tighter than the specification in the benches of releases 1.0 and 1.1.
 - No metal-only change has been made on the spares, and the sign-off's ``[frozen]`` check with
   ``base_layers`` has not run on one. The DEF does not carry the ``dont_touch`` flags of the spare

@@ -733,8 +733,9 @@ with and without it, builds and runs all twelve runs of each in Verilator throug
 ``scripts/bench.sh``, THREADS benches at a time on THREADS processors, and judges them. A
 configuration must pass every run. A copy must fail at least one run on its own check, and every
 run that fails must fail on a check of the bench, not on the build, a crash or a time-out; without
-the patch it must pass. With THREADS=4, beside a layout run, the benches took 885 s in run 021, nearly all of it in the 13
-Verilator builds, so the target stays out of CI, whose lanes would share those processors.
+the patch it must pass. With THREADS=4, beside a layout run, the benches took 885 s in run 021,
+nearly all of it in the 13 Verilator builds. CI runs the target, and ``make start-reopen``, at the
+end of its diagnostic lane, once the flow lanes have ended (458 s and 233 s with 8 threads).
 
 .. list-table::
    :header-rows: 1
