@@ -1,7 +1,8 @@
 # START WINDOW AND STATUS.core_reset
-# tests/cases/bench_start_window.patch holds the first command after a Start to its window and
-# reads STATUS.core_reset in the cycles around its specified clear. It must pass on the RTL of
-# every configuration and fail on each RTL copy below, which the grade's bench without it passes.
+# The locked bench holds the first command after a Start to its window and reads STATUS.core_reset
+# in the cycles around its specified clear. It must pass on the RTL of every configuration and fail
+# on each RTL copy below. Each copy is also run with tests/cases/bench_start_window.patch reversed,
+# which takes those checks out of the grade's bench, and must then pass.
 START_WINDOW := build/start_window
 START_WINDOW_CHECK := tests/cases/bench_start_window.patch
 START_WINDOW_COPIES := start_early1_one_flop start_early2_no_pending start_early4_unsynchronized start_late2_two_stages \
@@ -15,24 +16,26 @@ START_WINDOW_PIN = $(if $(shell command -v taskset),taskset -c $(START_WINDOW_CP
 
 .PHONY: start-window start-window-sources
 
-# One source folder per bench: the three configurations with the check, and each copy on the
-# grade with and without it.
+# One source folder per bench: the three configurations, and each copy on the grade with and
+# without the checks.
 start-window-sources:
 	@rm -rf $(START_WINDOW)/src $(START_WINDOW)/bench $(START_WINDOW)/*.log $(START_WINDOW)/*.status
 	@mkdir -p $(START_WINDOW)/src
-	@sh eco/make_source.sh $(START_WINDOW)/src/release_1_0 $(START_WINDOW_CHECK) > /dev/null
-	@sh eco/make_source.sh $(START_WINDOW)/src/release_1_1 $(ECO1_PATCHES) $(START_WINDOW_CHECK) > /dev/null
-	@env SOURCE_CLOCKS=clk_core=0.9375 sh eco/make_source.sh $(START_WINDOW)/src/g4266 $(G4266_PATCHES) $(START_WINDOW_CHECK) > /dev/null
+	@sh eco/make_source.sh $(START_WINDOW)/src/release_1_0 > /dev/null
+	@sh eco/make_source.sh $(START_WINDOW)/src/release_1_1 $(ECO1_PATCHES) > /dev/null
+	@env SOURCE_CLOCKS=clk_core=0.9375 sh eco/make_source.sh $(START_WINDOW)/src/g4266 $(G4266_PATCHES) > /dev/null
 	@for copy in $(START_WINDOW_COPIES); do \
 	    env SOURCE_CLOCKS=clk_core=0.9375 sh eco/make_source.sh $(START_WINDOW)/src/$$copy $(G4266_PATCHES) \
-	        tests/cases/rtl_$$copy.patch $(START_WINDOW_CHECK) > /dev/null || exit 1; \
+	        tests/cases/rtl_$$copy.patch > /dev/null || exit 1; \
 	    env SOURCE_CLOCKS=clk_core=0.9375 sh eco/make_source.sh $(START_WINDOW)/src/$${copy}_unchecked $(G4266_PATCHES) \
 	        tests/cases/rtl_$$copy.patch > /dev/null || exit 1; \
+	    patch -d $(START_WINDOW)/src/$${copy}_unchecked -p1 -R --forward --no-backup-if-mismatch --quiet \
+	        < $(START_WINDOW_CHECK) || exit 1; \
 	done
 
 # All twelve runs of every bench in Verilator, THREADS benches at a time. A configuration must
 # pass every run. A copy must fail at least one run on its own check and every failing run on a
-# check of the bench, never on the build, a crash or a time-out; without the check it passes.
+# check of the bench, never on the build, a crash or a time-out. Without the checks it passes.
 start-window: start-window-sources
 	@start=$$(date +%s); \
 	printf '%s\n' $(START_WINDOW_BENCHES) | xargs -P $(THREADS) -I{} sh -c \
@@ -72,7 +75,7 @@ start-window: start-window-sources
 # configuration's bench is built with and without it, and every run's verdict and printed figures
 # must be the same in both. A bench that fails to build or prints no verdict fails the target. It
 # fails on a mend that does change a run: make start-reopen REOPEN=build/start_reopen_bad
-# REOPEN_MEND=tests/cases/bench_start_window.patch, whose registers run is longer.
+# REOPEN_MEND=tests/cases/bench_reset_status_dropped.patch, whose registers run is shorter.
 REOPEN ?= build/start_reopen
 REOPEN_MEND ?= tests/cases/model_reopen_start.patch
 REOPEN_CONFIGS := release_1_0 release_1_1 g4266
