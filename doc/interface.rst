@@ -740,6 +740,75 @@ past the window, and nothing else does:
 A Start written while a sequence that the channel began on becoming ready is still pending may
 share that sequence, whose PREA follows the rules of `Start sequence`_ instead.
 
+Stop on mismatch
+~~~~~~~~~~~~~~~~
+
+Release 1.5 (the LPDDR4X-4266 grade) adds ``CONTROL.stop_on_mismatch`` (bit 3, read-write, reset 0;
+``presetn`` clears it with the rest of ``CONTROL``). In releases 1.0 to 1.4 bit 3 reads 0 and a write
+to it is ignored. The bit passes a two-flop synchronizer into clk_core like the other ``CONTROL``
+bits. While it is set, the first mismatch event made by either channel stops the replay of both
+channels, as ``COMMAND.stop`` does (see `Start and Stop`_). An event counts whether it is then sent
+on ``m_axis`` or dropped at the merge; it is the event that ``EVENTS`` counts. With the bit clear the
+block behaves as release 1.4 in every cycle.
+
+Latency. Let r be the clk_core cycle in which the last word of the failing burst is valid on
+``dfi_rddata`` (the cycle whose closing edge samples it), and e = r + 3 the cycle in which the
+channel makes the event. The stop reaches both schedulers as a stop pulse in cycle e + 2, so the
+scheduler can take a trace command up to cycle e + 2 and takes none from cycle e + 3 on. A trace
+command taken in cycle e + 2 leaves DFI with its first part in cycle e + 4 and, if it has two parts,
+its second part in cycle e + 5. Counted from e to the first part of the last trace command that can
+still issue, the latency is 4 cycles at the least and at the most (7 from r); no first part of a
+trace command leaves DFI in cycle e + 5 or later, and no part at all from e + 6 on. The latency does
+not depend on the clock period. Both channels stop in the same cycle, whichever channel made the
+event, and two events in one cycle (one from each channel) make one stop.
+
+What goes on while stopped:
+
+- Commands already issued complete: the second part of a two-part command taken by cycle e + 2
+  issues. A re-open ACT taken by cycle e + 2 issues, but the RD or WR that it serves is a trace
+  command and waits for the next Start. Reads already issued return and are compared as usual; each
+  further mismatching burst makes its event, counted in ``EVENTS`` and sent or dropped as usual, and
+  gives a further stop pulse, which changes nothing while the replay is stopped.
+- Refresh goes on while stopped, as after ``COMMAND.stop``.
+- Records stay in the queues, and the next Start continues from the head.
+
+Telling a stop by mismatch from a Stop. The block keeps no flag of its own for the cause. Software
+that has not written ``COMMAND.stop`` since its last Start and reads ``STATUS.running`` = 0 while a
+channel's ``EVENTS`` counter has grown since that Start knows that a mismatch stopped the replay.
+``STATUS.stop_busy`` is set only by a written Stop. The first failing burst is the first event of
+either channel on ``m_axis`` after the Start (or, if it was dropped, the one that ``OVERFLOWS``
+counts); the bursts that follow it are those already issued when the stop took effect.
+
+A Start while the bit is set. The scheduler takes a Start in cycle m + 5 (m + 6 when the first
+synchronizer flop resolves late), m as in `Start timing`_. A stop pulse in the same cycle as the
+Start's pulse loses: the replay starts. So an event made in cycle m + 3 or earlier (m + 4 when the
+flop resolves late) does not stop the new replay, and an event made in any later cycle stops it,
+even when its burst was read before the Start. Software that restarts after a stop by mismatch
+waits until the reads already issued have been compared (``READS`` no longer grows) before it
+writes the Start.
+
+The bit set or cleared while the replay runs. Let k be the clk_core cycle in which the ``pclk`` edge
+that writes ``CONTROL`` falls. Events made in cycle k + 1 or later (k + 2 when the first synchronizer
+flop resolves late) use the new value; events made in cycle k or earlier use the old one. Setting
+the bit stops nothing by itself: only an event made after it has taken effect stops the replay.
+
+Each reset alone while the bit is set:
+
+- ``core_rst_n``: the replay stops with the reset, as in `Clocks and resets`_, and no stop pulse
+  leaves while the core is in reset or its link flushes. ``CONTROL`` keeps the bit, so after the
+  reset the next Start runs with it set, and the first event after that Start stops the replay.
+- ``fab_rst_n``: nothing changes in clk_core; events are still made and counted, so an event made
+  while the fabric side is in reset (its event then lost at the merge) still stops the replay.
+- ``presetn``: clears ``CONTROL``, the bit included. The clk_core side holds its stop pulse low while
+  the pclk to clk_core link flushes. An event made after ``presetn`` falls and before the cleared bit
+  has passed the synchronizer may still stop the replay; an event made after that stops nothing until
+  software sets the bit again.
+
+An access in the first cycle after each reset ends follows the rules of `Clocks and resets`_: after
+``presetn``, a write of ``CONTROL`` that begins in the first ``pclk`` cycle after ``presetn`` rises
+completes once the reset has passed the synchronizer and sets the bit, which reads back at once;
+after ``core_rst_n`` or ``fab_rst_n`` alone, ``CONTROL`` is read and written as at any time.
+
 Refresh
 -------
 
@@ -893,11 +962,12 @@ Addresses are byte addresses on ``apb_paddr``. Unlisted bits read 0 and are igno
    * - 0x000
      - ``ID``
      - RO
-     - 31:8 0x445245, 7:4 version 2, 3:0 ``RANKS``
+     - 31:8 0x445245, 7:4 version (1 in release 1.0, 2 in releases 1.1 to 1.4, 3 in release 1.5),
+       3:0 ``RANKS``
    * - 0x004
      - ``CONTROL``
      - RW
-     - 0 hot, 1 follow_monitor, 2 hot_rate
+     - 0 hot, 1 follow_monitor, 2 hot_rate, 3 stop_on_mismatch (release 1.5)
    * - 0x008
      - ``COMMAND``
      - WO (reads 0)
@@ -1132,3 +1202,16 @@ Releases
    * - 1.2
      - 2
      - speed grade LPDDR4X-4266, clk_core at 0.9375 ns. The function is that of release 1.1.
+   * - 1.3
+     - 2
+     - the LPDDR4X-4266 grade signed off on the corrected bench; the function is that of release 1.1.
+   * - 1.4
+     - 2
+     - the LPDDR4X-4266 grade laid out again with spare cells; the function is that of release 1.1.
+       `Start timing`_ and ``STATUS.core_reset`` after ``presetn`` are specified from this release
+       on, and hold for every earlier release.
+   * - 1.5
+     - 3
+     - LPDDR4X-4266 grade only: ``CONTROL.stop_on_mismatch`` (bit 3, reset 0; see
+       `Stop on mismatch`_). Made as a metal-only change on the release 1.4 layout, on its spare
+       cells.
