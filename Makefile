@@ -3,6 +3,8 @@ include scripts/checks.mk
 include eco/eco.mk
 include grade/grade_4266.mk
 include scripts/start_window.mk
+include eco/eco2.mk
+include eco/eco2_checks.mk
 
 PYTHON ?= python3
 BUILD := build/flow

@@ -6,7 +6,8 @@ registers are specified in the interface specification; the plan gives the floor
 They describe release 1.1, the functional ECO on release 1.0 that adds ``CONTROL.hot_rate``
 (``doc/eco_hot_rate.rst``). The ports, pin shapes and order, outline and the place of every
 release 1.0 cell are unchanged, and so are the clock trees. Release 1.2 adds the LPDDR4X-4266
-grade of the same block (`Speed grade LPDDR4X-4266`_).
+grade of the same block (`Speed grade LPDDR4X-4266`_). Release 1.5 adds ``CONTROL.stop_on_mismatch``
+to the 4266 grade only, as a metal-only change on release 1.4's layout (`Release 1.5`_).
 
 Release 1.1 for software
 ------------------------
@@ -16,6 +17,18 @@ Release 1.1 for software
   ``T_REFI`` while the die is not hot.
 - ``ID`` reads 0x44524522: version 2 and ``RANKS`` = 2. Release 1.0 reads 0x44524512, and its
   ``CONTROL`` bit 2 reads 0.
+
+Release 1.5 for software
+------------------------
+
+These hold for the LPDDR4X-4266 grade of release 1.5. The 3200 grade (release 1.1) and release 1.4
+keep ``CONTROL`` bit 3 at 0 and ``ID`` version 2.
+
+- ``CONTROL`` bit 3, ``stop_on_mismatch``, read-write and reset to 0 by ``presetn``: while it is
+  set, the first mismatch event of either channel stops the replay of both, as ``COMMAND.stop``
+  does. The interface specification (Stop on mismatch) gives the latency, the behaviour while
+  stopped and how software tells this stop from a Stop.
+- ``ID`` reads 0x44524532: version 3 and ``RANKS`` = 2.
 
 Views
 -----
@@ -308,9 +321,9 @@ the order within a chain follows the grade's own placement.
 Metal-only changes
 ------------------
 
-Release 1.4's LPDDR4X-4266 grade carries 45 groups of spare cells (``doc/spares.rst``), and its next
-change is to be made on that layout with metal and via edits only. The 3200 grade of release 1.1
-has no spares, so any change to it needs every layer again.
+Release 1.4's LPDDR4X-4266 grade carries 45 groups of spare cells (``doc/spares.rst``) for changes
+made with metal and via edits only. The 3200 grade of release 1.1 has no spares, so any change to it
+needs every layer again.
 
 - A group holds two SDFHx1 flops, NAND2, NOR2, INV, AOI21, AOI22, OAI21, OAI22, AO22 (the 2:1
   select), XOR2, BUFx2, BUFx4 and HB1xp67 cells, all RVT, with three TIELO cells and one TIEHI of
@@ -318,24 +331,40 @@ has no spares, so any change to it needs every layer again.
   and the layout picture of run 021 marks the groups.
 - A spare is taken by moving its inputs from the group's ``spare_g<NN>_lo<I>`` nets to the signals
   and connecting its output. Inputs left on the tie nets stay there, and the open TIEHI gives a
-  constant 1. A spare flop's CLK goes to the nearest leaf net of its clock, which adds only that
-  wire and one pin to the leaf.
+  constant 1. A spare flop's CLK goes to a leaf net of its clock, which adds only that wire and
+  one pin to the leaf.
 - The change may edit signal routing on M1 to M7 and the vias between them. M8 and M9 carry the
   supply and stay as they are, and so do the cells, their places and fill.
 - The change's sign-off configuration holds it to this with the ``[frozen]`` check, started from
-  release 1.4's routed layout:
+  release 1.4's routed layout, which ``make g4266-finish`` keeps rebuilding in its own folder:
 
   .. code-block:: toml
 
      [frozen]
-     start = "build/release_1_4/dre_top.def"
+     start = "build/g4266/flow/final/dre_top.def"
      keep = ["ports", "pins", "pin_order", "outline", "base_layers"]
      layers = ["M8", "V8", "M9"]
-     reason = "a metal-only change on release 1.4's 4266 grade"
 
-  The start is a copy of release 1.4's routed DEF (``make g4266-finish`` at the release commit),
-  taken before the change is laid out, since the grade's build folder then holds the changed
-  layout.
+Release 1.5
+~~~~~~~~~~~
+
+Release 1.5 is the first such change: ``CONTROL.stop_on_mismatch`` on the 4266 grade
+(``doc/eco_stop_on_mismatch.rst``, ``signoff/dre_top_4266_eco2.toml``, ``make eco2-finish``). It
+takes 11 spares in three groups (3 flops, 8 gates) and rewires 34 nets. Every cell, its place and
+the fill are release 1.4's, so the base layers (front end, contacts and the cell layouts) do not
+change. The masks that change are M1 to M7 and the vias V1 to V6 between them; M8, V7, V8 and M9
+are release 1.4's. The ports, pin shapes, pin order and outline are unchanged.
+
+- The chain table is unchanged: the three new flops are in no chain, so the sixteen chains keep
+  their 12,794 flops, order and lengths, and the test program is release 1.4's. It cannot load or
+  capture the new flops, and about 38 stuck-at faults of the new logic go untested
+  (``doc/eco_stop_on_mismatch.rst``, Scan).
+- The new ``CONTROL`` flop loads ``clknet_leaf_21__0798_`` (pclk) and the two synchronizer flops
+  ``clknet_leaf_9_clknet_0_clk_core_south5655`` (clk_core). Their arrivals move by under 2 ps; the
+  port-register arrivals and the latest sinks are given below from ``make eco2-latency``.
+- The hand-off views of release 1.5 come from the change's database into
+  ``build/eco2/flow/handoff`` (``make eco2-handoff``), and ``make eco2-compare-views`` holds each
+  Liberty view to flat timing as for the other releases.
 
 Estimates
 ---------

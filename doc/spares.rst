@@ -165,6 +165,19 @@ g4266-check-spares-bad``, part of ``make own-checks-bad``), and CI runs both on 
 database. The hold-buffer and SLVT checks leave cells with the spare prefix out, so that spare
 buffers and delay cells do not count as hold buffers and the spares do not dilute the SLVT share.
 
+Once a metal-only change takes spares, the check also reads the change's map (``SPARE_MAP``,
+``eco/stop_on_mismatch_map.txt`` for release 1.5), which gives cell, pin, net and function for each
+pin that the change connects. A spare that the map names is taken. Its listed pins, and the design
+pins that the map moves, must be on exactly the listed nets, and its other pins stay tied or open. A
+taken flop is clocked from its leaf but stays off the chains, so its SE must not come from
+``scan_en`` and its output must reach no scan input. Every other spare is free and is checked as
+before. The log adds the taken spares by kind, the free spares by group and kind, and the reach of
+the groups that keep a free gate or flop next to that of all groups, which alone is held to 30 um.
+An unparsed map line stops the check, and a cell or pin that the layout lacks is a miss. ``make
+eco2-check-spares`` runs it on the changed layout, and ``make eco2-check-spares-bad`` on a copy with
+one taken pin left open and one free spare input on a signal net, which must fail. The hold-buffer
+check counts a spare buffer or delay cell that the map takes for hold as a hold buffer.
+
 Effect
 ------
 

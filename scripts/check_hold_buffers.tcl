@@ -9,6 +9,37 @@ proc spare {inst} {
     expr {[info exists ::spare_prefix] && $::spare_prefix ne "" && [string first $::spare_prefix [$inst getName]] == 0}
 }
 
+# TAKEN FOR HOLD
+# A metal-only change repairs hold with spare buffers and delay cells. Its
+# map (SPARE_MAP: cell, pin, net and function) says which, by a function
+# that mentions hold, and those count as hold buffers.
+set hold_spares [dict create]
+if {[info exists ::env(SPARE_MAP)] && $::env(SPARE_MAP) ne ""} {
+    if {[catch {open $::env(SPARE_MAP)} channel]} {
+        puts "ERROR cannot read SPARE_MAP: $channel"
+        exit 2
+    }
+    set line_number 0
+    while {[gets $channel line] >= 0} {
+        incr line_number
+        if {[regexp {^\s*(#|$)} $line]} continue
+        if {![regexp {^\s*(\S+)\s+\S+\s+\S+\s+(\S.*)$} $line -> cell function]} {
+            puts "ERROR $::env(SPARE_MAP):$line_number is not cell, pin, net and function: $line"
+            exit 2
+        }
+        set inst [$block findInst $cell]
+        if {$inst eq "NULL"} { set inst [$block findInst [string map {\[ \\[ \] \\]} $cell]] }
+        if {$inst eq "NULL"} {
+            puts "ERROR $::env(SPARE_MAP):$line_number names $cell, which the layout lacks"
+            exit 2
+        }
+        if {[spare $inst] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]] && [string match -nocase *hold* $function]} {
+            dict set hold_spares $inst 1
+        }
+    }
+    close $channel
+}
+
 # CLOCK NETWORK
 # Every cell that drives a clock pin, traced back from the pins through
 # buffers, inverters and clock muxes to the flops or ports. Tracing stops at
@@ -51,7 +82,7 @@ set hold_count 0
 set unknown {}
 set spares 0
 foreach inst [logic_cells] {
-    if {[spare $inst]} {
+    if {[spare $inst] && ![dict exists $hold_spares $inst]} {
         incr spares
         continue
     }
@@ -60,7 +91,7 @@ foreach inst [logic_cells] {
     set total [expr {$total + $area}]
     if {![regexp {^(BUF|HB|CKBUF|INV|CKINV)} [$master getName]]} continue
     set name [$inst getName]
-    if {[regexp $hold_pattern $name] || [string match HB* [$master getName]]} {
+    if {[regexp $hold_pattern $name] || [string match HB* [$master getName]] || [dict exists $hold_spares $inst]} {
         set hold_area [expr {$hold_area + $area}]
         incr hold_count
     } elseif {![info exists clock_side($inst)] && ![regexp $known_pattern $name] && ![regexp $synthesized_pattern $name]} {
@@ -72,6 +103,7 @@ if {[llength $unknown]} {
     exit 2
 }
 if {$spares} { puts "NOTE $spares spare cells left out" }
+if {[dict size $hold_spares]} { puts "NOTE [dict size $hold_spares] spare cells taken for hold, counted as hold cells" }
 set share [expr {100.0 * $hold_area / $total}]
 puts [format "NOTE %d hold cells, %.1f of %.1f um2 of cells" $hold_count $hold_area $total]
 puts [format "FIGURE hold_buffer_area_pct %.2f" $share]

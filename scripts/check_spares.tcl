@@ -120,17 +120,103 @@ dict for {group names} $missing {
     miss missing [format "group %02d lacks %d of its %d cells, such as %s" $group [llength $names] $planned_in_group [lindex $names 0]]
 }
 
+# TAKEN SPARES
+# With SPARE_MAP, every spare that the map names is taken by a metal-only
+# change and the rest stay free. A map line is cell, pin, net and function.
+set taken [dict create]
+set design_pins {}
+set map_file [expr {[info exists ::env(SPARE_MAP)] ? $::env(SPARE_MAP) : ""}]
+if {$map_file ne ""} {
+    if {[catch {open $map_file} channel]} {
+        puts "ERROR cannot read SPARE_MAP: $channel"
+        exit 2
+    }
+    set line_number 0
+    set entries [dict create]
+    while {[gets $channel line] >= 0} {
+        incr line_number
+        if {[regexp {^\s*(#|$)} $line]} continue
+        if {![regexp {^\s*(\S+)\s+(\S+)\s+(\S+)\s+\S} $line -> cell pin net]} {
+            puts "ERROR $map_file:$line_number is not cell, pin, net and function: $line"
+            exit 2
+        }
+        if {[dict exists $entries $cell $pin]} {
+            puts "ERROR $map_file:$line_number lists $cell/$pin a second time"
+            exit 2
+        }
+        dict set entries $cell $pin $net
+    }
+    close $channel
+    if {![dict size $entries]} {
+        puts "ERROR $map_file names no cell"
+        exit 2
+    }
+
+    # The map writes bus bits plainly, the database escapes them.
+    dict for {cell pins} $entries {
+        set inst [$block findInst $cell]
+        if {$inst eq "NULL"} { set inst [$block findInst [string map {\[ \\[ \] \\]} $cell]] }
+        if {[string first $spare_prefix $cell] == 0} {
+            if {![dict exists $planned $cell]} { miss map "the map names $cell, which is not a planned spare" ; continue }
+            if {![dict exists $found $cell]} { miss map "the map takes $cell, which the layout lacks" ; continue }
+        } elseif {$inst eq "NULL"} {
+            miss map "the map names $cell, which the layout lacks"
+            continue
+        }
+        dict for {pin net} $pins {
+            set iterm [$inst findITerm $pin]
+            if {$iterm eq "NULL" || [[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+                miss map "the map names $cell/$pin, but [[$inst getMaster] getName] has no signal pin $pin"
+                dict unset pins $pin
+            }
+        }
+        if {[string first $spare_prefix $cell] == 0} {
+            dict set taken $inst $pins
+        } else {
+            dict for {pin net} $pins { lappend design_pins $cell $inst $pin $net }
+        }
+    }
+    puts "NOTE $map_file takes [dict size $taken] spares and moves [expr {[llength $design_pins] / 4}] design pins"
+}
+
+# Scan inputs and scan_out ports reached from a net through buffers and
+# inverters.
+proc chain_loads {net {depth 0}} {
+    set loads [lmap bterm [$net getBTerms] { expr {[string match scan_out* [$bterm getName]] ? "port [$bterm getName]" : [continue]} }]
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "SI" && ![dict exists $::spares $inst]} {
+            lappend loads "[$inst getName]/SI"
+        } elseif {$depth < 8 && [pass_through $inst]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend loads {*}[chain_loads [$output getNet] [expr {$depth + 1}]] }
+            }
+        }
+    }
+    return $loads
+}
+
 # CONNECTIONS
 # An input must hang on a tielo net of its own group and nothing else may
-# drive that net. A spare output must drive nothing.
+# drive that net. A spare output must drive nothing. A pin of a taken spare
+# that the map lists must be on its listed net instead.
 set clock_pins {CLK clk rclk wclk}
 dict for {name inst} $found {
     lassign [dict get $planned $name] group kind
-    if {$kind in {tielo tiehi}} continue
+    set listed [expr {[dict exists $taken $inst] ? [dict get $taken $inst] : {}}]
+    if {$kind in {tielo tiehi} && ![dict size $listed]} continue
     set flop [sequential [$inst getMaster]]
     foreach iterm [$inst getITerms] {
         set pin [[$iterm getMTerm] getName]
         set net [$iterm getNet]
+        if {[dict exists $listed $pin]} {
+            set wanted [dict get $listed $pin]
+            set actual [expr {$net eq "NULL" ? "no net" : [$net getName]}]
+            if {$actual ne $wanted} { miss taken "$name/$pin is on $actual, the map puts it on $wanted" }
+            continue
+        }
+        if {$kind in {tielo tiehi}} continue
         if {[$iterm isInputSignal]} {
             set role [expr {$flop && $pin in {SI SE CLK} ? ($pin eq "CLK" ? "clock pin" : "scan pin") : "input"}]
             if {$net eq "NULL"} { miss open "$name/$pin is open" ; continue }
@@ -163,6 +249,22 @@ dict for {name inst} $found {
             if {$loads > 0} { miss load "$name/$pin drives $loads loads on [$net getName]" }
         }
     }
+
+    # A taken flop is clocked now, but it must still stay off the chains.
+    if {![dict size $listed] || !$flop} continue
+    set enable [[$inst findITerm SE] getNet]
+    if {$enable ne "NULL" && [source_of $enable] eq {port scan_en}} { miss chain "$name/SE is on [$enable getName], driven from scan_en" }
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        set loads [chain_loads [$iterm getNet]]
+        if {[llength $loads]} { miss chain "$name/[[$iterm getMTerm] getName] reaches the scan chain at [lrange $loads 0 2]" }
+    }
+}
+
+foreach {cell inst pin wanted} $design_pins {
+    set net [[$inst findITerm $pin] getNet]
+    set actual [expr {$net eq "NULL" ? "no net" : [$net getName]}]
+    if {$actual ne $wanted} { miss taken "$cell/$pin is on $actual, the map puts it on $wanted" }
 }
 
 # KEEP-OUT AND HALOS
@@ -187,20 +289,24 @@ dict for {name inst} $found {
 }
 
 # GROUP CENTRES
-set centres {}
-for {set group 0} {$group < $group_count} {incr group} {
-    set sum_x 0.0
-    set sum_y 0.0
-    set count 0
-    dict for {inst member} $group_of {
-        if {$member != $group || ![$inst isPlaced]} continue
-        lassign [centre [$inst getBBox]] x y
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
-        incr count
+proc group_centres {group_of} {
+    set centres {}
+    for {set group 0} {$group < $::group_count} {incr group} {
+        set sum_x 0.0
+        set sum_y 0.0
+        set count 0
+        dict for {inst member} $group_of {
+            if {$member != $group || ![$inst isPlaced]} continue
+            lassign [centre [$inst getBBox]] x y
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+            incr count
+        }
+        if {$count} { lappend centres $group [expr {$sum_x / $count}] [expr {$sum_y / $count}] }
     }
-    if {$count} { lappend centres $group [expr {$sum_x / $count}] [expr {$sum_y / $count}] }
+    return $centres
 }
+set centres [group_centres $group_of]
 
 # LOGIC CELLS IN BINS
 set bin 5.0
@@ -221,14 +327,9 @@ if {$unplaced} { puts "NOTE $unplaced logic cells are not placed and have no rea
 # Only the groups that can be nearest to some point of a bin are tried for
 # its cells: those no farther from the bin than the least distance that
 # covers the whole bin.
-set reach [dict create]
-set worst -1.0
-set worst_cell ""
-set worst_group ""
-set beyond 0
-if {![llength $centres]} {
-    miss reach "no spare group is placed, so no cell has a group within reach"
-} else {
+proc nearest_groups {centres} {
+    global members bin
+    set nearest_of [dict create]
     foreach key [array names members] {
         lassign [split $key ,] i j
         set x0 [expr {$i * $bin}]
@@ -254,16 +355,31 @@ if {![llength $centres]} {
                     set nearest $group
                 }
             }
-            dict set reach $inst $best
-            if {$best > $spare_reach} {
-                incr beyond
-                miss reach [format "%s is %.2f um from the nearest group centre (group %02d), over %.1f um" [$inst getName] $best $nearest $spare_reach]
-            }
-            if {$best > $worst} {
-                set worst $best
-                set worst_cell [$inst getName]
-                set worst_group $nearest
-            }
+            dict set nearest_of $inst [list $best $nearest]
+        }
+    }
+    return $nearest_of
+}
+
+set reach [dict create]
+set worst -1.0
+set worst_cell ""
+set worst_group ""
+set beyond 0
+if {![llength $centres]} {
+    miss reach "no spare group is placed, so no cell has a group within reach"
+} else {
+    dict for {inst nearest} [nearest_groups $centres] {
+        lassign $nearest best group
+        dict set reach $inst $best
+        if {$best > $spare_reach} {
+            incr beyond
+            miss reach [format "%s is %.2f um from the nearest group centre (group %02d), over %.1f um" [$inst getName] $best $group $spare_reach]
+        }
+        if {$best > $worst} {
+            set worst $best
+            set worst_cell [$inst getName]
+            set worst_group $group
         }
     }
 }
@@ -327,5 +443,77 @@ foreach clock [expr {[dict size $reach] ? $domains : {}}] {
     set domain_worst 0.0
     foreach inst [dict get $domain_flops $clock] { set domain_worst [expr {max($domain_worst, [dict get $reach $inst])}] }
     puts [format "FIGURE spare_reach_%s_flops_um %.2f" $clock $domain_worst]
+}
+if {$map_file eq ""} finish
+
+# FREE SPARES
+# A group still serves a change while it keeps a free gate or flop. Its
+# centre is then that of its free cells, tie cells included.
+set kinds [lmap {kind master count} [concat $spare_kit $spare_ties] { set kind }]
+set taken_kinds [dict create]
+set free_kinds [dict create]
+set free_of [dict create]
+set serving [dict create]
+dict for {name inst} $found {
+    lassign [dict get $planned $name] group kind
+    if {[dict exists $taken $inst]} {
+        dict incr taken_kinds $kind
+        continue
+    }
+    dict incr free_kinds [list $group $kind]
+    dict set free_of $inst $group
+    if {$kind ni {tielo tiehi}} { dict set serving $group 1 }
+}
+set free_of [dict filter $free_of script {inst group} { dict exists $serving $group }]
+
+puts "FIGURE spare_taken_cells [dict size $taken]"
+foreach kind $kinds {
+    if {[dict exists $taken_kinds $kind]} { puts "FIGURE spare_taken_$kind [dict get $taken_kinds $kind]" }
+}
+puts "FIGURE spare_free_cells [expr {[dict size $found] - [dict size $taken]}]"
+puts "NOTE free spares by group and kind"
+puts [format "FREE %-5s %s" group [join [lmap kind $kinds { format %5s $kind }] " "]]
+for {set group 0} {$group < $group_count} {incr group} {
+    set counts [lmap kind $kinds { expr {[dict exists $free_kinds [list $group $kind]] ? [dict get $free_kinds [list $group $kind]] : 0} }]
+    puts [format "FREE %-5s %s" [format %02d $group] [join [lmap count $counts { format %5d $count }] " "]]
+}
+set totals [lmap kind $kinds { tcl::mathop::+ 0 {*}[dict values [dict filter $free_kinds script {key count} { expr {[lindex $key 1] eq $kind} }]] }]
+puts [format "FREE %-5s %s" total [join [lmap count $totals { format %5d $count }] " "]]
+
+set free_reach [dict create]
+set free_worst -1.0
+set free_beyond 0
+set free_centres [group_centres $free_of]
+if {![llength $free_centres]} {
+    miss reach "no group keeps a free gate or flop"
+} else {
+    dict for {inst nearest} [nearest_groups $free_centres] {
+        lassign $nearest best group
+        dict set free_reach $inst $best
+        if {$best > $spare_reach} { incr free_beyond }
+        if {$best > $free_worst} {
+            set free_worst $best
+            set free_cell [$inst getName]
+            set free_group $group
+        }
+    }
+    puts [format "NOTE %d of %d groups keep a free gate or flop" [expr {[llength $free_centres] / 3}] $group_count]
+    puts [format "FIGURE spare_free_reach_worst_um %.2f" $free_worst]
+    puts "FIGURE spare_free_reach_worst_cell $free_cell"
+    puts [format "NOTE %s is nearest free group %02d, %d cells beyond %.1f um" $free_cell $free_group $free_beyond $spare_reach]
+    set rows [list "every logic cell" $worst $free_worst]
+    foreach clock $domains {
+        if {![dict exists $domain_flops $clock]} continue
+        set domain_worst 0.0
+        set free_domain_worst 0.0
+        foreach inst [dict get $domain_flops $clock] {
+            set domain_worst [expr {max($domain_worst, [dict get $reach $inst])}]
+            set free_domain_worst [expr {max($free_domain_worst, [dict get $free_reach $inst])}]
+        }
+        puts [format "FIGURE spare_free_reach_%s_flops_um %.2f" $clock $free_domain_worst]
+        lappend rows "$clock flops" $domain_worst $free_domain_worst
+    }
+    puts [format "NOTE %-18s %12s %12s" "worst reach (um)" "all spares" "free spares"]
+    foreach {cells all free} $rows { puts [format "NOTE %-18s %12.2f %12.2f" $cells $all $free] }
 }
 finish
