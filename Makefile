@@ -4,6 +4,7 @@ include eco/eco.mk
 include grade/grade_4266.mk
 include scripts/start_window.mk
 include eco/eco2.mk
+include eco/eco2_bench.mk
 include eco/eco2_checks.mk
 
 PYTHON ?= python3
@@ -146,8 +147,9 @@ equivalence-final: finish
 	@tail -n 5 $(BUILD)/logs/equivalence-final.log
 
 # HAND-OFF VIEWS
-# Release 1.0 in build/flow/handoff, then release 1.1 from the ECO database
-# and the 4266 grade in build/g4266/flow/handoff.
+# Release 1.0 in build/flow/handoff, then release 1.1 from the ECO database,
+# the 4266 grade in build/g4266/flow/handoff and release 1.5 from the ECO 2
+# database in build/eco2/flow/handoff.
 # Routed database, GDS, abstract LEF and netlists of the routed block, a
 # Liberty view and SPEF for each corner (one session each, so no corner
 # borrows another's delays), and the constraints of both modes as the timer
@@ -155,6 +157,7 @@ equivalence-final: finish
 handoff: handoff-views
 	@$(MAKE) --no-print-directory eco1-handoff
 	@$(MAKE) --no-print-directory g4266-handoff
+	@$(MAKE) --no-print-directory eco2-handoff
 
 handoff-views: finish
 	@for corner in SS TT FF; do CORNER=$$corner $(PNR_RUN) flow/handoff.tcl > $(BUILD)/logs/handoff_$$corner.log 2>&1 \
@@ -189,14 +192,16 @@ bench:
 model:
 	bash model/run.sh
 
-# The whole sign-off of release 1.0, of ECO 1 (release 1.1) and of the 4266
-# grade: every stage to GDS, the command, then the project's own checks of
-# what the command does not measure.
+# The whole sign-off of release 1.0, of ECO 1 (release 1.1), of the 4266
+# grade (release 1.4) and of ECO 2 on it (release 1.5): every stage to GDS,
+# the command, then the project's own checks of what the command does not
+# measure.
 signoff: finish
 	$(SIGNOFF) run signoff/dre_top.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) own-checks
 	$(MAKE) eco1-signoff
 	$(MAKE) g4266-signoff
+	$(MAKE) eco2-signoff
 
 ci:
 	scripts/ci_flow.sh

@@ -362,5 +362,15 @@ that the grade's runs found.
      - none in the design; the interface specification gives both (Start timing; Clocks and
        resets), and ``tests/cases/bench_start_window.patch`` checks them outside the locked bench
      - run 021: ``make start-window`` passes on the three configurations and kills the copies that
-       start 1, 2 and 4 cycles early and 2 late, and mutant 94; the sign-off's benches do not carry
-       the patch
+       start 1, 2 and 4 cycles early and 2 late, and mutant 94; from release 1.5 the locked bench
+       carries the checks, and the sign-off's mutant run catches mutant 94 on all three
+       configurations (29 of 30, 20 of 20; run 023)
+   * - G16
+     - The first mapping of release 1.5's read-back terms joined them after the read multiplexer,
+       so bit 3 of ``CONTROL`` and bit 4 of ``ID`` would have read 1 outside a read turn, where the
+       RTL returns 0.
+     - serious
+     - the terms now pass the read turn (``u_regs._1029_``) like every other term of the
+       multiplexer (``eco/stop_on_mismatch_map.txt``; ``doc/eco_stop_on_mismatch.rst``, Trial)
+     - the sign-off's ``equiv`` and ``rtl`` failed on ``apb_prdata[3]`` and ``apb_prdata[4]`` with
+       the first map and pass with the present one, as does the project's proof (run 023)

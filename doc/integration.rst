@@ -360,8 +360,13 @@ are release 1.4's. The ports, pin shapes, pin order and outline are unchanged.
   capture the new flops, and about 38 stuck-at faults of the new logic go untested
   (``doc/eco_stop_on_mismatch.rst``, Scan).
 - The new ``CONTROL`` flop loads ``clknet_leaf_21__0798_`` (pclk) and the two synchronizer flops
-  ``clknet_leaf_9_clknet_0_clk_core_south5655`` (clk_core). Their arrivals move by under 2 ps; the
-  port-register arrivals and the latest sinks are given below from ``make eco2-latency``.
+  ``clknet_leaf_9_clknet_0_clk_core_south5655`` (clk_core); the leaves' arrivals move by under 2 ps.
+  ``make eco2-latency`` gives the clk_core and clk_fab arrivals at the port registers and their
+  latest sinks exactly as release 1.4 (table above). The pclk port registers are 295, the new
+  ``CONTROL`` flop included, at 176.9 / 179.9 / 182.5 ps (SS), 132.6 / 134.8 / 138.8 ps (TT) and
+  107.1 / 109.7 / 114.5 ps (FF), against 182.3, 138.1 and 113.9 ps at most in release 1.4. The
+  latest pclk sink is 199.6 ps at SS as before, and the new flop at TT and FF (149.0 and 122.6 ps,
+  against 148.7 and 122.4 ps).
 - The hand-off views of release 1.5 come from the change's database into
   ``build/eco2/flow/handoff`` (``make eco2-handoff``), and ``make eco2-compare-views`` holds each
   Liberty view to flat timing as for the other releases.

@@ -787,8 +787,9 @@ even when its burst was read before the Start. Software that restarts after a st
 waits until the reads already issued have been compared (``READS`` no longer grows) before it
 writes the Start.
 
-The bit set or cleared while the replay runs. Let k be the clk_core cycle in which the ``pclk`` edge
-that writes ``CONTROL`` falls. Events made in cycle k + 1 or later (k + 2 when the first synchronizer
+The bit set or cleared while the replay runs. A write of ``CONTROL`` is taken at the ``pclk`` edge
+that ends its setup phase, as a write of ``COMMAND`` is. Let k be the clk_core cycle in which that
+edge falls. Events made in cycle k + 1 or later (k + 2 when the first synchronizer
 flop resolves late) use the new value; events made in cycle k or earlier use the old one. Setting
 the bit stops nothing by itself: only an event made after it has taken effect stops the replay.
 
@@ -879,7 +880,8 @@ Limit cases of the interval:
 - ``fab_rst_n`` alone changes nothing in refresh or ``CONTROL``.
 - An APB access in the first cycle after any reset ends completes as stated under `Clocks and resets`_.
   A read of ``CONTROL`` then returns the value written before a core or fabric reset, and 0 after
-  ``presetn``. ``ID`` reads 0x44524522 (with ``RANKS`` = 2) at any time.
+  ``presetn``. ``ID`` reads 0x44524522 (with ``RANKS`` = 2) at any time, and 0x44524532 in
+  release 1.5.
 
 Open-row table. For every bank the channel keeps whether it is open and its row, from the ACT, PRE
 and PREA commands that it issued. When a refresh or start sequence precharges an open bank, that bank's

@@ -300,11 +300,10 @@ Not checked
 - The refresh limits ``T_RFCAB``, ``T_RFCPB`` and ``T_PBR2PBR`` are held as lower bounds only, since
   the bench does not choose when a refresh issues.
 - How soon a Stop acts: the bench knows only that the core has taken it once its busy bit reads
-  clear. How soon a Start acts is specified now, but the locked bench holds it only to the APB
-  setup edge (see `Start bound`_, which also gives the patch that checks it).
-- The edge on which the mismatch FIFO's register file writes, and whether the APB side of the reset
-  link sees the core reset. Both are surviving mutants, described below. The second is killed by the
-  same patch.
+  clear. How soon a Start acts is specified now, and the locked bench holds it to its window
+  (see `Start bound`_).
+- The edge on which the mismatch FIFO's register file writes, a surviving mutant described below.
+  Whether the APB side of the reset link sees the core reset was a second one, now caught.
 - ``tmon_hot`` and ``CONTROL`` changes are checked through the refresh rate, not cycle by cycle.
 - Scan mode: ``scan_mode`` stays 0 in every run.
 
@@ -312,8 +311,9 @@ Surviving mutants
 -----------------
 
 The sign-off's mutation check draws 30 mutants over all modules and 20 more in control logic. The
-runs catch 29 of the first and 19 of the second. The two that survive change no port that the
-specification defines.
+runs catch 29 of the first and 20 of the second on every configuration. The one that survives
+changes no port that the specification defines. Mutant 94, below, survived until the locked bench
+took the Start-window checks and is now caught by ``test=registers``.
 
 .. list-table::
    :header-rows: 1
@@ -341,7 +341,8 @@ specification defines.
        so the bit reads 0 from cycle p + 10 after ``presetn`` wherever the design gives p + 8 or
        p + 9 (p + 11 after a two-cycle ``presetn``, as in the design). No run of the locked bench
        reads the bit in those cycles. The interface specification now gives the cycle (Clocks and
-       resets), and ``tests/cases/bench_start_window.patch`` kills the mutant (see `Start bound`_).
+       resets), and the locked bench, which now carries ``tests/cases/bench_start_window.patch``,
+       kills the mutant (see `Start bound`_).
 
 Release 1.1
 -----------
@@ -951,3 +952,141 @@ The DQ check with the grade's tDQSCK is seen to fail: with the 3200 ``T_R2W`` of
 ``WRLAT`` 7 / ``RDLAT`` 14, eight of the twelve runs fail (``ch0 cycle 7067: write burst on rank 0
 overlaps the read burst``), since a 4266 part needs RL 28 + 8 + 8 - WL 14 + 2 = 32 tCK, 16 cycles
 (run 018).
+
+Stop on mismatch (release 1.5)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5 adds ``CONTROL.stop_on_mismatch`` to the grade. Its bench and model changes are
+``eco/stop_on_mismatch_model.patch`` and ``eco/stop_on_mismatch_bench.patch``, which ``make
+eco2-source`` applies after the grade's patches and the RTL patch, in ``build/eco2/src``. The grade's
+own bench and those of releases 1.0 and 1.1 are unchanged. No run is added.
+
+The model gains ``ID`` version 3, bit 3 of ``CONTROL`` and a stop of the replay from a given cycle.
+The bench judges each mismatching burst two cycles after its event, which is made in cycle e = r + 3
+when the burst's last word is valid in cycle r. If the bit is set in e and the replay was started
+with its setup edge in cycle m, with e at least m + 5, the event stops both channels, and the model
+rejects any record or re-open ACT whose first part comes from e + 5 on. An event that may see
+either value of the bit, or that falls in m + 4, is kept as a possible stop and holds nothing. The
+specification does not say whether the ``pclk`` edge that writes ``CONTROL`` ends the setup or the
+access phase, so the bench takes the old value up to the setup edge and the new one from two cycles
+after the access edge. A set bit may act for 40 cycles after ``presetn`` falls and again until 120
+cycles after it rises, while the link flushes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stop-on-mismatch checks
+   * - ``test=turnaround``
+     - A last phase with every limit at its smallest value. Both channels get the same records in
+       the same beats: ACT, WR, then 24 groups of RD, ACT and PRE that put one part on DFI in every
+       cycle, with the RDs of groups 8 to 11 failing. The first failing burst is on channel 0, then
+       on channel 1, then on both in one cycle. On channel 1 a PRE to a closed bank follows each RD,
+       so that a one-part command falls in e + 4. After each stop the last trace part on DFI must
+       lie in e + 4 or e + 5, both channels must be in step, the three failing bursts behind the
+       first must give three more events on ``m_axis`` and in ``EVENTS``, ``STATUS`` must show
+       neither running nor stop_busy, and ``QUEUE_LEVEL`` must equal the records left. While the
+       first stop lasts, ``T_REFI`` is 400 and rank 0 is refreshed exactly every 400 cycles. Each
+       Start must replay the rest of the records once and in order. Then the bit is set while every
+       fifth cycle makes an event, and the replay must stop on the first event that may see the new
+       value. With the bit clear again the rest runs to its end without a Start. Last, the bit is
+       cleared while running, and failing bursts 100 cycles later stop nothing.
+   * - ``test=reset_core``
+     - ``CONTROL`` 0xD, a core reset under passing reads, ``CONTROL`` read in the first ``pclk``
+       cycle after it, then Apply, Start and one failing burst, which stops the replay with records
+       left. The next Start finishes them.
+   * - ``test=reset_fab``
+     - ``CONTROL`` 0xD and a failing burst whose event comes while ``fab_rst_n`` is low. It must stop
+       the replay and count in ``EVENTS``. Every record must replay after the next Start. ``ERRORS``
+       may show event_overflow, which the specification leaves open for such an event.
+   * - ``test=reset_apb``
+     - ``CONTROL`` 0xD before each ``presetn``, which must read 0 after it. A failing burst made
+       while ``presetn`` has been low for more than 40 cycles stops nothing. A write of 0x8 in the
+       first ``pclk`` cycle after ``presetn`` reads back at once, and the next failing burst stops
+       the replay.
+   * - ``test=registers``
+     - ``ID`` reads 0x44524532, ``CONTROL`` reads 0xF after a write of 0xFFFFFFFF, and bit 3 alone
+       reads 0x8.
+
+In ``turnaround`` the stops fell as below (clk_core cycles):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Event e
+     - Last trace command on both channels
+   * - first failing burst on channel 0
+     - 29,355
+     - ACT at 29,359 and 29,360
+   * - first failing burst on channel 1
+     - 34,694
+     - PRE of bank 7 at 34,698
+   * - both channels in one cycle
+     - 37,788
+     - ACT at 37,792 and 37,793
+   * - bit set while running (setup edge in 40,915, new value certain from 40,928)
+     - 40,918 (40,913 and earlier did not stop)
+     - ACT at 40,922 and 40,923
+
+The five changed runs take 38,047 (``reset_core``, 33,516 before), 26,214 (``reset_fab``,
+22,269), 35,190 (``reset_apb``, 31,171), 45,755 (``turnaround``, 28,388) and 42,791 cycles
+(``registers``, 42,738). The twelve runs take about 10 s in Verilator on one core.
+
+The sign-off's lock, design, bench, coverage and mutant checks on the copy give the figures of the
+grade. All twelve runs pass, line coverage is 99.8%
+(1,021 of 1,023), branch coverage 98.9% (462 of 467), and the runs catch 29 of 30 mutants over all
+modules and 20 of 20 in control logic. The survivor is the ``wclk`` inversion of release 1.0 (see
+`Surviving mutants`_). No drawn mutant falls in the new logic, so eight were made by hand on a copy
+of the changed RTL and run with the five runs above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Caught by
+   * - the stop takes channel 0's events only
+     - turnaround
+   * - the bit taken from the ``hot_rate`` output of the synchronizer
+     - turnaround, reset_apb
+   * - ``CONTROL`` bit 3 reset to 1
+     - registers, reset_apb
+   * - bit 3 not read back
+     - registers, reset_core, reset_fab, reset_apb
+   * - ``ID`` version 2
+     - registers, reset_apb
+   * - the stop pulse one cycle early
+     - turnaround (last trace part in e + 3)
+   * - the stop pulse one cycle late
+     - turnaround, in the case with a one-part command in e + 4 only
+   * - the bit taken ahead of its synchronizer
+     - none
+
+The last one moves a change of the bit by two cycles, which stays inside the window that the bench
+allows for a ``CONTROL`` write (see below). The synchronizer is left to the sign-off's crossings
+check, as for ``hot_rate``.
+
+``eco/stop_on_mismatch_bench_on_release.sh`` (``make eco2-bench-release``) builds the patched bench
+with the grade's RTL of release 1.4 and runs the five runs above past their first error. It exits
+0 only if each of them fails on a stop-on-mismatch check. Each does, with failures such as ``ID
+reads 0x44524522, expected 0x44524532``, ``ch0 cycle 29361: PRE issued at cycle 29361 as a record,
+after the stop by the mismatch event of cycle 29355`` and ``STATUS 0x00003740 with running or
+stop_busy set``. Given the release 1.5 RTL it exits 1.
+
+Not checked:
+
+- The exact cycle k + 1 from which a written bit acts. The bench knows k only to within the setup
+  and access edges of the write. In ``turnaround`` the design acted on an event three cycles after
+  the setup edge and eight before the access edge, which fits the specification only if the setup
+  edge writes ``CONTROL``.
+- A stop pulse in the cycle of the Start's pulse (an event in m + 4), and a Start written while
+  failing bursts issued before it still return.
+- Whether an event lost in a fabric reset counts in ``OVERFLOWS``.
+- That no stop pulse leaves during a core reset, because the reset stops the replay itself and no
+  port shows the difference.
+- A copy of the RTL that takes the bit ahead of its synchronizer, tried as a hand-made mutant,
+  survives, since it moves the change by two cycles inside the window that the bench allows for
+  the write edge. The specification now says that the edge ending the setup phase writes
+  ``CONTROL``, so the window can be narrowed to k + 1 and k + 2. Seven other hand-made mutants of
+  the new logic (one channel's events only, the wrong synchronizer output, bit 3 reset to 1, bit 3
+  not read back, ``ID`` version 2, the stop one cycle early and one cycle late) are caught.

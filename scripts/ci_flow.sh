@@ -27,8 +27,14 @@ g4266)
     step make g4266-early
     step make g4266-check-spares-placed
     ;;
+eco2)
+    step make g4266-finish
+    step make eco2-finish
+    step make eco2-check-spares
+    step make eco2-check-spares-bad
+    ;;
 *)
-    echo "usage: scripts/ci_flow.sh release|g4266" >&2
+    echo "usage: scripts/ci_flow.sh release|g4266|eco2" >&2
     exit 2
     ;;
 esac
