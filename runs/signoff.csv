@@ -31,6 +31,22 @@ dre_top-4266,setup_slack_ns,0.072738
 dre_top-4266,synth_cells,51231
 dre_top-4266,timed_endpoints,52802
 dre_top-4266,wire_length_um,332295
+dre_top-4266-eco2,bench_ca_cmds_per_kcycle,2000
+dre_top-4266-eco2,bench_cycles,25499
+dre_top-4266-eco2,bench_dfi_mbytes_per_s,17066
+dre_top-4266-eco2,cell_area_um2,9300
+dre_top-4266-eco2,core_area_um2,21298.5
+dre_top-4266-eco2,die_area_um2,21947
+dre_top-4266-eco2,excepted_endpoints,1648
+dre_top-4266-eco2,exceptions,28
+dre_top-4266-eco2,hold_slack_ns,0.013084
+dre_top-4266-eco2,max_delays_ns,1.9375
+dre_top-4266-eco2,period_ns,0.9375
+dre_top-4266-eco2,power_mw,65.2535
+dre_top-4266-eco2,setup_slack_ns,0.072738
+dre_top-4266-eco2,synth_cells,51272
+dre_top-4266-eco2,timed_endpoints,52808
+dre_top-4266-eco2,wire_length_um,332552
 dre_top-eco1,bench_ca_cmds_per_kcycle,2000
 dre_top-eco1,bench_cycles,22191
 dre_top-eco1,bench_dfi_mbytes_per_s,12800
