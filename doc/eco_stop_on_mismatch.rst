@@ -299,9 +299,9 @@ is 18.7 ps at FF, between the two synchronizer stages.
      - about 3,010
      - 3,043.2 / 168.4 / 68.1
 
-The worst setup and hold path of each mode does not move (make eco2-paths; run record 023 gives
-the sign-off's figures). The estimate ruled nothing out, so the change went ahead in metal only
-and the fallback of a base-layer ECO was not needed.
+The worst setup and hold path of each mode does not move (run 023 gives the sign-off's figures).
+The estimate ruled nothing out, so the change went ahead in metal only and the fallback of a
+base-layer ECO was not needed.
 
 Trial
 -----
@@ -336,7 +336,8 @@ Goals
 From the map: cells_added, cells_removed, cells_moved and cells_resized at 0, and nets_rerouted at
 most 51 (the map's 34 nets and a margin of one half for nets that the router may move aside). They
 stand in ``signoff/dre_top_4266_eco2.toml``. They were written there after the first whole ECO run,
-which had the read-back fault above and rewired 31 nets. They have not moved since.
+which had the read-back fault above and rewired 31 nets, and have not moved since. The sign-off
+counted 35 nets rerouted: the map's 34 and one that the router moved aside.
 
 Scan
 ----

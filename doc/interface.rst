@@ -12,7 +12,8 @@ This document gives what is seen at the ports and registers of release 1.1. Ever
 testbench checks is stated here once. Release 1.1 adds the quarter refresh rate for the hottest
 temperature range (``CONTROL.hot_rate``); see `Releases`_ for what release 1.0 did. Release 1.2
 runs the same function with clk_core at 1066.67 MHz for LPDDR4X-4266 (see
-`Speed grade LPDDR4X-4266`_).
+`Speed grade LPDDR4X-4266`_), and release 1.5 adds a stop on the first mismatch to that grade
+(``CONTROL.stop_on_mismatch``, see `Stop on mismatch`_).
 Commands and timing follow JEDEC LPDDR4 (JESD209-4); its terms (tRCD, tFAW, RL,
 WL and so on) are used without definition.
 
