@@ -73,9 +73,11 @@ done in its data logic, as synthesis does for the other ``CONTROL`` bits.
      - INVx1, AOI21x1
 
 The second synchronizer stage holds the complement of the RTL's ``u_sync_hot.q[4]``, since the
-stages join QN to D. Both equivalence checks pair the taken flops with the RTL's three registers.
-The sign-off pairs them unaided. The project's proof gets their names from
-``eco/stop_on_mismatch_registers.txt`` (see Outcome).
+stages join QN to D, and the ``CONTROL`` flop holds the complement of ``control[3]``. The
+sign-off's ``equiv`` and ``rtl`` pair the three taken flops with the RTL's registers unaided. The
+project's proof found no relation for them until its copy of the netlist gave them the registers'
+names from ``eco/stop_on_mismatch_registers.txt`` and put an inverter on each side of the two
+complement flops (``tools/eqcheck.sh``); it then ends EQUIVALENT.
 
 One release cell loses its last load: ``u_regs._1900_`` (INVx1), which gave read data bit 4. It
 stays in place with its output open, since removing it would change a base layer.
