@@ -228,3 +228,16 @@ sites: the worst path of each clk_core class moved by at most 15 ps after routin
 (``doc/grade_4266.rst``), and the sign-off's setup slack fell from 73.9 to 72.7 ps while its hold
 slack rose from 8.9 to 13.1 ps. The spares' leakage is about 1 uW, since none is SLVT or LVT and
 their inputs are held at 0.
+
+First use
+---------
+
+Release 1.5 took 11 spares for ``CONTROL.stop_on_mismatch`` (``doc/eco_stop_on_mismatch.rst``): three
+flops and eight gates in groups g16, g19 and g30, each within 12 um of the register that it serves
+(``CONTROL`` and the read multiplexer, the ``stop`` register, ``apb_prdata[4]``); the two
+``event_held`` flops lie 29 um from g19. The kit
+served it without a missing kind. Two groups gave five cells each, g19 both its flops, and no
+group had to lend a gate to another part of the change. The 1,069 free spares reach every logic
+cell within the same 27.94 um, since each group keeps free gates. A second change near the
+register block would find g19 without a flop, and g16 without its AOI22 and OAI21, but g38 and
+g40 within 20 um with full kits.
