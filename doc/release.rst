@@ -1,6 +1,56 @@
 Releases
 ========
 
+Release 1.5
+-----------
+
+Release 1.5 is commit ``0e5d86d`` (release run 024). It adds ``CONTROL.stop_on_mismatch`` (bit 3)
+to the LPDDR4X-4266 grade: while it is set, the first mismatch event of either channel stops the
+replay of both, as ``COMMAND.stop`` does (interface specification, Stop on mismatch), and ``ID``
+reads version 3. The change is metal-only on release 1.4's layout, on its spare cells
+(``doc/eco_stop_on_mismatch.rst``). The 3200 grade stays release 1.1, and releases 1.0, 1.1 and
+1.4 give their routed DEFs byte for byte. From a clean clone with an empty build folder, all four
+configurations gave SIGNOFF PASS under the sign-off command's release bars, with nothing pending,
+and every own check passed (run 024).
+
+What changed:
+
+- The RTL, model and bench changes are patches on the grade's copy (``eco/stop_on_mismatch_*.patch``),
+  applied in ``build/eco2/src``. Synthesis of the changed RTL adds three flops and four gates.
+- The layout takes 11 spares (3 SDFHx1, AOI22, 2 NAND2, 2 INV, AOI21, 2 OAI21) in groups g16,
+  g19 and g30 and rewires 34 nets on M1 to M7 and the vias between them, by the map
+  ``eco/stop_on_mismatch_map.txt`` and the ECO stage ``eco/stop_on_mismatch.tcl`` on release 1.4's
+  routed and filled database. No cell is added, removed, moved or resized, no fill is placed
+  again and nothing is repaired. 1,069 spares stay free, and every group keeps free gates.
+- Its sign-off configuration ``signoff/dre_top_4266_eco2.toml`` holds ports, pins, pin order,
+  outline, base layers and M8, V8 and M9 to release 1.4's routed DEF, with goals of 0 cells added,
+  removed, moved or resized and at most 51 nets rerouted (35 were), and lists the new bit's spare
+  synchronizer as a crossing.
+- The spare check tells taken spares from free ones and reports the free spares' reach (27.94 um,
+  as before), and the hold-buffer check counts a spare taken for hold.
+- The project's equivalence proof names the taken flops after their registers, and turns round
+  the two that hold the complement (``tools/eqcheck.sh``).
+- The locked bench, checker and model now carry the Start-window checks that release 1.4 applied
+  as a patch. The sign-off's mutant run catches mutant 94 on all four configurations.
+
+What was checked, beyond release 1.4: the trial of one spare flop and one gate through the
+sign-off's ``frozen``, ``crossings``, ``equiv`` and ``rtl``; every path that the change makes or
+lengthens and the two clock leaves it loads, before and after (``make eco2-paths``); the change's
+bench on release 1.4's RTL, where five runs fail as they must; seven of eight hand-made mutants
+of the new logic; the record and release sign-offs of the change (runs 023 and 024).
+
+What was not checked adds to release 1.4's list:
+
+- A copy of the RTL that reads the new bit ahead of its synchronizer survives the bench, whose
+  window for the ``CONTROL`` write allows for either APB edge (``doc/testbench.rst``, Stop on
+  mismatch). An event in the cycle of the Start's pulse, a Start while failing bursts of before it
+  still return, and events lost in a fabric reset in ``OVERFLOWS`` are not run.
+- The three new flops are in no scan chain, and about 38 stuck-at faults of the new logic are
+  lost to the test program (counted by hand).
+- The DEF still carries no ``dont_touch`` flags for the spares.
+- The record runs of releases 1.0, 1.1 and 1.4 were not repeated; the release bars compared every
+  recorded figure of the four configurations.
+
 Release 1.4
 -----------
 
@@ -49,7 +99,7 @@ What was not checked adds to release 1.3's list:
   survives the sign-off's mutant run. A record behind a DES held over a Stop is still
   bounded one cycle tighter than the specification in the benches of releases 1.0 and 1.1.
 - No metal-only change has been made on the spares, and the sign-off's ``[frozen]`` check with
-  ``base_layers`` has not run on one. The DEF does not carry the ``dont_touch`` flags of the spare
+  ``base_layers`` has not run on one (both done in release 1.5). The DEF does not carry the ``dont_touch`` flags of the spare
   gates, so a change that starts from the routed DEF must set them again (the spare check finds
   the spares by their prefix, not by the flag).
 - The clk_core flops' worst reach, 27.8 um, leaves about 2 um to the plan's 30 um.

@@ -321,11 +321,52 @@ sign-off. Area is the design area that the flow reports, less the 2,537 um2 of m
      - 
      - 0 deck markers
      - 9,300
+   * - 023 ECO 2, stop on mismatch on the spares (release 1.5)
+     - sign-off (SIGNOFF PASS, record run)
+     - +72.7
+     - 0
+     - +13.1 (shift, FF)
+     - 
+     - 0 deck markers
+     - 9,300
+   * - 024 release run, clean clone: release 1.0
+     - sign-off (SIGNOFF PASS under the release bars)
+     - +168.9
+     - 0
+     - +15.7 (shift, FF)
+     - 
+     - 0 deck markers
+     - 9,211
+   * - 024 release run, clean clone: release 1.1 (ECO 1)
+     - sign-off (SIGNOFF PASS under the release bars)
+     - +168.9
+     - 0
+     - +16.2 (shift, FF)
+     - 
+     - 0 deck markers
+     - 9,216
+   * - 024 release run, clean clone: release 1.4 (4266 grade with spares)
+     - sign-off (SIGNOFF PASS under the release bars)
+     - +72.7
+     - 0
+     - +13.1 (shift, FF)
+     - 
+     - 0 deck markers
+     - 9,300
+   * - 024 release run, clean clone: release 1.5 (ECO 2 on the spares)
+     - sign-off (SIGNOFF PASS under the release bars)
+     - +72.7
+     - 0
+     - +13.1 (shift, FF)
+     - 
+     - 0 deck markers
+     - 9,300
 
 Run 018 built no layout. It ran diagnostic copies of the 4266 grade's bench for its largest
 covered latencies, its tDQSCK and the event loss of its limits of use
 (``runs/018_g4266_bench_diagnostics.rst``). Run 019 signed the grade off on run 015's layout with
 the corrected bench (``runs/019_g4266_signoff_corrected_bench.rst``), run 020 is the release
 run of release 1.3 (``runs/020_release_1_3.rst``), run 021 lays the grade out with spare cells
-(``runs/021_g4266_spares.rst``) and run 022 is the release run of release 1.4
-(``runs/022_release_1_4.rst``).
+(``runs/021_g4266_spares.rst``), run 022 is the release run of release 1.4
+(``runs/022_release_1_4.rst``), run 023 is the metal-only change of release 1.5 on the spares
+(``runs/023_eco2_stop_on_mismatch.rst``) and run 024 its release run (``runs/024_release_1_5.rst``).
