@@ -20,6 +20,8 @@ ifeq ($(strip $(RTL)),)
 RTL := $(wildcard rtl/*_pkg.sv) $(filter-out %_pkg.sv,$(wildcard rtl/*.sv))
 endif
 SETTINGS := flow/settings.tcl constraints/dre_top_func.sdc $(FLOW_GRADE)
+# The scripts that place the macros and pins, as the settings name them.
+FLOORPLAN_PLAN ?= flow/floorplan_macros.tcl flow/floorplan_pins.tcl
 # The database that repair starts from: 7_spares where a grade places spare cells.
 TREE_STAGE ?= 7_cts
 SIGNOFF_CONFIG ?= signoff/dre_top.toml
@@ -37,7 +39,7 @@ synth:
 	@cat $(BUILD)/synth/units.txt
 
 floorplan: synth
-	@$(STAGE) floorplan "$(BUILD)/synth/dre_top.v flow/floorplan.tcl $(SETTINGS)" "$(BUILD)/2_floorplan.odb" \
+	@$(STAGE) floorplan "$(BUILD)/synth/dre_top.v flow/floorplan.tcl $(FLOORPLAN_PLAN) $(SETTINGS)" "$(BUILD)/2_floorplan.odb" \
 	    $(PNR_RUN) flow/floorplan.tcl
 	@grep -E "^(OUTLINE|MACRO)" $(BUILD)/logs/floorplan.log
 

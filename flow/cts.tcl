@@ -54,18 +54,41 @@ proc input_of {inst} {
 
 # CLOCK ROOTS
 # Each clock mux stands beside its functional clock's pin, so that the tree
-# starts at the edge: clk_core at the east, clk_fab and pclk at the west.
+# starts at the edge: in the release clk_core at the east, clk_fab and pclk
+# at the west.
+proc port_edge {port_name} {
+    lassign [centre_of [[ord::get_db_block] findBTerm $port_name]] x y
+    set core [[ord::get_db_block] getCoreArea]
+    if {$x > [micron [$core xMax]]} { return east }
+    if {$x < [micron [$core xMin]]} { return west }
+    if {$y > [micron [$core yMax]]} { return north }
+    return south
+}
+
+# A point inset um inside the core from a port, square to its edge.
+proc inside_port {port_name inset} {
+    lassign [centre_of [[ord::get_db_block] findBTerm $port_name]] x y
+    set core [[ord::get_db_block] getCoreArea]
+    switch [port_edge $port_name] {
+        east { list [expr {[micron [$core xMax]] - $inset}] $y }
+        west { list [expr {[micron [$core xMin]] + $inset}] $y }
+        north { list $x [expr {[micron [$core yMax]] - $inset}] }
+        south { list $x [expr {[micron [$core yMin]] + $inset}] }
+    }
+}
+
 proc place_beside_pin {inst_name port_name} {
     set inst [[ord::get_db_block] findInst $inst_name]
     lassign [centre_of [[ord::get_db_block] findBTerm $port_name]] x y
     set core [[ord::get_db_block] getCoreArea]
     set width [[$inst getMaster] getWidth]
-    if {$x > [micron [$core xMax]]} {
-        set left [expr {[$core xMax] - $width - 2 * $::dbu}]
-    } else {
-        set left [expr {[$core xMin] + 2 * $::dbu}]
+    set height [[$inst getMaster] getHeight]
+    switch [port_edge $port_name] {
+        east { $inst setLocation [expr {[$core xMax] - $width - 2 * $::dbu}] [expr {round($y * $::dbu)}] }
+        west { $inst setLocation [expr {[$core xMin] + 2 * $::dbu}] [expr {round($y * $::dbu)}] }
+        north { $inst setLocation [expr {round($x * $::dbu)}] [expr {[$core yMax] - $height - 2 * $::dbu}] }
+        south { $inst setLocation [expr {round($x * $::dbu)}] [expr {[$core yMin] + 2 * $::dbu}] }
     }
-    $inst setLocation $left [expr {round($y * $::dbu)}]
     $inst setPlacementStatus PLACED
 }
 place_beside_pin u_clkmux_core.u_select clk_core
@@ -106,9 +129,10 @@ foreach channel {u_ch0 u_ch1} {
 
 # CLK_CORE TRUNK
 # Three taps hang on the root beside the port: one for the DFI registers of
-# both channels, and one at the centre of each channel band, north and
-# south, for everything else. The DFI registers are those on paths from and
-# to the DFI ports.
+# both channels, and one at the centre of each half of the core
+# (clock_bands: in the release the channel bands, north and south), for
+# everything else. The DFI registers are those on paths from and to the DFI
+# ports.
 set dfi_inputs [get_ports {dfi*_rddata_w* dfi*_rddata_valid_w* dfi*_init_complete}]
 set dfi_outputs [get_ports {dfi*_address_p* dfi*_cs_p* dfi*_cke_p* dfi*_wrdata_en_p* dfi*_wrdata_p* dfi*_wrdata_mask_p* dfi*_rddata_en_p*}]
 set dfi_registers {}
@@ -119,16 +143,23 @@ foreach pin [get_fanin -to $dfi_outputs -startpoints_only] {
     if {![get_property $pin is_port]} { dict set dfi_registers [[sta::sta_to_db_inst [$pin instance]] getName] 1 }
 }
 
-set middle [expr {([$core yMin] + [$core yMax]) / 2}]
-set band_pins {dfi {} north {} south {}}
+lassign $clock_bands low_band high_band
+set bands [list dfi $high_band $low_band]
+if {$clock_band_axis eq "y"} {
+    set middle [expr {$clock_band_split eq "" ? ([$core yMin] + [$core yMax]) / 2 : round($clock_band_split * $dbu)}]
+} else {
+    set middle [expr {$clock_band_split eq "" ? ([$core xMin] + [$core xMax]) / 2 : round($clock_band_split * $dbu)}]
+}
+set band_pins [dict create dfi {} $high_band {} $low_band {}]
 foreach pin [dict get $sinks clk_core] {
     set inst [$block findInst [file dirname $pin]]
+    set low_edge [expr {$clock_band_axis eq "y" ? [[$inst getBBox] yMin] : [[$inst getBBox] xMin]}]
     if {[dict exists $dfi_registers [$inst getName]]} {
         dict lappend band_pins dfi $pin
-    } elseif {[[$inst getBBox] yMin] >= $middle} {
-        dict lappend band_pins north $pin
+    } elseif {$low_edge >= $middle} {
+        dict lappend band_pins $high_band $pin
     } else {
-        dict lappend band_pins south $pin
+        dict lappend band_pins $low_band $pin
     }
 }
 
@@ -144,17 +175,16 @@ proc centroid {pins} {
 }
 
 # The mux drives a single root buffer beside it, whose net is the trunk.
-lassign [centre_of [$block findBTerm clk_core]] port_x port_y
 set root_buffer [insert_buffer -buffer_cell $clock_root_buffer -net [[dict get $roots clk_core] getName] \
-    -location [list [expr {[micron [$core xMax]] - 2.5}] $port_y] -buffer_name clk_core_root -net_name clk_core_trunk]
+    -location [inside_port clk_core 2.5] -buffer_name clk_core_root -net_name clk_core_trunk]
 set trunk [[[$block findInst [get_full_name $root_buffer]] findITerm Y] getNet]
 
 set tap_place [dict create \
-    dfi [list [expr {[micron [$core xMax]] - 4.0}] $port_y] \
-    north [centroid [dict get $band_pins north]] \
-    south [centroid [dict get $band_pins south]]]
+    dfi [inside_port clk_core 4.0] \
+    $high_band [centroid [dict get $band_pins $high_band]] \
+    $low_band [centroid [dict get $band_pins $low_band]]]
 set tap_nets {}
-foreach band {dfi north south} {
+foreach band $bands {
     set buffer [insert_buffer -buffer_cell $clock_root_buffer -load_pins [get_pins [dict get $band_pins $band]] \
         -location [dict get $tap_place $band] -buffer_name clk_core_${band}_tap -net_name clk_core_$band]
     set tap [$block findInst [get_full_name $buffer]]
@@ -206,7 +236,7 @@ proc band_mean {band} {
 set step 15.0
 for {set round 0} {$round < 16} {incr round} {
     set means {}
-    foreach band {dfi north south} { dict set means $band [band_mean $band] }
+    foreach band $bands { dict set means $band [band_mean $band] }
     puts "CTS balance round $round: [dict map {band mean} $means { format %.1f $mean }]"
     set order [lsort -real -stride 2 -index 1 $means]
     lassign $order earliest first second_band second
@@ -246,7 +276,7 @@ dict for {clock pins} $sinks { dict set leaves $clock [leaf_drivers $pins] }
 # tree. With the DFI registers spread towards a pattern SRAM, the nearest
 # leaf was the DFI tap's own weak buffer, and the SRAM clock came 83 ps
 # after the mean.
-dict set leaves clk_core [leaf_drivers [get_pins [concat [dict get $band_pins north] [dict get $band_pins south]]]]
+dict set leaves clk_core [leaf_drivers [get_pins [concat [dict get $band_pins $high_band] [dict get $band_pins $low_band]]]]
 foreach entry $macro_pins {
     lassign $entry clock pin
     if {[dict exists $offset_pins $pin]} continue
@@ -405,7 +435,7 @@ foreach corner {slow fast} {
             $corner $clock [llength $pins] [tcl::mathfunc::min {*}$times] $mean [tcl::mathfunc::max {*}$times] \
             [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]]
     }
-    foreach band {dfi north south} {
+    foreach band $bands {
         puts $report [format "%-5s tap %-5s mean %6.1f ps" $corner $band [mean_arrival [dict get $band_pins $band] $corner]]
     }
 }

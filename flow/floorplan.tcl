@@ -30,19 +30,24 @@ foreach inst [$block getInsts] {
     }
 }
 
-# The die is 0.54 n by 0.81 n um, which keeps 1.5:1 on the site and row grid.
-# The smallest n whose core, less the keep-out, holds the cells at the target
-# utilization is taken. A speed grade that keeps a released outline gives its
-# n as outline_steps.
+# The die is outline_step_x n by outline_step_y n um (0.54 by 0.81 in the
+# release), which keeps 1.5:1 on the site and row grid. The smallest n whose
+# core, less the keep-out, holds the cells at the target utilization is
+# taken. A speed grade or derivative that fixes its outline gives its n as
+# outline_steps, and the floorplan fails if the netlist no longer fits it.
 set needed [expr {($cell_area + $macro_area) / $utilization}]
 set keepout_in_core [expr {($keepout_size - $core_margin) ** 2}]
-set steps [expr {[info exists outline_steps] ? $outline_steps : int(ceil(sqrt($needed / (0.54 * 0.81))))}]
+set steps [expr {[info exists outline_steps] ? $outline_steps : int(ceil(sqrt($needed / ($outline_step_x * $outline_step_y))))}]
 while 1 {
-    set die_width [expr {0.54 * $steps}]
-    set die_height [expr {0.81 * $steps}]
+    set die_width [expr {$outline_step_x * $steps}]
+    set die_height [expr {$outline_step_y * $steps}]
     set core_free [expr {($die_width - 2 * $core_margin) * ($die_height - 2 * $core_margin) - $keepout_in_core}]
     if {$core_free >= $needed || [info exists outline_steps]} break
     incr steps
+}
+if {$core_free < $needed} {
+    error [format "the netlist needs %.1f um2 of core at %.0f%%, and outline_steps %d gives %.1f um2" \
+        $needed [expr {100 * $utilization}] $steps $core_free]
 }
 set core_x0 $core_margin
 set core_y0 $core_margin
@@ -57,53 +62,15 @@ initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
 source $platform_dir/openRoad/make_tracks.tcl
 
 # MACROS
-# Every macro has its pins on the west edge (M4) and is mirrored (MY), so
-# that the pins face east, towards its logic. The ingest FIFO and the
-# mismatch FIFO stand at the west, beside their streams, under and over the
-# queue macros. Each channel band carries its queue macro at the west and
-# its pattern macro at mid-width, flush with the north (channel 0) or the
-# south (channel 1) edge.
+# The plan script (floorplan_macros) gives each macro's place as
+# macro_place (x y height) and its orientation as macro_orient.
 proc snap {value step} { expr {round($value / $step) * $step} }
 
 set macros {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} { lappend macros $inst }
 }
-set queue_height [expr {double([[[ord::get_db] findMaster fakeregfile_128x64] getHeight]) / $dbu}]
-set ingest {}
-foreach inst [lsort -command {apply {{a b} { string compare [$a getName] [$b getName] }}} $macros] {
-    set master [$inst getMaster]
-    set height [expr {double([$master getHeight]) / $dbu}]
-    set north [string match *u_ch0* [$inst getName]]
-    switch [$master getName] {
-        fakeregfile_128x64 {
-            set x [expr {$core_x0 + $macro_edge_gap}]
-            set y [expr {$north ? $core_y1 - $height : $core_y0}]
-        }
-        fakeram_256x64 {
-            set x [expr {$core_x0 + 0.5 * ($core_x1 - $core_x0)}]
-            set y [expr {$north ? $core_y1 - $height : $core_y0}]
-        }
-        fakeregfile_64x64 {
-            lappend ingest $inst
-            continue
-        }
-        fakeregfile_32x46 {
-            set x [expr {$core_x0 + $macro_edge_gap}]
-            set y [expr {$core_y0 + $queue_height + 2 * $macro_halo}]
-        }
-        default { error "no place for macro [$inst getName] ([$master getName])" }
-    }
-    dict set macro_place [$inst getName] [list $x $y $height]
-}
-
-# Ingest macros stack down the west column from under the channel 0 queue.
-set top [expr {$core_y1 - $queue_height - 2 * $macro_halo}]
-foreach inst $ingest {
-    set height [expr {double([[$inst getMaster] getHeight]) / $dbu}]
-    dict set macro_place [$inst getName] [list [expr {$core_x0 + $macro_edge_gap}] [expr {$top - $height}] $height]
-    set top [expr {$top - $height - 2 * $macro_halo}]
-}
+source $floorplan_macros
 
 # Places snap to the site grid in x and to the M4 track pitch in y, inwards
 # at the north and south edges, so that a flush macro never passes the core.
@@ -114,7 +81,7 @@ foreach inst $macros {
     set lowest [expr {ceil($core_y0 / $track - 1e-6) * $track}]
     set highest [expr {floor(($core_y1 - $height) / $track + 1e-6) * $track}]
     set y [expr {max($lowest, min($highest, floor($y / $track + 1e-6) * $track))}]
-    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation MY -exact
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation [dict get $macro_orient [$inst getName]] -exact
     $inst setPlacementStatus FIRM
     set box [$inst getBBox]
     puts [format "MACRO %-36s %-20s %s at %.3f %.3f" [$inst getName] [[$inst getMaster] getName] \
@@ -122,14 +89,20 @@ foreach inst $macros {
 }
 
 # KEEP-OUT
-# The rows are cut at the keep-out's west edge before taps and endcaps go
-# in, so that rows beside it end in endcaps and no tap lands inside it.
-set keepout [list [expr {$die_width - $keepout_size}] 0.0 $die_width $keepout_size]
+# The keep-out stands at the east end of the south edge (southeast) or of the
+# north edge (northeast). The rows are cut at its west edge before taps and
+# endcaps go in, so that rows beside it end in endcaps and no tap lands
+# inside it.
+switch $keepout_corner {
+    southeast { set keepout [list [expr {$die_width - $keepout_size}] 0.0 $die_width $keepout_size] }
+    northeast { set keepout [list [expr {$die_width - $keepout_size}] [expr {$die_height - $keepout_size}] $die_width $die_height] }
+    default { error "no keep-out corner $keepout_corner" }
+}
 lassign $keepout keepout_x0 keepout_y0 keepout_x1 keepout_y1
 set cut_x [expr {int(floor(($keepout_x0 - $core_x0) / $site_width + 1e-6))}]
 foreach row [$block getRows] {
     set box [$row getBBox]
-    if {[$box yMin] >= round($keepout_y1 * $dbu) || [$box xMax] <= round($keepout_x0 * $dbu)} continue
+    if {[$box yMin] >= round($keepout_y1 * $dbu) || [$box yMax] <= round($keepout_y0 * $dbu) || [$box xMax] <= round($keepout_x0 * $dbu)} continue
     set name [$row getName]
     set site_master [$row getSite]
     set origin [$row getOrigin]
@@ -191,26 +164,8 @@ proc spread_pins {names edge from to} {
     }
 }
 
-# East: channel 0 DFI over channel 1, clk_core between them, all clear of the keep-out.
-set dfi0 [port_order {dfi0_*}]
-set dfi1 [port_order {dfi1_*}]
-set east_low [expr {$keepout_y1 + $pin_clearance}]
-set east_high [expr {$die_height - $core_margin}]
-set east_pitch [expr {($east_high - $east_low) / ([llength $dfi0] + [llength $dfi1] + 1)}]
-set split [expr {$east_low + [llength $dfi1] * $east_pitch}]
-spread_pins [lreverse $dfi1] east $east_low $split
-spread_pins {clk_core} east $split [expr {$split + $east_pitch}]
-spread_pins [lreverse $dfi0] east [expr {$split + $east_pitch}] $east_high
-
-# West, from the top down: trace stream with its clock and reset, APB with
-# its clock and reset, mismatch stream.
-set west [concat [port_order {s_axis_*}] clk_fab fab_rst_n pclk presetn [port_order {apb_*}] [port_order {m_axis_*}]]
-spread_pins [lreverse $west] west $core_margin [expr {$die_height - $core_margin}]
-
-# North: scan and the core reset. South: tmon_hot just west of the keep-out.
-set north [concat [port_order {scan_in*}] scan_clk scan_mode scan_en core_rst_n [port_order {scan_out*}]]
-spread_pins $north north [expr {$core_margin + 10}] [expr {$die_width - $core_margin - 10}]
-spread_pins {tmon_hot} south [expr {$keepout_x0 - 3}] [expr {$keepout_x0 - 1}]
+# The plan script (floorplan_pins) puts each port on its edge.
+source $floorplan_pins
 
 set unplaced {}
 foreach bterm [$block getBTerms] {
@@ -235,10 +190,13 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 # One M7 pair runs along the centre line of the west macro column, because
 # the macros there draw their current through the short M5 straps above them.
+# A plan that names m7_lattice_macros centres the lattice on those instead.
 set column {}
 foreach inst $macros {
     set box [$inst getBBox]
-    if {[$box xMin] > round(($core_x0 + $macro_edge_gap + 1) * $dbu)} continue
+    if {[info exists m7_lattice_macros]} {
+        if {![string match $m7_lattice_macros [$inst getName]]} continue
+    } elseif {[$box xMin] > round(($core_x0 + $macro_edge_gap + 1) * $dbu)} continue
     lappend column [expr {0.5 * ([$box xMin] + [$box xMax]) / $dbu}]
 }
 set column_centre [expr {[tcl::mathop::+ {*}$column] / [llength $column]}]

@@ -6,18 +6,31 @@ set_global_routing_layer_adjustment $signal_layers 0.25
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
-# The strip of rows west of the macro column draws the FIFO, queue and
-# mismatch logic towards the pins on the west edge, away from the macros'
-# pin edge. While the cells spread, a partial blockage keeps the strip for
-# the port buffers and the stream registers. It goes again before
+# The strip of rows between the stream ports' edge (port_strip_edge) and the
+# macros draws the FIFO, queue and mismatch logic towards the pins, away from
+# the macros' pin edge. While the cells spread, a partial blockage keeps the
+# strip for the port buffers and the stream registers. It goes again before
 # legalization, since taps and endcaps lie under it.
 set core [$block getCoreArea]
-set column_x [$core xMax]
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} { set column_x [expr {min($column_x, [[$inst getBBox] xMin])}] }
+switch $port_strip_edge {
+    west {
+        set column_x [$core xMax]
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] isBlock]} { set column_x [expr {min($column_x, [[$inst getBBox] xMin])}] }
+        }
+        set strip [odb::dbBlockage_create $block [$core xMin] [$core yMin] \
+            [expr {$column_x - round($macro_halo * $dbu)}] [$core yMax]]
+    }
+    south {
+        set band_y [$core yMax]
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] isBlock]} { set band_y [expr {min($band_y, [[$inst getBBox] yMin])}] }
+        }
+        set strip [odb::dbBlockage_create $block [$core xMin] [$core yMin] \
+            [$core xMax] [expr {$band_y - round($macro_halo * $dbu)}]]
+    }
+    default { error "no port strip on the $port_strip_edge edge" }
 }
-set strip [odb::dbBlockage_create $block [$core xMin] [$core yMin] \
-    [expr {$column_x - round($macro_halo * $dbu)}] [$core yMax]]
 $strip setMaxDensity 10
 
 # Pins and macros are fixed by the floorplan.

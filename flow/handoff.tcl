@@ -68,23 +68,32 @@ set lef $handoff_dir/dre_top.lef
 write_abstract_lef -bloat_occupied_layers $lef
 
 # ABSTRACT CHECK
-# Each pin on its edge and layer from the floorplan, and the keep-out at the
-# southeast corner blocked on M1 to M4.
-set pin_plan {
-    dfi*       east  M4
-    clk_core   east  M4
-    s_axis_*   west  M4
-    m_axis_*   west  M4
-    apb_*      west  M4
-    clk_fab    west  M4
-    fab_rst_n  west  M4
-    pclk       west  M4
-    presetn    west  M4
-    scan_*     north M5
-    core_rst_n north M5
-    tmon_hot   south M5
-    VDD        -     M9
-    VSS        -     M9
+# Each pin on its edge and layer from the floorplan, and the keep-out at its
+# corner blocked on M1 to M4. A layout with a pin plan in its settings
+# (pin_plan) is held to that; the release to the table here.
+if {[info exists pin_plan]} {
+    set abstract_plan {}
+    foreach {edge layer groups} $pin_plan {
+        foreach group $groups { lappend abstract_plan $group $edge $layer }
+    }
+    lappend abstract_plan VDD - M9 VSS - M9
+} else {
+    set abstract_plan {
+        dfi*       east  M4
+        clk_core   east  M4
+        s_axis_*   west  M4
+        m_axis_*   west  M4
+        apb_*      west  M4
+        clk_fab    west  M4
+        fab_rst_n  west  M4
+        pclk       west  M4
+        presetn    west  M4
+        scan_*     north M5
+        core_rst_n north M5
+        tmon_hot   south M5
+        VDD        -     M9
+        VSS        -     M9
+    }
 }
 set lef_in [open $lef]
 set lef_lines [split [read $lef_in] \n]
@@ -119,7 +128,21 @@ foreach line $lef_lines {
         }
     }
 }
-set keepout [list [expr {$die_width - $keepout_size}] 0.0 $die_width $keepout_size]
+switch $keepout_corner {
+    southeast { set keepout [list [expr {$die_width - $keepout_size}] 0.0 $die_width $keepout_size] }
+    northeast { set keepout [list [expr {$die_width - $keepout_size}] [expr {$die_height - $keepout_size}] $die_width $die_height] }
+    default { error "no keep-out corner $keepout_corner" }
+}
+# A pin lies beside the keep-out when it comes closer than pin_clearance
+# along the edge that the keep-out shares with the DFI pins, or reaches it
+# along the other edge.
+proc beside_keepout {side lowest highest westmost eastmost} {
+    lassign $::keepout x1 y1 x2 y2
+    switch $::keepout_corner {
+        southeast { expr {($side eq "east" && $lowest < $y2 + $::pin_clearance) || ($side eq "south" && $eastmost > $x1)} }
+        northeast { expr {($side eq "north" && $eastmost > $x1 - $::pin_clearance) || ($side eq "east" && $highest > $y1)} }
+    }
+}
 
 set misses 0
 set pin_groups {}
@@ -127,6 +150,8 @@ dict for {name shapes} $pin_shapes {
     set layers [lsort -unique [lmap shape $shapes { lindex $shape 0 }]]
     set sides {}
     set lowest $die_height
+    set highest 0.0
+    set westmost $die_width
     set eastmost 0.0
     foreach shape $shapes {
         lassign $shape - x1 y1 x2 y2
@@ -135,16 +160,18 @@ dict for {name shapes} $pin_shapes {
         if {$y1 <= 0} { lappend sides south }
         if {$y2 >= $die_height} { lappend sides north }
         set lowest [expr {min($lowest, $y1)}]
+        set highest [expr {max($highest, $y2)}]
+        set westmost [expr {min($westmost, $x1)}]
         set eastmost [expr {max($eastmost, $x2)}]
     }
     set sides [lsort -unique $sides]
     set side [expr {[llength $sides] == 1 ? $sides : "-"}]
-    if {($side eq "east" && $lowest < $keepout_size + $pin_clearance) || ($side eq "south" && $eastmost > [lindex $keepout 0])} {
+    if {[beside_keepout $side $lowest $highest $westmost $eastmost]} {
         puts "MISS pin $name lies beside the keep-out"
         incr misses
     }
     set planned "nowhere"
-    foreach {pattern plan_side plan_layer} $pin_plan {
+    foreach {pattern plan_side plan_layer} $abstract_plan {
         if {[string match $pattern $name]} {
             set planned [list $plan_side $plan_layer]
             break

@@ -72,9 +72,19 @@ while {[tcl::mathop::+ {*}[dict values $shares]] != $scan_chain_count} {
 }
 
 # ORDER BY LOCATION
-# Each bucket is cut into vertical strips of equal flop count, one a chain.
-# A chain runs down the west half of its strip and back up the east half, so
-# that it starts and ends near the north edge, where its ports are.
+# Each bucket is cut into strips of equal flop count, one a chain, that run
+# away from the edge with the scan ports (scan_port_edge). With the ports on
+# the north edge the strips are vertical, and a chain runs down the west half
+# of its strip and back up the east half, so that it starts and ends near the
+# north edge. With the ports on the west edge the strips lie east to west,
+# and a chain runs east along the south half of its strip and back west
+# along the north half.
+switch $scan_port_edge {
+    north { lassign {0 1 -decreasing} across along outwards }
+    west { lassign {1 0 -increasing} across along outwards }
+    default { error "no scan chain order for ports on the $scan_port_edge edge" }
+}
+set inwards [expr {$outwards eq "-decreasing" ? "-increasing" : "-decreasing"}]
 proc centre {inst} {
     set box [$inst getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -91,22 +101,23 @@ dict for {key flops} $buckets {
             lappend units [list {*}[centre $inst] [list $inst]]
         }
     }
-    set units [lsort -integer -index 0 $units]
+    set units [lsort -integer -index $across $units]
     set count [dict get $shares $key]
     set size [expr {double([llength $units]) / $count}]
     for {set strip 0} {$strip < $count} {incr strip} {
         set part [lrange $units [expr {int(round($strip * $size))}] [expr {int(round(($strip + 1) * $size)) - 1}]]
         set half [expr {[llength $part] / 2}]
-        set down [lsort -integer -decreasing -index 1 [lrange $part 0 [expr {$half - 1}]]]
-        set up [lsort -integer -index 1 [lrange $part $half end]]
+        set out [lsort -integer $outwards -index $along [lrange $part 0 [expr {$half - 1}]]]
+        set back [lsort -integer $inwards -index $along [lrange $part $half end]]
         set order {}
-        foreach unit [concat $down $up] { lappend order {*}[lindex $unit 2] }
-        lappend chains [list $key [lindex [centre [lindex $order 0]] 0] $order]
+        foreach unit [concat $out $back] { lappend order {*}[lindex $unit 2] }
+        lappend chains [list $key [lindex [centre [lindex $order 0]] $across] $order]
     }
 }
 
 # STITCH
-# Chains take their port index from west to east.
+# Chains take their port index in the order of their strips along the
+# ports' edge: west to east, or south to north.
 set tie_nets {}
 set index 0
 foreach chain [lsort -integer -index 1 $chains] {

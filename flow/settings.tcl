@@ -44,6 +44,17 @@ set macro_halo 2.0
 set macro_edge_gap 16.2         ;# 14 um of rows beside the halo keeps their taps
 set pin_clearance 5.0           ;# DFI pins stay this far above the keep-out
 set tap_distance 25
+# The die is outline_step_x n by outline_step_y n um, n from the cells, so
+# that the ratio holds on the site and row grid: long east and west edges.
+set outline_step_x 0.54
+set outline_step_y 0.81
+# The keep-out's corner, and the scripts that place the macros and the pins.
+set keepout_corner southeast
+set floorplan_macros flow/floorplan_macros.tcl
+set floorplan_pins flow/floorplan_pins.tcl
+# The strip of rows between the stream ports and the macros that global
+# placement keeps for the port buffers (see global_place.tcl).
+set port_strip_edge west
 
 # ROUTING LAYERS
 set signal_layers M2-M7
@@ -55,6 +66,8 @@ set supply_layers {M8 M9}
 
 # SCAN
 set scan_chain_count 16
+# The edge that holds the scan ports: chains start and end near it.
+set scan_port_edge north
 set reset_inputs {core_rst_n fab_rst_n presetn}
 set asynchronous_inputs [concat $reset_inputs tmon_hot]
 # Scheduled clock-offset groups, by register name; a chain never mixes them.
@@ -76,6 +89,12 @@ set clock_balance_tolerance 6.0  ;# ps, between the trunk taps and between the t
 # Lateness in ps that routing adds to each tap's tree beyond the tree stage's
 # estimate, counted into the tap balance.
 set tap_route_allowance {dfi 0 north 0 south 0}
+# The two halves of the core that each have a clk_core tap, named low side
+# first, and the axis that divides them at clock_band_split um (empty: the
+# middle of the core).
+set clock_band_axis y
+set clock_bands {south north}
+set clock_band_split {}
 # Scheduled offsets in ps against the mean of the channel's registers, by macro clock pin.
 set offset_plan {
     q_read {u_ch0.u_queue.u_rf.u_macro/rclk u_ch1.u_queue.u_rf.u_macro/rclk} -100
@@ -277,4 +296,7 @@ proc save_stage {name} {
 
 # SPEED GRADE
 # A speed grade's own settings follow the release's and may replace any of them.
-if {[info exists ::env(FLOW_GRADE)] && $::env(FLOW_GRADE) ne ""} { source $::env(FLOW_GRADE) }
+# A derivative names its grade's file first and its own after it.
+if {[info exists ::env(FLOW_GRADE)]} {
+    foreach settings_file $::env(FLOW_GRADE) { source $settings_file }
+}

@@ -28,9 +28,25 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 set die_width [um [$die dx]]
 set die_height [um [$die dy]]
+# The keep-out at the east end of the south edge (southeast) or of the north
+# edge (northeast), as keepout_corner gives it.
 set keepout_x0 [expr {round(($die_width - $keepout_size) * $dbu)}]
-set keepout_y1 [expr {round($keepout_size * $dbu)}]
-set keepout [list $keepout_x0 [$die yMin] [$die xMax] $keepout_y1]
+switch $keepout_corner {
+    southeast {
+        set keepout_y0 [$die yMin]
+        set keepout_y1 [expr {round($keepout_size * $dbu)}]
+    }
+    northeast {
+        set keepout_y0 [expr {[$die yMax] - round($keepout_size * $dbu)}]
+        set keepout_y1 [$die yMax]
+    }
+    default { error "no keep-out corner $keepout_corner" }
+}
+set keepout [list $keepout_x0 $keepout_y0 [$die xMax] $keepout_y1]
+proc covers_keepout {box} {
+    lassign $::keepout x0 y0 x1 y1
+    expr {[$box xMin] <= $x0 && [$box yMin] <= $y0 && [$box xMax] >= $x1 && [$box yMax] >= $y1}
+}
 
 # UTILIZATION
 # Cells and macros over the core less the keep-out, taps and endcaps aside.
@@ -46,15 +62,17 @@ foreach inst [$block getInsts] {
     if {![$master isBlock] && [info exists is_flop($inst)] && ![string match SDF* [$master getName]]} { set area $scan_flop_area }
     set used [expr {$used + $area}]
 }
-set keepout_core [expr {max(0, [$core xMax] - $keepout_x0) * max(0, $keepout_y1 - [$core yMin])}]
+set keepout_core [expr {max(0, [$core xMax] - $keepout_x0) * max(0, min($keepout_y1, [$core yMax]) - max($keepout_y0, [$core yMin]))}]
 set free [expr {[um [$core dx]] * [um [$core dy]] - [um [um $keepout_core]]}]
 set percent [expr {100.0 * $used / $free}]
 set ceiling [expr {$stage eq "floorplan" ? 100 * $utilization + 0.5 : 60.0}]
 report [expr {$percent >= 100 * $utilization - 0.5 && $percent <= $ceiling}] \
     [format "utilization without the keep-out %.2f%% (%.1f of %.1f um2; target %.0f%%, at most %.1f%% at this stage)" \
         $percent $used $free [expr {100 * $utilization}] $ceiling]
-set ratio [expr {$die_height / $die_width}]
-report [expr {abs($ratio - $aspect_ratio) < 0.01}] [format "outline %.2f x %.2f um, height over width %.3f" $die_width $die_height $ratio]
+set ratio [expr {max($die_height, $die_width) / min($die_height, $die_width)}]
+report [expr {abs($ratio - $aspect_ratio) < 0.01 && ($outline_step_y > $outline_step_x) == ($die_height > $die_width)}] \
+    [format "outline %.2f x %.2f um, long edge over short %.3f, long edges %s" $die_width $die_height $ratio \
+        [expr {$die_height > $die_width ? "east and west" : "north and south"}]]
 
 # KEEP-OUT
 set inside {}
@@ -101,14 +119,13 @@ report [expr {![llength $shapes]}] "M1 to M4 shapes inside the keep-out: [llengt
 set hard 0
 foreach blockage [$block getBlockages] {
     set box [$blockage getBBox]
-    if {![$blockage isSoft] && [$box xMin] <= $keepout_x0 && [$box yMax] >= $keepout_y1 \
-        && [$box xMax] >= [$die xMax] && [$box yMin] <= [$die yMin]} { set hard 1 }
+    if {![$blockage isSoft] && [covers_keepout $box]} { set hard 1 }
 }
 report $hard "hard placement blockage over the keep-out"
 set blocked {}
 foreach obstruction [$block getObstructions] {
     set box [$obstruction getBBox]
-    if {[$box xMin] <= $keepout_x0 && [$box yMax] >= $keepout_y1} { lappend blocked [[$box getTechLayer] getName] }
+    if {[covers_keepout $box]} { lappend blocked [[$box getTechLayer] getName] }
 }
 report [expr {[llength [lmap layer $low_layers { expr {$layer in $blocked ? [continue] : $layer} }]] == 0}] \
     "routing blockages over the keep-out on [lsort -unique $blocked]"
@@ -144,39 +161,118 @@ proc span {places index} {
     list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]
 }
 
-set dfi0 [group_places dfi0_*]
-set dfi1 [group_places dfi1_*]
-set core_clock [group_places clk_core]
-lassign [span $dfi0 2] dfi0_low dfi0_high
-lassign [span $dfi1 2] dfi1_low dfi1_high
-set clock_y [lindex $core_clock 0 2]
-report [expr {[on_edge $dfi0 east] && [on_edge $dfi1 east] && [on_edge $core_clock east]}] "DFI and clk_core on the east edge"
-report [expr {$dfi1_high < $clock_y && $clock_y < $dfi0_low}] \
-    [format "channel 0 DFI %.1f to %.1f um over clk_core at %.1f um over channel 1 %.1f to %.1f um" \
-        $dfi0_low $dfi0_high $clock_y $dfi1_low $dfi1_high]
-report [expr {$dfi1_low >= $keepout_size + $pin_clearance}] \
-    [format "lowest DFI pin %.1f um, %.1f um above the keep-out" $dfi1_low [expr {$dfi1_low - $keepout_size}]]
+proc pin_layers {pattern} {
+    set layers {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        if {![string match $pattern [$bterm getName]]} continue
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] { lappend layers [[$box getTechLayer] getName] }
+        }
+    }
+    lsort -unique $layers
+}
 
-set stream_in [group_places s_axis_*]
-set apb [group_places apb_*]
-set stream_out [group_places m_axis_*]
-set west_other [concat [group_places clk_fab] [group_places fab_rst_n] [group_places pclk] [group_places presetn]]
-report [expr {[on_edge $stream_in west] && [on_edge $apb west] && [on_edge $stream_out west] && [on_edge $west_other west]}] \
-    "s_axis, apb, m_axis, clk_fab, pclk and their resets on the west edge"
-report [expr {[lindex [span $stream_in 2] 0] > [lindex [span $apb 2] 1] && [lindex [span $apb 2] 0] > [lindex [span $stream_out 2] 1]}] \
-    [format "west order s_axis %.1f to %.1f, apb %.1f to %.1f, m_axis %.1f to %.1f um" \
-        {*}[span $stream_in 2] {*}[span $apb 2] {*}[span $stream_out 2]]
-set north [concat [group_places scan_*] [group_places core_rst_n]]
-report [on_edge $north north] "scan ports, scan_clk and core_rst_n on the north edge ([llength $north] pins)"
-set monitor [group_places tmon_hot]
-set monitor_x [lindex $monitor 0 1]
-report [expr {[on_edge $monitor south] && $monitor_x < [um $keepout_x0] && $monitor_x > [um $keepout_x0] - 10}] \
-    [format "tmon_hot on the south edge at %.1f um, keep-out from %.1f um" $monitor_x [um $keepout_x0]]
+if {[info exists pin_plan]} {
+    # A layout with a pin plan: each edge's groups on it, on its layer, in
+    # order (west to east, or south to north), and every signal port in one.
+    set planned 0
+    foreach {edge layer groups} $pin_plan {
+        set index [expr {$edge in {north south} ? 1 : 2}]
+        set previous ""
+        foreach group $groups {
+            set places [group_places $group]
+            incr planned [llength $places]
+            lassign [span $places $index] low high
+            report [expr {[on_edge $places $edge] && [pin_layers $group] eq $layer}] \
+                [format "%-10s %3d pins on the %s edge on %s, %.2f to %.2f um" $group [llength $places] $edge [pin_layers $group] $low $high]
+            if {$previous ne ""} {
+                report [expr {$low > [lindex $previous 1]}] [format "%s edge order: %s after %s" $edge $group [lindex $previous 0]]
+            }
+            set previous [list $group $high]
+        }
+    }
+    set ports [llength [lmap bterm [$block getBTerms] { expr {[$bterm getSigType] in {POWER GROUND} ? [continue] : 1} }]]
+    report [expr {$planned == $ports}] "signal ports in the pin plan: $planned of $ports"
+
+    if {[info exists column_split]} {
+        # The north-edge derivative: clk_core at the split, dfi1_* clear of
+        # the keep-out, tmon_hot 2 um south of it, and the M5 pins off the
+        # core grid's straps.
+        set clock_x [lindex [group_places clk_core] 0 1]
+        report [expr {abs($clock_x - $column_split) <= 0.05}] [format "clk_core at %.3f um, split at %.2f um" $clock_x $column_split]
+        set dfi0_low [lindex [span [group_places dfi0_*] 1] 0]
+        set dfi1_high [lindex [span [group_places dfi1_*] 1] 1]
+        report [expr {$dfi0_low >= $column_split - $dfi0_span - 0.05}] \
+            [format "dfi0_* from %.2f um, within %.1f um west of the split" $dfi0_low $dfi0_span]
+        report [expr {$dfi1_high <= [um $keepout_x0] - $pin_clearance + 0.05}] \
+            [format "dfi1_* to %.2f um, keep-out from %.2f um" $dfi1_high [um $keepout_x0]]
+        set monitor_y [lindex [group_places tmon_hot] 0 2]
+        report [expr {$monitor_y < [um $keepout_y0] - 1 && $monitor_y > [um $keepout_y0] - 3}] \
+            [format "tmon_hot at %.2f um, keep-out from %.2f um" $monitor_y [um $keepout_y0]]
+        set straps {}
+        foreach net [$block getNets] {
+            if {[$net getSigType] ni {POWER GROUND}} continue
+            foreach swire [$net getSWires] {
+                foreach sbox [$swire getWires] {
+                    if {[$sbox isVia] || [[$sbox getTechLayer] getName] ne "M5"} continue
+                    if {[$sbox yMin] <= [$core yMin]} { lappend straps [list south [$sbox xMin] [$sbox xMax]] }
+                    if {[$sbox yMax] >= [$core yMax]} { lappend straps [list north [$sbox xMin] [$sbox xMax]] }
+                }
+            }
+        }
+        set nearest 1e9
+        set nearest_pin ""
+        foreach bterm [$block getBTerms] {
+            if {[$bterm getSigType] in {POWER GROUND} || [pin_layers [$bterm getName]] ne "M5"} continue
+            set box [$bterm getBBox]
+            set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+            set edge [expr {[$box yMin] >= [$core yMax] ? "north" : "south"}]
+            foreach strap $straps {
+                lassign $strap side x0 x1
+                if {$side ne $edge} continue
+                set gap [expr {max($x0 - $centre, $centre - $x1)}]
+                if {$gap < $nearest} { set nearest $gap; set nearest_pin [$bterm getName] }
+            }
+        }
+        report [expr {[llength $straps] && $nearest >= round($pin_strap_clearance * $dbu) - 1}] \
+            [format "M5 pins off the %d M5 straps that reach their edge: nearest pin centre %.3f um from a strap edge (%s)" \
+                [llength $straps] [um $nearest] $nearest_pin]
+    }
+} else {
+    set dfi0 [group_places dfi0_*]
+    set dfi1 [group_places dfi1_*]
+    set core_clock [group_places clk_core]
+    lassign [span $dfi0 2] dfi0_low dfi0_high
+    lassign [span $dfi1 2] dfi1_low dfi1_high
+    set clock_y [lindex $core_clock 0 2]
+    report [expr {[on_edge $dfi0 east] && [on_edge $dfi1 east] && [on_edge $core_clock east]}] "DFI and clk_core on the east edge"
+    report [expr {$dfi1_high < $clock_y && $clock_y < $dfi0_low}] \
+        [format "channel 0 DFI %.1f to %.1f um over clk_core at %.1f um over channel 1 %.1f to %.1f um" \
+            $dfi0_low $dfi0_high $clock_y $dfi1_low $dfi1_high]
+    report [expr {$dfi1_low >= $keepout_size + $pin_clearance}] \
+        [format "lowest DFI pin %.1f um, %.1f um above the keep-out" $dfi1_low [expr {$dfi1_low - $keepout_size}]]
+
+    set stream_in [group_places s_axis_*]
+    set apb [group_places apb_*]
+    set stream_out [group_places m_axis_*]
+    set west_other [concat [group_places clk_fab] [group_places fab_rst_n] [group_places pclk] [group_places presetn]]
+    report [expr {[on_edge $stream_in west] && [on_edge $apb west] && [on_edge $stream_out west] && [on_edge $west_other west]}] \
+        "s_axis, apb, m_axis, clk_fab, pclk and their resets on the west edge"
+    report [expr {[lindex [span $stream_in 2] 0] > [lindex [span $apb 2] 1] && [lindex [span $apb 2] 0] > [lindex [span $stream_out 2] 1]}] \
+        [format "west order s_axis %.1f to %.1f, apb %.1f to %.1f, m_axis %.1f to %.1f um" \
+            {*}[span $stream_in 2] {*}[span $apb 2] {*}[span $stream_out 2]]
+    set north [concat [group_places scan_*] [group_places core_rst_n]]
+    report [on_edge $north north] "scan ports, scan_clk and core_rst_n on the north edge ([llength $north] pins)"
+    set monitor [group_places tmon_hot]
+    set monitor_x [lindex $monitor 0 1]
+    report [expr {[on_edge $monitor south] && $monitor_x < [um $keepout_x0] && $monitor_x > [um $keepout_x0] - 10}] \
+        [format "tmon_hot on the south edge at %.1f um, keep-out from %.1f um" $monitor_x [um $keepout_x0]]
+}
 
 # MACROS
-# Pins must face east, towards the logic in every band; once the cells are
-# placed, the cells on each macro's nets, port buffers aside, must lie on
-# its pin side.
+# Pins must face their plan's side (macro_faces; east in the release), towards the
+# logic; once the cells are placed, the cells on each macro's nets, port buffers
+# aside, must lie on its pin side.
 set macros {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} { lappend macros $inst }
@@ -224,7 +320,8 @@ foreach inst $macros {
         }
     }
     set pin_side [expr {$pin_x / $pins > $centre ? "east" : "west"}]
-    report [expr {$pin_side eq "east"}] "$name [$inst getOrient], pins face $pin_side"
+    set face [expr {[info exists macro_faces] ? [dict get $macro_faces $name] : "east"}]
+    report [expr {$pin_side eq $face}] "$name [$inst getOrient], pins face $pin_side (plan $face)"
     if {$stage ne "floorplan"} {
         set logic_side [expr {$cells && $cell_x / $cells > $centre ? "east" : "west"}]
         report [expr {$logic_side eq $pin_side}] [format "%s logic of %d pins lies %s (mean x %.1f um, macro centre %.1f um)" \

@@ -3,15 +3,19 @@ source scripts/load_layout.tcl
 set target [expr {100.0 * $utilization}]
 
 # KEEP-OUT
-# The hard placement blockage in the die's southeast corner.
+# The hard placement blockage in the die's corner that the settings name
+# (keepout_corner: southeast, or northeast).
 set die [$block getDieArea]
 set keepout ""
 foreach blockage [$block getBlockages] {
     set box [$blockage getBBox]
-    if {![$blockage isSoft] && [$box xMax] >= [$die xMax] && [$box yMin] <= [$die yMin]} { set keepout $box }
+    if {[$blockage isSoft] || [$box xMax] < [$die xMax]} continue
+    if {($keepout_corner eq "southeast" && [$box yMin] <= [$die yMin]) || ($keepout_corner eq "northeast" && [$box yMax] >= [$die yMax])} {
+        set keepout $box
+    }
 }
 if {$keepout eq ""} {
-    puts "ERROR no hard placement blockage at the southeast corner"
+    puts "ERROR no hard placement blockage at the $keepout_corner corner"
     exit 2
 }
 # The core is the extent of the rows.
