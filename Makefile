@@ -6,6 +6,7 @@ include scripts/start_window.mk
 include eco/eco2.mk
 include eco/eco2_bench.mk
 include eco/eco2_checks.mk
+include north/north.mk
 
 PYTHON ?= python3
 BUILD := build/flow
@@ -150,8 +151,9 @@ equivalence-final: finish
 
 # HAND-OFF VIEWS
 # Release 1.0 in build/flow/handoff, then release 1.1 from the ECO database,
-# the 4266 grade in build/g4266/flow/handoff and release 1.5 from the ECO 2
-# database in build/eco2/flow/handoff.
+# the 4266 grade in build/g4266/flow/handoff, release 1.5 from the ECO 2
+# database in build/eco2/flow/handoff and the north-edge derivative in
+# build/north/flow/handoff.
 # Routed database, GDS, abstract LEF and netlists of the routed block, a
 # Liberty view and SPEF for each corner (one session each, so no corner
 # borrows another's delays), and the constraints of both modes as the timer
@@ -160,6 +162,7 @@ handoff: handoff-views
 	@$(MAKE) --no-print-directory eco1-handoff
 	@$(MAKE) --no-print-directory g4266-handoff
 	@$(MAKE) --no-print-directory eco2-handoff
+	@$(MAKE) --no-print-directory north-handoff
 
 handoff-views: finish
 	@for corner in SS TT FF; do CORNER=$$corner $(PNR_RUN) flow/handoff.tcl > $(BUILD)/logs/handoff_$$corner.log 2>&1 \
@@ -195,7 +198,8 @@ model:
 	bash model/run.sh
 
 # The whole sign-off of release 1.0, of ECO 1 (release 1.1), of the 4266
-# grade (release 1.4) and of ECO 2 on it (release 1.5): every stage to GDS,
+# grade (release 1.4), of ECO 2 on it (release 1.5) and of the north-edge
+# derivative (release 1.6): every stage to GDS,
 # the command, then the project's own checks of what the command does not
 # measure.
 signoff: finish
@@ -204,6 +208,7 @@ signoff: finish
 	$(MAKE) eco1-signoff
 	$(MAKE) g4266-signoff
 	$(MAKE) eco2-signoff
+	$(MAKE) north-signoff
 
 ci:
 	scripts/ci_flow.sh

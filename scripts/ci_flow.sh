@@ -27,6 +27,12 @@ g4266)
     step make g4266-early
     step make g4266-check-spares-placed
     ;;
+north)
+    step make north-place
+    step make north-check-floorplan
+    step make north-check-floorplan-bad
+    step make north-early
+    ;;
 eco2)
     step make g4266-finish
     step make eco2-finish
@@ -34,7 +40,7 @@ eco2)
     step make eco2-check-spares-bad
     ;;
 *)
-    echo "usage: scripts/ci_flow.sh release|g4266|eco2" >&2
+    echo "usage: scripts/ci_flow.sh release|g4266|eco2|north" >&2
     exit 2
     ;;
 esac
