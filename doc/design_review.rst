@@ -374,3 +374,48 @@ that the grade's runs found.
        multiplexer (``eco/stop_on_mismatch_map.txt``; ``doc/eco_stop_on_mismatch.rst``, Trial)
      - the sign-off's ``equiv`` and ``rtl`` failed on ``apb_prdata[3]`` and ``apb_prdata[4]`` with
        the first map and pass with the present one, as does the project's proof (run 023)
+
+North-edge derivative (release 1.6)
+-----------------------------------
+
+The derivative's plan was reviewed before it was taken up by a reviewer who had no part in it, who
+read the plan, release 1.5's floorplan, grade and spare documents, constraints, flow scripts and
+records, and the macro LEFs. No serious fault was found; three minor ones were.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - N1
+     - With ``s_axis_*`` first on the south edge, the ingest would sit 47 um inside channel 0's
+       half, so channel 1's queue could not also stand beside it; with ``m_axis_*`` at the east end,
+       channel 0's compare-to-mismatch path would be about 200 um, not the planned 90 um.
+     - minor
+     - south order ``m_axis_*``, ``s_axis_*``, ``clk_fab``, ``fab_rst_n``, ``pclk``, ``presetn``,
+       ``apb_*``, so that ``s_axis_*`` is centred near the split (85.2 um) and the ingest lies
+       between the queues; the far channel's mismatch path is budgeted at about 200 um
+     - run 025: placed ingest-to-queue +198.9 ps and compare-to-mismatch +356.3 ps (routed +323.5
+       and +341.9 ps); the floorplan check holds the south order
+   * - N2
+     - With the DFI registers beside their pins an output path at FF is about 25 ps, so registers
+       25 ps before the mean arrival would miss output hold by about 10 ps against a minimum
+       output delay of 0 and 10 ps of uncertainty.
+     - minor
+     - the DFI tap is balanced at SS with the column taps, and its spread is reported at FF as well
+       as SS; a delay cell on the earliest outputs stays the fallback and was not needed
+     - run 025 (``make north-port-hold``): at FF the DFI registers arrive 0.6 to 5.1 ps before the
+       mean, func hold at least +50.6 ps on every DFI output and +27.1 ps on every input; the
+       sign-off's clocks and slack checks
+   * - N3
+     - ``clk_core`` at the middle of an evenly spread pin row lands at 73.8 um, so 38 ``dfi1_*``
+       command pins would sit over channel 0's half.
+     - minor
+     - ``clk_core`` at the split (90.72 um), ``dfi0_*`` over 89.4 um west of it and ``dfi1_*`` over
+       the 55.7 um east of it, ending 5 um west of the keep-out
+     - the floorplan check (``clk_core`` at 90.732 um, ``dfi1_*`` to 146.27 um) and its bad case;
+       the DFI port registers within 18.9 ps of the mean at SS (run 025)

@@ -7,7 +7,9 @@ They describe release 1.1, the functional ECO on release 1.0 that adds ``CONTROL
 (``doc/eco_hot_rate.rst``). The ports, pin shapes and order, outline and the place of every
 release 1.0 cell are unchanged, and so are the clock trees. Release 1.2 adds the LPDDR4X-4266
 grade of the same block (`Speed grade LPDDR4X-4266`_). Release 1.5 adds ``CONTROL.stop_on_mismatch``
-to the 4266 grade only, as a metal-only change on release 1.4's layout (`Release 1.5`_).
+to the 4266 grade only, as a metal-only change on release 1.4's layout (`Release 1.5`_). Release 1.6
+is release 1.5's design on a layout for sites with the PHY on the north side
+(`Release 1.6: the north-edge derivative`_).
 
 Release 1.1 for software
 ------------------------
@@ -370,6 +372,132 @@ are release 1.4's. The ports, pin shapes, pin order and outline are unchanged.
 - The hand-off views of release 1.5 come from the change's database into
   ``build/eco2/flow/handoff`` (``make eco2-handoff``), and ``make eco2-compare-views`` holds each
   Liberty view to flat timing as for the other releases.
+
+Release 1.6: the north-edge derivative
+--------------------------------------
+
+Release 1.6 adds a layout of release 1.5's design for the engine sites whose PHY lies on the
+block's north side (``doc/floorplan_north.rst``; configuration ``dre_top-4266-north``, ``make
+north-*``, views in ``build/north/flow/handoff`` from ``make north-handoff``). The kit's rows run
+east to west, so a turned instance of release 1.4 or 1.5 is not legal at those sites.
+
+- Which sites take it: the two engine sites that meet their PHY on the north side take release 1.6;
+  the two that meet it on the east side keep release 1.5 (LPDDR4X-4266) or release 1.1 (3200).
+  Release 1.6 is built at clk_core 0.9375 ns, so it also serves a north site run at 800 MHz, and no
+  3200 layout is made for the north sites.
+- Interchangeable in function and timing budgets, not in footprint: the RTL is release 1.5's (the
+  ``hot_rate`` and ``stop_on_mismatch`` changes synthesized as RTL), the ports (649 pins by name,
+  direction and use, ``make north-compare-pins`` against release 1.5's abstract), clocks, modes,
+  constraints and port budgets are the same, and software sees the same registers. The die is
+  181.44 x 120.96 um against 120.96 x 181.44 um, the pins lie on other edges, the keep-out is at
+  the northeast corner, and the supply straps run the other way, so the two are placed and
+  connected differently. The three flops that release 1.5 made from spares are ordinary scan
+  flops here, so the chains hold 12,797 flops against 12,794.
+
+Pins by edge (``north/settings.tcl``, ``pin_plan``); within each interface the order is release
+1.5's, turned with the block, so the PHY's pin table maps one to one:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports, in order
+     - Span (um)
+     - Layer
+   * - north
+     - ``dfi0_*``, ``clk_core``, ``dfi1_*``, west to east
+     - 1.74 to 90.40; 90.732; 90.92 to 146.27 (the keep-out starts at 151.44)
+     - M5
+   * - south
+     - ``m_axis_*``, ``s_axis_*``, ``clk_fab``, ``fab_rst_n``, ``pclk``, ``presetn``, ``apb_*``,
+       west to east
+     - 3.37 to 178.04
+     - M5
+   * - west
+     - ``scan_in*``, ``scan_clk``, ``scan_mode``, ``scan_en``, ``core_rst_n``, ``scan_out*``,
+       south to north
+     - 12.44 to 108.49
+     - M4
+   * - east
+     - ``tmon_hot``
+     - 88.96, 2 um south of the keep-out
+     - M4
+
+Clock arrivals at the port registers, midway between early and late, one corner a session (``make
+north-latency``, run 025):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock, registers
+     - SS min / mean / max
+     - TT min / mean / max
+     - FF min / mean / max
+   * - ``clk_core``, 300 DFI port registers
+     - 253.4 / 260.5 / 262.3 ps
+     - 189.6 / 193.3 / 195.3 ps
+     - 154.2 / 156.5 / 158.7 ps
+   * - ``clk_fab``, 141 AXI4-Stream port registers
+     - 119.4 / 121.3 / 122.8 ps
+     - 90.9 / 92.9 / 94.4 ps
+     - 74.9 / 77.0 / 78.7 ps
+   * - ``pclk``, 295 APB port registers
+     - 177.1 / 180.6 / 184.1 ps
+     - 132.9 / 134.9 / 137.4 ps
+     - 107.4 / 109.7 / 112.9 ps
+
+The latest clk_core sink (late arrival, with the derate) is 281.7 ps at SS, 212.5 ps at TT and
+178.2 ps at FF; 155.2, 122.4 and 104.5 ps for clk_fab; 200.5, 147.9 and 120.8 ps for pclk. Against
+the mean of all 11,841 clk_core registers, the DFI port registers arrive 10.1 to 18.9 ps late at SS
+and 0.6 to 5.1 ps early at FF (``make north-port-hold``). Func hold at FF on the DFI ports is at
+least +50.6 ps on every output and +27.1 ps on every input (86 outputs and 67 inputs a channel; the
+20 outputs that a tie cell drives have no path).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Sinks
+     - Planned (SS)
+     - Achieved SS / FF
+     - Insertion SS / FF
+     - Reason
+   * - ``q_read``
+     - ``rclk`` of ``u_ch0.u_queue.u_rf.u_macro`` and ``u_ch1.u_queue.u_rf.u_macro``
+     - -100 ps
+     - -100.1 and -100.2 ps / -63.5 and -63.3 ps
+     - 143.2 and 143.1 ps / 95.9 and 95.7 ps
+     - the queue macro's read and the head decode share one cycle; the early edge also gives the
+       register file's read inputs their hold
+
+There is no ``head`` group: the paths into and out of the head registers are balanced
+(``doc/floorplan_north.rst``, Offsets).
+
+Scan chains, from ``scan_in[i]`` to ``scan_out[i]``, each within one clock domain and one offset
+group, ordered along strips that run east from the west edge and back:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock, group
+     - Flops
+   * - 0
+     - ``pclk``
+     - 786
+   * - 1
+     - ``clk_fab``
+     - 182
+   * - 2 to 4, 6 to 15
+     - ``clk_core``
+     - 923, 902, 898, 898, 897, 897, 897, 897, 897, 898, 897, 897, 897
+   * - 5
+     - ``clk_core``, ``head``
+     - 134
+
+Spares: 46 groups of the release 1.4 kit, 1,104 cells (``build/north/flow/reports/7_spares.txt``);
+every logic cell lies within 24.98 um of a group. A metal-only change to release 1.6 follows
+`Metal-only changes`_ with its own ``[frozen]`` start, release 1.6's routed layout.
 
 Estimates
 ---------

@@ -130,3 +130,16 @@ north-pictures: north-finish
 	python3 scripts/picture_congestion.py $(NORTH)/9_global_route.guides $(NORTH)/9_global_route.guides.def \
 	    $(NORTH)/north_demand_northeast.png 100 60 181.44 120.96
 	@$(NORTH_MAKE) picture
+
+# The derivative's abstract against release 1.5's: the same pins by name,
+# direction and use. A copy with one pin renamed and one turned round must
+# fail.
+.PHONY: north-compare-pins
+north-compare-pins: north-handoff eco2-handoff
+	python3 scripts/compare_lef_pins.py $(ECO2_DB)/handoff/dre_top.lef $(NORTH_DB)/handoff/dre_top.lef
+	@sed -e 's/PIN tmon_hot/PIN tmon_hit/; s/END tmon_hot/END tmon_hit/' \
+	    -e '/PIN clk_core/,/END clk_core/s/DIRECTION INPUT/DIRECTION OUTPUT/' \
+	    $(NORTH_DB)/handoff/dre_top.lef > $(NORTH)/dre_top_damaged.lef
+	@if python3 scripts/compare_lef_pins.py $(ECO2_DB)/handoff/dre_top.lef $(NORTH)/dre_top_damaged.lef \
+	    > $(NORTH)/compare_pins_bad.log; then echo "the comparison passed a renamed and a turned pin"; exit 1; fi
+	@cat $(NORTH)/compare_pins_bad.log

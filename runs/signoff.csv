@@ -47,6 +47,22 @@ dre_top-4266-eco2,setup_slack_ns,0.072738
 dre_top-4266-eco2,synth_cells,51272
 dre_top-4266-eco2,timed_endpoints,52808
 dre_top-4266-eco2,wire_length_um,332552
+dre_top-4266-north,bench_ca_cmds_per_kcycle,2000
+dre_top-4266-north,bench_cycles,25499
+dre_top-4266-north,bench_dfi_mbytes_per_s,17066
+dre_top-4266-north,cell_area_um2,9368
+dre_top-4266-north,core_area_um2,21298.5
+dre_top-4266-north,die_area_um2,21947
+dre_top-4266-north,excepted_endpoints,1648
+dre_top-4266-north,exceptions,28
+dre_top-4266-north,hold_slack_ns,0.015913
+dre_top-4266-north,max_delays_ns,1.9375
+dre_top-4266-north,period_ns,0.9375
+dre_top-4266-north,power_mw,65.7297
+dre_top-4266-north,setup_slack_ns,0.102911
+dre_top-4266-north,synth_cells,51272
+dre_top-4266-north,timed_endpoints,52814
+dre_top-4266-north,wire_length_um,331229
 dre_top-eco1,bench_ca_cmds_per_kcycle,2000
 dre_top-eco1,bench_cycles,22191
 dre_top-eco1,bench_dfi_mbytes_per_s,12800
