@@ -276,3 +276,122 @@ Spares
 Spare cells go in after the tree as in release 1.4, with the same kit of 20 cells and 4 ties,
 groups placed by the same weighted k-means on this placement, and the port groups on this
 layout's edges: 46 groups, 1,104 cells. ``doc/spares.rst`` describes the method.
+
+Against release 1.5
+-------------------
+
+Release 1.5 is release 1.4's layout of the 4266 grade with eleven spares taken; every path but the
+change's own is release 1.4's, so the class figures of release 1.5 below are those of release
+1.4's layout (``make g4266-classes``), and the change's new paths are in
+``doc/eco_stop_on_mismatch.rst``. The derivative's figures are from run 025, release 1.5's from
+runs 021 and 023 unless named; class slacks are the flow's (placement estimates with ideal clocks,
+then the flow's extraction with propagated clocks), the rest the sign-off's or the own checks'.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Derivative (release 1.6)
+     - Release 1.5
+   * - worst clk_core path, placed / routed (flow)
+     - -2.2 ps (compare) / +102.8 ps (unpack ``last_record``)
+     - +14.7 ps (compare) / +60.6 ps (scheduler ``gap_elapsed`` to ``gap_ok``)
+   * - issue loop, placed / routed
+     - +106.2 / +121.9 ps
+     - +97.7 / +121.9 ps
+   * - queue read to head register (with ``q_read`` routed), placed / routed
+     - +298.5 / +388.0 ps
+     - +296.7 / +406.9 ps
+   * - DFI outputs, placed / routed
+     - +228.1 / +201.6 ps
+     - +213.1 / +157.1 ps
+   * - DFI inputs, placed / routed
+     - +223.7 / +230.5 ps
+     - +255.1 / +171.5 ps
+   * - ingest to both queues, placed / routed
+     - +198.9 / +323.5 ps
+     - +253.7 / +231.0 ps
+   * - compare to the mismatch FIFO, placed / routed
+     - +356.3 / +341.9 ps
+     - +344.9 / +434.1 ps
+   * - limits to trackers, placed / routed
+     - +113.8 / +162.7 ps
+     - +134.6 / +101.3 ps
+   * - stop to the schedulers, placed / routed
+     - +701.7 / +696.0 ps
+     - +701.4 / +695.1 ps (the change's stop path: +609.9 ps)
+   * - shift mode at sign-off: setup SS (a reset's bounded path) / hold FF (scan links)
+     - +458.7 / +15.9 ps
+     - +503.6 / +13.1 ps
+   * - func setup SS / hold FF at sign-off
+     - +102.9 / +18.1 ps
+     - +72.7 / +17.3 ps
+   * - clk_core insertion at SS, skew (own checks)
+     - 281.7 ps, 26.5 ps
+     - 299.3 ps, 23.8 ps
+   * - ``q_read`` offsets at SS
+     - -100.1 and -100.2 ps
+     - -99.9 and -99.9 ps
+   * - DFI port registers at SS, min / mean / max; worst from the mean of all (sign-off)
+     - 253.4 / 260.5 / 262.3 ps; 18.9 ps (SS)
+     - 249.2 / 259.7 / 273.0 ps; 24.6 ps (FF)
+   * - wire length; vias
+     - 331,229 um; 604,351
+     - 332,552 um; 607,266
+   * - global routing overflow, first routes / final
+     - 1,706 tracks on 1,244 gcell edges / 1 track on 1 edge
+     - 1,069 tracks on 700 edges / 5 tracks on 5 edges
+   * - router and deck markers
+     - 0; 0
+     - 0; 0
+   * - synthesized cells; placed cells
+     - 51,272; 63,144
+     - 51,272 (the spares taken aside); 62,912
+   * - utilization at the floorplan; of the routed core
+     - 52.87%; 56.30%
+     - 52.85%; 56.12%
+   * - SLVT share; hold buffers (own checks)
+     - 3.26%; 4.81%
+     - 3.75%; 4.81%
+   * - power on the workload; leakage
+     - 65.73 mW; 1.270 mW
+     - 65.25 mW; 1.259 mW
+   * - static IR drop VDD / VSS (both at the mismatch FIFO)
+     - 0.97% / 1.28%
+     - 1.28% / 1.51%
+   * - spares: groups, cells; worst reach of a logic cell
+     - 46, 1,104; 24.98 um
+     - 45, 1,080; 27.94 um
+
+What moves by more than a few percent, and why:
+
+* Setup at sign-off (+102.9 against +72.7 ps). The grade's worst path, the scheduler's gap compare
+  in channel 1, has +138.3 ps here (flow), and the worst is now the unpacker's delta register, a
+  local path. The classes that lost slack after routing are the queue macro's inputs (-21 ps), the
+  queue read into the head register (-19 ps), the paths into and out of the head registers (-10
+  and -8 ps) and the compare-to-mismatch path (-92 ps), which now crosses the die; each keeps over
+  100 ps. The run does not trace the scheduler's gain to one cause; each channel's trackers,
+  scheduler and queue now lie in a column 90 um wide, where the grade spread them along a band
+  121 um wide.
+* DFI ports after routing (outputs +201.6 against +157.1 ps, inputs +230.5 against +171.5 ps): the
+  DFI registers sit in the 14 um of rows under the north pins, across the whole 145 um of pins,
+  and their clock arrives within 9 ps of itself (253.4 to 262.3 ps) against 24 ps in the grade.
+* Ingest to the queues (+323.5 against +231.0 ps routed) and compare to the mismatch FIFO (+341.9
+  against +434.1 ps): the unpacker now sits between the two ingest macros, with each queue macro
+  beside one of them (N1), while the mismatch FIFO is at the far corner from channel 1's compare;
+  both keep over a third of the period.
+* clk_core insertion (281.7 against 299.3 ps): the trunk from the port to each column tap is about
+  95 um, as the grade's was to its far band; the column trees below the taps come out 20 ps
+  earlier at the tree stage (253.8 and 254.7 ps against 275.9 and 273.1 ps), with the same buffers
+  and about the same register counts. The DFI tap needed two delay buffers against four.
+* Global routing's first routes overflow 60% more tracks, in the corridor between the FIFO band and
+  the pattern macros and in the unpacker's channel (``runs/025_north_demand.png``); rip-up leaves
+  one track, and detailed routing ends without a marker.
+* Static IR drop (VSS 1.28% against 1.51%): the mismatch FIFO is the worst macro in both, with an
+  M7 pair on its centre line in both. In the release it stands in the west macro column with four
+  other macros that draw their current through the same M7 pair; here it stands alone.
+* SLVT share (3.26% against 3.75%): repair swapped fewer cells, as setup had more margin after the
+  tree (the repair stage's share 2.9% against 3.8%).
+* Spares: one more group, since ``dfi0_*`` spans 89 um of the north edge and takes three port
+  groups (one for each 40 um) against two on the grade's east edge; the worst reach falls with
+  the k-means on this placement.

@@ -361,6 +361,22 @@ sign-off. Area is the design area that the flow reports, less the 2,537 um2 of m
      - 
      - 0 deck markers
      - 9,300
+   * - 025 north-edge derivative, placement
+     - detailed placement
+     - -2.2
+     - -2.2
+     - 
+     - 
+     - 
+     - 
+   * - 025 north-edge derivative, record run
+     - sign-off (SIGNOFF PASS)
+     - +102.9
+     - 0
+     - +15.9 (shift, FF)
+     - 1 track (global route)
+     - 0 deck markers
+     - 9,368
 
 Run 018 built no layout. It ran diagnostic copies of the 4266 grade's bench for its largest
 covered latencies, its tDQSCK and the event loss of its limits of use
@@ -369,4 +385,6 @@ the corrected bench (``runs/019_g4266_signoff_corrected_bench.rst``), run 020 is
 run of release 1.3 (``runs/020_release_1_3.rst``), run 021 lays the grade out with spare cells
 (``runs/021_g4266_spares.rst``), run 022 is the release run of release 1.4
 (``runs/022_release_1_4.rst``), run 023 is the metal-only change of release 1.5 on the spares
-(``runs/023_eco2_stop_on_mismatch.rst``) and run 024 its release run (``runs/024_release_1_5.rst``).
+(``runs/023_eco2_stop_on_mismatch.rst``), run 024 its release run (``runs/024_release_1_5.rst``) and
+run 025 the first build and record run of the north-edge derivative
+(``runs/025_north_derivative.rst``).
