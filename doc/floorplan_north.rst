@@ -190,7 +190,8 @@ Placement
 The floorplan was judged at placement, before the tree: ``make north-classes-placed`` times the
 placed design at SS with ideal clocks, scan flops, clock gates, 5% OCV and the clock uncertainty.
 Placed func setup is -2.2 ps at the worst endpoint (bar: no worse than -47 ps, 5% of the period),
-against +14.7 ps on the grade's placement (run 015). The worst path of each class:
+against +14.7 ps on the grade's placement (run 015, which releases 1.4 and 1.5 keep). The worst path
+of each class, the grade's from ``make g4266-classes`` on that placement:
 
 .. list-table::
    :header-rows: 1
@@ -200,13 +201,13 @@ against +14.7 ps on the grade's placement (run 015). The worst path of each clas
      - Grade, run 015
    * - issue loop (trackers, ranks and scheduler into the trackers)
      - +106.2 ps, ``u_ch0.u_sched.second_valid`` to ``u_ch0.u_banks.act_ready[1]``
-     - +55.4 ps (into the trackers)
+     - +97.7 ps
    * - head register in / out
      - +99.3 / +65.0 ps
      - +82.9 / +57.6 ps
    * - queue read, without offset (to any register / to the head register)
      - +133.7 / +298.5 ps
-     - +135.7 ps / not named
+     - +135.7 / +296.7 ps
    * - paths into the queue macros' read pins
      - +386.7 ps
      - +384.8 ps
@@ -215,25 +216,25 @@ against +14.7 ps on the grade's placement (run 015). The worst path of each clas
      - +213.1 / +255.1 ps
    * - ingest to both queues (unpacker and ingest into the queue)
      - +198.9 ps, ``u_unpack.g_channel[0].valid`` to ``u_ch0.u_queue.queue_level[7]``
-     - not named
+     - +253.7 ps
    * - unpack
      - +69.1 ps
      - +27.5 ps
    * - compare to the mismatch FIFO
      - +356.3 ps, ``u_ch0.u_compare.event_valid`` to ``u_mismatch.waiting_event[0][23]``
-     - not named
+     - +344.9 ps
    * - limits to trackers
      - +113.8 ps
-     - not named
+     - +134.6 ps
    * - stop to the schedulers
      - +701.7 ps
-     - not named
+     - +701.4 ps
    * - compare (the worst class)
      - -2.2 ps, ``u_ch1.u_pattern.expected_head[4]`` to ``u_ch1.u_compare.checked_lanes[3]``
      - +14.7 ps
-   * - scan (shift mode, ``scan_clk``)
+   * - scan links (shift mode, ``scan_clk``, before the tree)
      - +5,847.7 ps setup
-     - about the same
+     - not taken
 
 The compare class binds in both layouts: a wide equality from the expected-data FIFO, which the
 repair after the tree mends. The compare-to-mismatch path, which the plan budgeted at about 400 ps
