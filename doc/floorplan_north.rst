@@ -223,6 +223,9 @@ of each class, the grade's from ``make g4266-classes`` on that placement:
    * - compare to the mismatch FIFO
      - +356.3 ps, ``u_ch0.u_compare.event_valid`` to ``u_mismatch.waiting_event[0][23]``
      - +344.9 ps
+   * - channel 1's compare to the mismatch FIFO
+     - +410.7 ps
+     - +382.5 ps
    * - limits to trackers
      - +113.8 ps
      - +134.6 ps
@@ -238,9 +241,10 @@ of each class, the grade's from ``make g4266-classes`` on that placement:
 
 The compare class binds in both layouts: a wide equality from the expected-data FIFO, which the
 repair after the tree mends. The compare-to-mismatch path, which the plan budgeted at about 400 ps
-of 880 for channel 1's 200 um, has 356 ps of slack at placement with channel 0's compare the worst,
-so the registered path across the die is not near binding. No class needs a change of floorplan,
-pins, Vt or RTL.
+of 880 for channel 1's 200 um, has +410.7 ps of slack at placement from channel 1's compare and
++445.1 ps after routing, so it uses about half the cycle as planned; channel 0's, whose compare
+stands nearer the FIFO, is the class's worst at +356.3 ps, and its cause was not traced. No class
+needs a change of floorplan, pins, Vt or RTL.
 
 Offsets
 -------
@@ -315,6 +319,9 @@ then the flow's extraction with propagated clocks), the rest the sign-off's or t
    * - compare to the mismatch FIFO, placed / routed
      - +356.3 / +341.9 ps
      - +344.9 / +434.1 ps
+   * - the same from channel 1's compare, placed / routed
+     - +410.7 / +445.1 ps
+     - +382.5 / +437.3 ps
    * - limits to trackers, placed / routed
      - +113.8 / +162.7 ps
      - +134.6 / +101.3 ps

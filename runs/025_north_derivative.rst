@@ -161,6 +161,7 @@ What was not run or not checked:
 
 - The derivative has no ``[frozen]`` reference: it is a new layout, and nothing of release 1.5's
   masks is kept.
-- The compare-to-mismatch budget of the plan (about 400 ps of 880 for channel 1) was checked as the
-  class's slack, not as a delay: the worst path of the class is channel 0's.
+- The compare-to-mismatch budget of the plan (about 400 ps of 880 for channel 1) was checked as
+  slack: channel 1's path keeps +410.7 ps placed and +445.1 ps routed (``make north-classes``,
+  class ``compare1_to_mismatch``, added after this run's commit).
 - The carried items of release 1.5 stand (README, Open items): none of them was closed by this run.

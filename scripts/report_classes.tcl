@@ -38,6 +38,7 @@ set classes {
     queue_to_head   {cells u_ch*.u_queue.u_rf.u_macro}  {cells u_ch*.u_queue.head*}
     ingest_to_queue {cells {u_ingest.* u_unpack.*}}     {cells u_ch*.u_queue.*}
     compare_to_mismatch {cells u_ch*.u_compare.*}       {cells u_mismatch.*}
+    compare1_to_mismatch {cells u_ch1.u_compare.*}      {cells u_mismatch.*}
     limits_to_trackers {cells u_regs.u_core.*}          {cells {u_ch*.u_banks.* u_ch*.u_ranks.*}}
     stop_to_scheduler {cells u_regs.u_core.stop*}       {cells u_ch*.u_sched.*}
     all_clk_core    {}                                  {}
@@ -73,9 +74,9 @@ foreach {name from to} $classes {
     }
     foreach delay [expr {$tree ? {max min} : {max}}] {
         set result [worst $delay $from_objects $to_objects]
-        if {$result eq ""} { set line [format "%-19s %-5s no path" $name [expr {$delay eq "max" ? "setup" : "hold"}]] } else {
+        if {$result eq ""} { set line [format "%-20s %-5s no path" $name [expr {$delay eq "max" ? "setup" : "hold"}]] } else {
             lassign $result slack start end
-            set line [format "%-19s %-5s %8.1f ps  %s -> %s" $name [expr {$delay eq "max" ? "setup" : "hold"}] $slack $start $end]
+            set line [format "%-20s %-5s %8.1f ps  %s -> %s" $name [expr {$delay eq "max" ? "setup" : "hold"}] $slack $start $end]
         }
         puts "CLASS $line"
         puts $out $line
