@@ -1,6 +1,65 @@
 Releases
 ========
 
+Release 1.6
+-----------
+
+Release 1.6 is commit ``e9edb51`` (release run 026). It is release 1.5's design on a layout for the
+two exerciser sites whose PHY lies on the block's north side, where a turned instance of release
+1.4 or 1.5 is not legal because the kit's rows run east to west (``doc/floorplan_north.rst``;
+``doc/integration.rst``, Release 1.6). The RTL is release 1.5's, with the ``hot_rate`` and
+``stop_on_mismatch`` changes synthesized as RTL from the same source folder (``build/eco2/src``),
+and so are the ports, clocks, modes, constraints and the 4266 grade's targets. Releases 1.0, 1.1,
+1.4 and 1.5 give their routed DEFs byte for byte. From a clean clone with an empty build folder,
+all five configurations gave SIGNOFF PASS under the sign-off command's release bars, with nothing
+pending, and every own check passed (run 026).
+
+What changed:
+
+- A configuration of its own, ``signoff/dre_top_4266_north.toml`` (``dre_top-4266-north``), built
+  by ``make north-*`` in ``build/north`` with ``grade/settings_4266.tcl`` and then
+  ``north/settings.tcl``.
+- Outline 181.44 x 120.96 um (n = 224, the grade's area, long edges north and south), keep-out at
+  the northeast corner; ``dfi0_*``, ``clk_core`` at the split and ``dfi1_*`` on the north edge on M5
+  tracks clear of the core straps, the host interfaces on the south edge with ``m_axis_*`` first,
+  scan on the west, ``tmon_hot`` on the east.
+- The five FIFO macros in a band 16.2 um above the south edge, the ingest pair facing each other
+  across the unpacker's channel at the split with each queue macro beside it facing out into its
+  channel's column; the pattern macros back to back at the split under the DFI rows; the M7 lattice
+  centred on the mismatch FIFO (``north/floorplan_macros.tcl``, ``north/floorplan_pins.tcl``).
+- The flow scripts take the outline step, keep-out corner, macro and pin plans, port strip, the
+  clock tree's two halves and the scan ports' edge as settings, with the releases' choices as the
+  defaults; the floorplan stops when a fixed outline no longer holds the netlist.
+- The floorplan check holds a layout with a pin plan to its edges, order, layers and the straps,
+  its macros to their planned sides, and its keep-out to its corner; three damaged copies fail it.
+  The utilization check and the hand-off's abstract check follow the keep-out corner and pin plan.
+- New reports: path classes for the issue loop, queue read to the head register, ingest to the
+  queues, compare to the mismatch FIFO, limits to trackers and stop to the schedulers
+  (``scripts/report_classes.tcl``); func hold on every DFI port with the DFI registers' arrival
+  (``scripts/report_port_hold.tcl``); the global router's demand from its guides
+  (``scripts/picture_congestion.py``); the abstract's pins against release 1.5's
+  (``scripts/compare_lef_pins.py``).
+- ``make signoff`` and ``make handoff`` include the derivative; CI builds it through placement
+  with its floorplan check, the check's bad copies and its early sign-off.
+
+What was checked: placed timing by class before the tree, with the grade's beside it; the tree's
+insertion, skew, offsets and the DFI registers' spread at SS and FF; func hold at FF on every DFI
+port; every own check, the project's equivalence proof, the floorplan check and its three bad
+copies, the spare check and its bad copy, the hand-off views against flat timing (within 0.4 ps)
+and the abstract's pins against release 1.5's; the record and release sign-offs (runs 025 and 026).
+
+What was not checked adds to release 1.5's list:
+
+- The plan's compare-to-mismatch budget for channel 1 (about 400 ps of 880) was checked as slack
+  (+445.1 ps routed), not as a delay.
+- The global router's demand picture is an estimate from its guides.
+- No item carried from release 1.5 was closed: the bit-ahead-of-synchronizer and ``hot_rate``
+  synchronizer-bypass hand mutants, mutant 16, the events in the cycle of Start, a Start while old
+  reads return and events lost in a fabric reset, synchronizer MTBF at 0.9375 ns, the queue
+  macro's write-to-read spacing with ``rclk`` 100 ps early on typical-only views, DRC on 50 of 247
+  windows, one RC set, no run at clk_fab 533.3 MHz, the bench's 3200 counts for the limits other
+  than latencies and tDQSCK, and no ``dont_touch`` flags for release 1.5's spares in its DEF.
+
 Release 1.5
 -----------
 

@@ -377,6 +377,46 @@ sign-off. Area is the design area that the flow reports, less the 2,537 um2 of m
      - 1 track (global route)
      - 0 deck markers
      - 9,368
+   * - 026 release run, clean clone: release 1.0
+     - sign-off (SIGNOFF PASS under the release bars)
+     - +168.9
+     - 0
+     - +15.7 (shift, FF)
+     - 
+     - 0 deck markers
+     - 9,211
+   * - 026 release run, clean clone: release 1.1 (ECO 1)
+     - sign-off (SIGNOFF PASS under the release bars)
+     - +168.9
+     - 0
+     - +16.2 (shift, FF)
+     - 
+     - 0 deck markers
+     - 9,216
+   * - 026 release run, clean clone: release 1.4 (4266 grade with spares)
+     - sign-off (SIGNOFF PASS under the release bars)
+     - +72.7
+     - 0
+     - +13.1 (shift, FF)
+     - 
+     - 0 deck markers
+     - 9,300
+   * - 026 release run, clean clone: release 1.5 (ECO 2 on the spares)
+     - sign-off (SIGNOFF PASS under the release bars)
+     - +72.7
+     - 0
+     - +13.1 (shift, FF)
+     - 
+     - 0 deck markers
+     - 9,300
+   * - 026 release run, clean clone: release 1.6 (north-edge derivative)
+     - sign-off (SIGNOFF PASS under the release bars)
+     - +102.9
+     - 0
+     - +15.9 (shift, FF)
+     - 
+     - 0 deck markers
+     - 9,368
 
 Run 018 built no layout. It ran diagnostic copies of the 4266 grade's bench for its largest
 covered latencies, its tDQSCK and the event loss of its limits of use
@@ -387,4 +427,5 @@ run of release 1.3 (``runs/020_release_1_3.rst``), run 021 lays the grade out wi
 (``runs/022_release_1_4.rst``), run 023 is the metal-only change of release 1.5 on the spares
 (``runs/023_eco2_stop_on_mismatch.rst``), run 024 its release run (``runs/024_release_1_5.rst``) and
 run 025 the first build and record run of the north-edge derivative
-(``runs/025_north_derivative.rst``).
+(``runs/025_north_derivative.rst``) and run 026 the release run of release 1.6
+(``runs/026_release_1_6.rst``).
