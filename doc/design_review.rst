@@ -378,9 +378,9 @@ that the grade's runs found.
 North-edge derivative (release 1.6)
 -----------------------------------
 
-The derivative's plan was reviewed before it was taken up by a reviewer who had no part in it, who
-read the plan, release 1.5's floorplan, grade and spare documents, constraints, flow scripts and
-records, and the macro LEFs. No serious fault was found; three minor ones were.
+The derivative's plan was reviewed before it was taken up, against release 1.5's floorplan, grade
+and spare documents, constraints, flow scripts and records, and the macro LEFs. No serious fault
+was found; three minor ones were.
 
 .. list-table::
    :header-rows: 1
