@@ -9,8 +9,22 @@ set_clock_uncertainty -hold 10 [get_clocks scan_clk]
 # TEST CONTROLS
 # Shift mode: every clock mux selects scan_clk.
 set_case_analysis 1 [get_ports scan_mode]
-# Shift mode: every scan flop takes SI and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
+# Shift mode: every scan flop takes SI. The case is set on the SE pins that
+# scan_en reaches on the scan flops, and not on scan_en, which also drives
+# the SE pin of each pclk clock gate. OpenSTA passes no rising edge through
+# a gate whose SE is held at 1, and would leave the registers behind it
+# unclocked. Spare flops, whose SE is tied low, are not reached. Before the
+# scan swap there are no such pins and nothing is held.
+set scan_enable_pins {}
+foreach pin [get_fanout -from [get_ports scan_en] -flat -endpoints_only] {
+    if {[get_property $pin lib_pin_name] eq "SE" && [string match SDF* [get_property [get_cells -of_objects $pin] ref_name]]} {
+        lappend scan_enable_pins $pin
+    }
+}
+if {[llength $scan_enable_pins]} {
+    # scan flops' SE, held by scan_en in shift
+    set_case_analysis 1 $scan_enable_pins
+}
 
 # DERATES
 set_timing_derate -early 0.95 -cell_delay
@@ -34,10 +48,11 @@ set_load 3 [all_outputs]
 source /opt/signoff/sdc.tcl
 
 # SCAN PORTS
-# The tester drives and samples the chains at a fifth of the scan_clk period.
+# The tester drives scan_en and the chains, and samples the chains, at a
+# fifth of the scan_clk period. scan_en is timed to the clock gates' SE pins.
 set scan_outside [at_mean_arrival scan_clk]
-set_input_delay {*}$scan_outside -max 2000 [get_ports scan_in*]
-set_input_delay {*}$scan_outside -min 0 [get_ports scan_in*]
+set_input_delay {*}$scan_outside -max 2000 [get_ports {scan_en scan_in*}]
+set_input_delay {*}$scan_outside -min 0 [get_ports {scan_en scan_in*}]
 set_output_delay {*}$scan_outside -max 2000 [get_ports scan_out*]
 set_output_delay {*}$scan_outside -min 0 [get_ports scan_out*]
 

@@ -57,12 +57,18 @@ Liberty view to flat timing of the routed block at its corner (runs 011 and 009 
    * - parasitics of each corner (the kit has one set of rules, so the three are equal)
      - ``dre_top_SS.spef``, ``dre_top_TT.spef``, ``dre_top_FF.spef``
    * - constraints resolved by the timer after the clock tree, reading no other file
-     - ``dre_top_func.sdc`` (``scan_en`` held at 0), ``dre_top_shift.sdc``
+     - ``dre_top_func.sdc`` (``scan_en`` held at 0), ``dre_top_shift.sdc`` (the scan flops' ``SE``
+       pins held at 1, ``scan_en`` timed to the clock gates)
 
 The source constraints are ``constraints/dre_top_func.sdc`` and ``constraints/dre_top_shift.sdc``.
 They take their port budgets from the mean clock arrival at the block's registers, through the
 sign-off command's ``at_mean_arrival``, so the port delays count from the clock that the registers
 actually see.
+
+In shift mode the case analysis is set on the scan flops' ``SE`` pins rather than on ``scan_en``,
+because OpenSTA passes no rising edge through a clock gate whose ``SE`` is held at 1. The pclk
+register banks behind the gates are then clocked by ``scan_clk`` and timed like every other
+register.
 
 Clocks
 ------

@@ -12,7 +12,8 @@ write_sdc $sdc
 
 # RESOLVED CONSTRAINTS CHECK
 # The written file must stand alone: no sourced helper, no file named from
-# outside the hand-off, and scan_en held as the mode holds it.
+# outside the hand-off, and scan_en or the scan flops' SE held as the mode
+# holds them.
 set sdc_in [open $sdc]
 set lines [split [read $sdc_in] \n]
 close $sdc_in
@@ -26,13 +27,35 @@ foreach line $lines {
         incr misses
     }
 }
-set scan_enable [dict get {func 0 shift 1} $mode]
-if {[lsearch -regexp $lines "^set_case_analysis $scan_enable \\\[get_ports \\{?scan_en\\}?\\\]"] < 0} {
-    puts "MISS scan_en is not held at $scan_enable"
-    incr misses
+set port_held [expr {[lsearch -regexp $lines {^set_case_analysis [01] \[get_ports \{?scan_en\}?\]}] >= 0}]
+if {$mode eq "func"} {
+    if {[lsearch -regexp $lines {^set_case_analysis 0 \[get_ports \{?scan_en\}?\]}] < 0} {
+        puts "MISS scan_en is not held at 0"
+        incr misses
+    }
+    set held "scan_en held at 0"
+} else {
+    # Shift mode holds the scan flops' SE pins, spares aside, and leaves
+    # scan_en and the clock gates' SE pins free.
+    set scan_flops 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match SDF* [[$inst getMaster] getName]]} continue
+        if {[info exists spare_prefix] && [string match $spare_prefix* [$inst getName]]} continue
+        incr scan_flops
+    }
+    set held_pins [llength [lsearch -all -regexp $lines {^set_case_analysis 1 \[get_pins \{?[^ ]+/SE\}?\]$}]]
+    if {$held_pins != $scan_flops} {
+        puts "MISS SE held at 1 on $held_pins pins, against $scan_flops scan flops"
+        incr misses
+    }
+    if {$port_held} {
+        puts "MISS scan_en is held, so no clock passes the clock gates"
+        incr misses
+    }
+    set held "SE held at 1 on $held_pins scan flops, scan_en free"
 }
 if {$misses} {
     puts "SDC FAIL dre_top_$mode.sdc ($misses misses)"
     exit 1
 }
-puts "SDC PASS dre_top_$mode.sdc, [llength $lines] lines, scan_en held at $scan_enable"
+puts "SDC PASS dre_top_$mode.sdc, [llength $lines] lines, $held"

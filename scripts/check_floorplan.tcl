@@ -24,20 +24,37 @@ proc overlaps {box x0 y0 x1 y1} {
     expr {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0}
 }
 
+# REQUIRED FIGURES
+# The specification's keep-out, utilization at the floorplan and outline
+# ratio. The layout is measured against these, and each setting that should
+# hold one of them is compared with it, so that a settings file cannot move
+# the check with it.
+set required_keepout_size 30.0      ;# um, square
+set required_utilization 0.53       ;# within half a point at the floorplan
+set required_aspect_ratio 1.5       ;# long edge over short, within 0.01
+report [expr {abs($keepout_size - $required_keepout_size) < 1e-6}] \
+    [format "setting keepout_size %.2f um, required %.0f x %.0f um" $keepout_size $required_keepout_size $required_keepout_size]
+report [expr {abs($utilization - $required_utilization) < 1e-6}] \
+    [format "setting utilization %.1f%%, required %.0f%%" [expr {100 * $utilization}] [expr {100 * $required_utilization}]]
+set step_ratio [expr {max($outline_step_x, $outline_step_y) / min($outline_step_x, $outline_step_y)}]
+report [expr {abs($aspect_ratio - $required_aspect_ratio) < 1e-6 && abs($step_ratio - $required_aspect_ratio) < 1e-6}] \
+    [format "setting aspect_ratio %.3f and outline steps %.2f by %.2f um (%.3f), required %.1f:1" \
+        $aspect_ratio $outline_step_x $outline_step_y $step_ratio $required_aspect_ratio]
+
 set die [$block getDieArea]
 set core [$block getCoreArea]
 set die_width [um [$die dx]]
 set die_height [um [$die dy]]
 # The keep-out at the east end of the south edge (southeast) or of the north
 # edge (northeast), as keepout_corner gives it.
-set keepout_x0 [expr {round(($die_width - $keepout_size) * $dbu)}]
+set keepout_x0 [expr {round(($die_width - $required_keepout_size) * $dbu)}]
 switch $keepout_corner {
     southeast {
         set keepout_y0 [$die yMin]
-        set keepout_y1 [expr {round($keepout_size * $dbu)}]
+        set keepout_y1 [expr {round($required_keepout_size * $dbu)}]
     }
     northeast {
-        set keepout_y0 [expr {[$die yMax] - round($keepout_size * $dbu)}]
+        set keepout_y0 [expr {[$die yMax] - round($required_keepout_size * $dbu)}]
         set keepout_y1 [$die yMax]
     }
     default { error "no keep-out corner $keepout_corner" }
@@ -65,12 +82,12 @@ foreach inst [$block getInsts] {
 set keepout_core [expr {max(0, [$core xMax] - $keepout_x0) * max(0, min($keepout_y1, [$core yMax]) - max($keepout_y0, [$core yMin]))}]
 set free [expr {[um [$core dx]] * [um [$core dy]] - [um [um $keepout_core]]}]
 set percent [expr {100.0 * $used / $free}]
-set ceiling [expr {$stage eq "floorplan" ? 100 * $utilization + 0.5 : 60.0}]
-report [expr {$percent >= 100 * $utilization - 0.5 && $percent <= $ceiling}] \
+set ceiling [expr {$stage eq "floorplan" ? 100 * $required_utilization + 0.5 : 60.0}]
+report [expr {$percent >= 100 * $required_utilization - 0.5 && $percent <= $ceiling}] \
     [format "utilization without the keep-out %.2f%% (%.1f of %.1f um2; target %.0f%%, at most %.1f%% at this stage)" \
-        $percent $used $free [expr {100 * $utilization}] $ceiling]
+        $percent $used $free [expr {100 * $required_utilization}] $ceiling]
 set ratio [expr {max($die_height, $die_width) / min($die_height, $die_width)}]
-report [expr {abs($ratio - $aspect_ratio) < 0.01 && ($outline_step_y > $outline_step_x) == ($die_height > $die_width)}] \
+report [expr {abs($ratio - $required_aspect_ratio) < 0.01 && ($outline_step_y > $outline_step_x) == ($die_height > $die_width)}] \
     [format "outline %.2f x %.2f um, long edge over short %.3f, long edges %s" $die_width $die_height $ratio \
         [expr {$die_height > $die_width ? "east and west" : "north and south"}]]
 
@@ -249,8 +266,8 @@ if {[info exists pin_plan]} {
     report [expr {$dfi1_high < $clock_y && $clock_y < $dfi0_low}] \
         [format "channel 0 DFI %.1f to %.1f um over clk_core at %.1f um over channel 1 %.1f to %.1f um" \
             $dfi0_low $dfi0_high $clock_y $dfi1_low $dfi1_high]
-    report [expr {$dfi1_low >= $keepout_size + $pin_clearance}] \
-        [format "lowest DFI pin %.1f um, %.1f um above the keep-out" $dfi1_low [expr {$dfi1_low - $keepout_size}]]
+    report [expr {$dfi1_low >= $required_keepout_size + $pin_clearance}] \
+        [format "lowest DFI pin %.1f um, %.1f um above the keep-out" $dfi1_low [expr {$dfi1_low - $required_keepout_size}]]
 
     set stream_in [group_places s_axis_*]
     set apb [group_places apb_*]

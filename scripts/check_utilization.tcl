@@ -1,6 +1,16 @@
 source scripts/load_layout.tcl
 
-set target [expr {100.0 * $utilization}]
+# REQUIRED FIGURE
+# The specification's 53% at the floorplan, within half a point. The
+# utilization setting must hold it too, so that a settings file cannot move
+# the target.
+set required_utilization 0.53
+set target [expr {100.0 * $required_utilization}]
+set misses 0
+if {abs($utilization - $required_utilization) > 1e-6} {
+    puts [format "MISS setting utilization %.1f%% departs from the required %.0f%%" [expr {100 * $utilization}] $target]
+    incr misses
+}
 
 # KEEP-OUT
 # The hard placement blockage in the die's corner that the settings name
@@ -58,6 +68,8 @@ set percent [expr {100.0 * $used / $free}]
 puts [format "NOTE %.1f um2 of cells and macros in %.1f um2 of core outside the keep-out (%s)" \
     $used $free [expr {$swapped ? "scan flops placed" : "flops at scan area"}]]
 puts [format "FIGURE utilization_pct %.2f" $percent]
-set misses [expr {abs($percent - $target) > 0.5}]
-if {$misses} { puts [format "MISS utilization %.2f%% is not at %.0f%%" $percent $target] }
+if {abs($percent - $target) > 0.5} {
+    puts [format "MISS utilization %.2f%% is not at %.0f%%" $percent $target]
+    incr misses
+}
 verdict $misses

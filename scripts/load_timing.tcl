@@ -38,18 +38,10 @@ read_def $def_file
 if {[info exists ::env(CHECK_DAMAGE)] && $::env(CHECK_DAMAGE) ne ""} { source $::env(CHECK_DAMAGE) }
 
 # CONSTRAINTS
+# In shift mode the constraints hold the scan flops' SE pins rather than
+# scan_en, so the clock gates pass scan_clk to the pclk banks.
 read_sdc constraints/dre_top_$mode.sdc
 set_propagated_clock [all_clocks]
-
-# The timer passes no rising edge through a clock gate whose SE is held at 1,
-# which leaves the pclk banks without a clock in shift mode. Each gate's SE
-# is set to 0 in this session only, so the gate passes the clock under its
-# enable with the same delay.
-if {$mode eq "shift"} {
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[string match ICG* [[$inst getMaster] getName]]} { set_case_analysis 0 [get_pins [$inst getName]/SE] }
-    }
-}
 
 # PARASITICS
 # A routed design is timed on a SPEF, normally the flow's own extraction of

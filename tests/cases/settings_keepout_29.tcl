@@ -1,0 +1,2 @@
+# A settings file that shrinks the monitor's keep-out to 29 x 29 um.
+set keepout_size 29.0
