@@ -1,12 +1,9 @@
 include tools/tools.mk
 include scripts/checks.mk
-include eco/eco.mk
 include grade/grade_4266.mk
 include scripts/start_window.mk
-include eco/eco2.mk
-include eco/eco2_bench.mk
-include eco/eco2_checks.mk
 include north/north.mk
+include mend/mend.mk
 
 PYTHON ?= python3
 BUILD := build/flow
@@ -16,10 +13,26 @@ STAGE := scripts/stage.sh
 FLOW_GRADE ?=
 export FLOW_BUILD := $(BUILD)
 export FLOW_GRADE
-RTL := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
-ifeq ($(strip $(RTL)),)
-RTL := $(wildcard rtl/*_pkg.sv) $(filter-out %_pkg.sv,$(wildcard rtl/*.sv))
+RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+ifeq ($(strip $(RTL_FILES)),)
+RTL_FILES := $(wildcard rtl/*_pkg.sv) $(filter-out %_pkg.sv,$(wildcard rtl/*.sv))
 endif
+
+# SOURCES
+# Every configuration is built from a patched copy of the RTL, bench and model
+# (eco/make_source.sh). The 3200 grade takes the quarter refresh rate and the
+# replay mends; the 4266 grade adds its bench patches and stop on mismatch
+# before the mends (grade/grade_4266.mk). A grade's rules are run with
+# SOURCE_RULE empty, since they make their own copy first.
+HOT_RATE_PATCHES := eco/hot_rate_rtl.patch eco/hot_rate_model.patch eco/hot_rate_bench.patch
+MEND_RTL_PATCHES := mend/ingest_rtl.patch mend/refresh_rtl.patch mend/cke_rtl.patch
+MEND_BENCH_PATCHES := mend/replay_model.patch mend/replay_bench.patch
+MEND_PATCHES := $(MEND_RTL_PATCHES) $(MEND_BENCH_PATCHES)
+SOURCE := build/src
+SOURCE_PATCHES := $(HOT_RATE_PATCHES) $(MEND_PATCHES)
+SOURCE_INPUTS := $(RTL_FILES) $(wildcard tb/*.sv tb/macros/*.sv) model/dre_model.sv design.json eco/make_source.sh
+SOURCE_RULE ?= source
+RTL := $(addprefix $(SOURCE)/,$(RTL_FILES))
 SETTINGS := flow/settings.tcl constraints/dre_top_func.sdc $(FLOW_GRADE)
 # The scripts that place the macros and pins, as the settings name them.
 FLOORPLAN_PLAN ?= flow/floorplan_macros.tcl flow/floorplan_pins.tcl
@@ -33,8 +46,12 @@ SIGNOFF_FLAGS ?=
         flow-checks early equivalence equivalence-final picture ci clean
 
 # FLOW STAGES
-synth:
-	@test -f rtl/dre_top.sv || { echo "rtl/dre_top.sv is not there yet"; exit 1; }
+.PHONY: source
+source:
+	@$(STAGE) source "$(SOURCE_INPUTS) $(SOURCE_PATCHES)" "$(SOURCE)/design.json" \
+	    sh eco/make_source.sh $(SOURCE) $(SOURCE_PATCHES)
+
+synth: $(SOURCE_RULE)
 	@$(STAGE) synth "$(RTL) $(SYNTH_SCRIPT) $(SETTINGS)" "$(BUILD)/synth/dre_top.v" \
 	    $(SYNTH_RUN) $(BUILD)/synth constraints/dre_top_func.sdc $(RTL)
 	@cat $(BUILD)/synth/units.txt
@@ -150,18 +167,15 @@ equivalence-final: finish
 	@tail -n 5 $(BUILD)/logs/equivalence-final.log
 
 # HAND-OFF VIEWS
-# Release 1.0 in build/flow/handoff, then release 1.1 from the ECO database,
-# the 4266 grade in build/g4266/flow/handoff, release 1.5 from the ECO 2
-# database in build/eco2/flow/handoff and the north-edge derivative in
+# The 3200 grade in build/flow/handoff, the 4266 grade in
+# build/g4266/flow/handoff and the north-edge derivative in
 # build/north/flow/handoff.
 # Routed database, GDS, abstract LEF and netlists of the routed block, a
 # Liberty view and SPEF for each corner (one session each, so no corner
 # borrows another's delays), and the constraints of both modes as the timer
 # resolves them.
 handoff: handoff-views
-	@$(MAKE) --no-print-directory eco1-handoff
 	@$(MAKE) --no-print-directory g4266-handoff
-	@$(MAKE) --no-print-directory eco2-handoff
 	@$(MAKE) --no-print-directory north-handoff
 
 handoff-views: finish
@@ -191,23 +205,19 @@ compare-views-bad: finish
 	@grep -q ' FAIL$$' build/compare_views/bad/compare.log || { echo "the comparison failed without a row over the tolerance"; exit 1; }
 
 # SIMULATION AND MODEL CHECKS
-bench:
-	scripts/bench.sh
+bench: source
+	BENCH_DESIGN=$(SOURCE)/design.json BENCH_OUT=build/bench scripts/bench.sh
 
 model:
 	bash model/run.sh
 
-# The whole sign-off of release 1.0, of ECO 1 (release 1.1), of the 4266
-# grade (release 1.4), of ECO 2 on it (release 1.5) and of the north-edge
-# derivative (release 1.6): every stage to GDS,
-# the command, then the project's own checks of what the command does not
-# measure.
+# The whole sign-off of the 3200 grade, the 4266 grade and the north-edge
+# derivative: every stage to GDS, the project's equivalence proof and own
+# checks of what the command does not measure, then the command.
 signoff: finish
+	$(MAKE) --no-print-directory equivalence-final own-checks
 	$(SIGNOFF) run signoff/dre_top.toml -j $(THREADS) $(SIGNOFF_FLAGS)
-	$(MAKE) own-checks
-	$(MAKE) eco1-signoff
 	$(MAKE) g4266-signoff
-	$(MAKE) eco2-signoff
 	$(MAKE) north-signoff
 
 ci:

@@ -52,9 +52,12 @@ Trace ingest
 ------------
 
 The read side moves each beat from the macros into an output register (``beat_data``,
-``beat_first``). The macros are read one entry ahead on the guess that the output register is
-taken. When it is not, the next read fetches the head again, so ``beat_ready`` reaches only flop
-inputs and the rate is one beat per clk_core cycle while the unpacker takes every beat. The packet
+``beat_first``). The macros are read at the entry after the head only in a cycle in which the output
+register takes the head, and at the head again otherwise, so a beat that the unpacker holds for a
+cycle is fetched once and the next follows without an idle cycle. ``beat_ready`` therefore reaches
+the macros' address and enable, through one multiplexer between two addresses and two compares
+that come from flops (the head, the head plus one and the synchronized write pointer). At 0.9375 ns
+this path meets timing with the margin of the other macro inputs (run 027). The packet
 start of each entry is kept in a 64-bit flag array beside the macros.
 
 ``s_axis_tready`` comes from a flop. For a flush it falls at the edge at which the flush starts, one

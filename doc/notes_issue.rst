@@ -81,6 +81,13 @@ Internal interfaces
    * - ``bank_open``, ``bank_marked``, ``bank_row``
      - out
      - the table
+   * - ``refresh_precharged``
+     - in
+     - the round's precharge of its target issued, so the target's REFRESH is no longer held
+   * - ``precharge_wait``
+     - in
+     - per rank, registered: a PREA of the head or of a start sequence waits for a closed bank of the
+       rank, so the rank's next per-bank refresh is held (at most until 4 rounds are pending)
 
 Ready flags are grouped by command: per bank ``act_ready`` (ACT gate and tRC), ``cas_ready``
 (tRCD) and ``pre_ready`` (tRAS, tWR, tRTP); per rank one flag each for ACT, RD, WR, PRE or PREA,
@@ -98,6 +105,9 @@ Model-check rules in the RTL
 - Rule 5: the start sequence of a Start waits behind a pending round; that of a newly active
   channel does not.
 - Rule 6: a flag set by the re-open ACT holds refresh until the head finishes or the replay stops.
+- The refresh block keeps the ranks that the current round has served. Its next target is the
+  lowest enabled rank that the round still owes, and the target is checked against ``rank_enable``
+  in the cycle in which an Apply lands, so no REFRESH reaches a rank whose ``cke`` is falling.
 - Rule 7: the head keeps a two-part record until its second part, which reads the head register.
 
 Readings of the specification
@@ -126,9 +136,11 @@ Readings of the specification
 - ``COMMANDS`` counts a trace command at its first part; ``REFRESHES`` counts each REFRESH.
 - A trace command to a rank whose ``rank_enable`` bit is clear is sent as written, with that
   rank's ``cke`` low. Refresh and the start sequence skip such a rank.
-- CKE follows the channel's active state through the issue stage, so ``cke`` falls four cycles
-  after ``init_complete`` falls (input register, active state, issue stage, DFI register), or five
-  when a second part was still to go. The last command part leaves no later than that.
+- Each rank's CKE register follows the channel's active state and its ``rank_enable`` bit behind a
+  hold counter, loaded by each CAS-2 with the power-down entry time after a READ or WRITE, and
+  changes only after three cycles without a command part to the rank and eight since its last
+  change. The rank then takes no part for eight cycles (tXP). With no burst to wait for, ``cke``
+  falls seven cycles after ``init_complete`` falls.
 - A core reset that finds a first part on the port loads the encoded second part into the DFI
   register at the reset edge, then clears it.
 

@@ -1090,3 +1090,61 @@ Not checked:
   ``CONTROL``, so the window can be narrowed to k + 1 and k + 2. Seven other hand-made mutants of
   the new logic (one channel's events only, the wrong synchronizer output, bit 3 reset to 1, bit 3
   not read back, ``ID`` version 2, the stop one cycle early and one cycle late) are caught.
+
+Tests of the replay mends
+-------------------------
+
+Five faults against JEDEC LPDDR4 and the specification are mended in the source of every
+configuration by three RTL patches, applied after each grade's own: ``mend/ingest_rtl.patch`` (a beat
+with two entries of one channel took three cycles, because the ingest read ahead on the guess that
+the beat would be taken), ``mend/refresh_rtl.patch`` (refresh after a
+``rank_enable`` change, and a PREA starved by per-bank refresh at the quarter rate) and
+``mend/cke_rtl.patch`` (the ACT-1 row bits R11 and R16 swapped, and CKE without power-down entry and
+exit timing). ``mend/replay_model.patch`` and ``mend/replay_bench.patch`` carry the model and bench
+changes: the checker decodes ACT-1 by the truth table and flags a command inside tXP of a ``cke``
+rise, a ``cke`` fall before tRDPDEN or tWRPDEN, a change within tCKE of the last and a change within
+tCMDCKE of a command part. The model drops the REFRESH of a rank that an Apply disables.
+
+Seven directed runs test the faults. They are not among the twelve sign-off runs. ``make
+mend-tests`` runs each on both grades with every mend and on a copy without the RTL patch of its
+fault, where it must fail with the message in ``mend/expected_failures.txt``; ``make mend-tests-bad``
+shows the judgement failing on a wrong message. CI runs ``make mend-tests``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Fault
+     - What it checks
+   * - ``act_row_bits``
+     - ACT-1 row bits
+     - each ACT-1 word on the port against the truth table, with rows that set every CA bit
+   * - ``beat_pairs``
+     - beat of one channel
+     - FULL ACTs paired by channel in a beat, both channels; CA parts per 1,000 cycles from 2,500
+       cycles after Start at least 2,000 (1,875 at 0.9375 ns), in trace order. The trace re-opens
+       open banks, so the checker and model are off for it
+   * - ``beat_pairs_same_clock``
+     - beat of one channel
+     - ``clk_fab`` at the clk_core period, channel 0 only, two FULL PREs a beat: one record a cycle
+   * - ``refresh_ranks``
+     - refresh ranks
+     - ``rank_enable`` 01 to 10 to 11, a rank disabled within a round and between a refresh
+       precharge and its REFpb, every rank disabled with rounds pending; no refresh to a rank with
+       its bit clear, no round that skips an enabled rank
+   * - ``prea_refresh_hot``
+     - PREA starved
+     - the LPDDR4X-3200 limits of a 12 or 16 Gb die with ``hot`` and ``hot_rate`` (interval 97):
+       the trace ACT, RD, PREA, ACT completes within 16 + 6 (``T_RFCPB`` + ``T_RPAB`` + interval)
+       cycles, no precharge inside tRFCpb, no more than 8 rounds behind
+   * - ``cke_entry``
+     - CKE entry
+     - channel 0 disabled during RD and WR bursts, ``init_complete`` falling and rank 1 disabled
+       during RD: ``cke`` falls at RDLAT + 9, T_WRP + 1 or WRLAT + 6 after the last CAS-2
+   * - ``cke_exit``
+     - CKE exit
+     - rank 1 enabled while PREs to it run, one every 10 cycles and two back to back: the first
+       part to rank 1 at least 8 cycles after its ``cke`` rises
+
+The 4266 grade's ``prea_refresh_hot`` takes the grade bench's own limits, which keep the 3200 counts
+for the limits in ns. The CKE tests at each grade run at that grade's period only.

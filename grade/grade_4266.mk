@@ -1,22 +1,27 @@
-# SPEED GRADE LPDDR4X-4266: CLK_CORE AT 937.5 PS, RELEASE 1.2
-# The release 1.1 source, made as the ECO's copy, runs through the release
-# flow rules with the grade's build folder and settings.
+# SPEED GRADE LPDDR4X-4266: CLK_CORE AT 937.5 PS
+# The 3200 grade's source with the grade's bench patches and stop on
+# mismatch, before the replay mends, runs through the release flow rules with
+# the grade's build folder and settings.
 G4266 := build/g4266
 G4266_SOURCE := $(G4266)/src
 G4266_SETTINGS := grade/settings_4266.tcl
-G4266_PATCHES := eco/hot_rate_rtl.patch eco/hot_rate_model.patch eco/hot_rate_bench.patch grade/bench_4266.patch \
-    grade/bench_4266_clock_ratio.patch grade/bench_4266_dqsck.patch grade/bench_4266_latency.patch \
-    $(sort $(wildcard grade/timing_*.patch))
-G4266_RTL = $(addprefix $(G4266_SOURCE)/,$(RTL))
+G4266_BENCH_PATCHES := grade/bench_4266.patch grade/bench_4266_clock_ratio.patch grade/bench_4266_dqsck.patch \
+    grade/bench_4266_latency.patch
+STOP_ON_MISMATCH_PATCHES := eco/stop_on_mismatch_rtl.patch eco/stop_on_mismatch_model.patch eco/stop_on_mismatch_bench.patch
+# The grade as release 1.4 had it: the bench copies of the start-window check
+# apply their RTL changes to this stack.
+G4266_BASE_PATCHES = $(HOT_RATE_PATCHES) $(G4266_BENCH_PATCHES)
+G4266_PATCHES = $(G4266_BASE_PATCHES) $(STOP_ON_MISMATCH_PATCHES) $(MEND_PATCHES)
+G4266_RTL = $(addprefix $(G4266_SOURCE)/,$(RTL_FILES))
 G4266_MAKE = $(MAKE) --no-print-directory BUILD=$(G4266)/flow FLOW_GRADE=$(G4266_SETTINGS) RTL="$(G4266_RTL)" \
-    SIGNOFF_CONFIG=signoff/dre_top_4266.toml TREE_STAGE=7_spares
+    SIGNOFF_CONFIG=signoff/dre_top_4266.toml TREE_STAGE=7_spares SOURCE_RULE=
 
 G4266_STAGES := synth floorplan scan global-place stitch place cts spares repair global-route detail-route eco finish \
     timing flow-checks early equivalence equivalence-final picture latency check-floorplan compare-views
 .PHONY: g4266-source g4266-crowding g4266-picture-spares g4266-check-spares g4266-check-spares-bad g4266-check-spares-placed g4266-bench g4266-range-source g4266-bench-range g4266-sim-range g4266-jedec-source g4266-bench-jedec g4266-sim-jedec g4266-sim-jedec-miss g4266-event-rate g4266-sim-event-rate g4266-paths g4266-classes g4266-own-checks g4266-signoff g4266-handoff g4266-check-utilization g4266-function $(addprefix g4266-,$(G4266_STAGES))
 
 g4266-source:
-	@FLOW_BUILD=$(G4266)/flow $(STAGE) g4266-source "$(ECO1_SOURCES) $(G4266_PATCHES) eco/make_source.sh" "$(G4266_SOURCE)/design.json" \
+	@FLOW_BUILD=$(G4266)/flow $(STAGE) g4266-source "$(SOURCE_INPUTS) $(G4266_PATCHES)" "$(G4266_SOURCE)/design.json" \
 	    env SOURCE_CLOCKS=clk_core=0.9375 sh eco/make_source.sh $(G4266_SOURCE) $(G4266_PATCHES)
 
 $(addprefix g4266-,$(G4266_STAGES)): g4266-%: g4266-source
@@ -32,16 +37,16 @@ g4266-classes: g4266-finish
 	    || { tail -n 5 $(G4266)/flow/logs/classes_routed.log; exit 1; }
 	@grep -h '^CLASS' $(G4266)/flow/logs/classes_placed.log $(G4266)/flow/logs/classes_routed.log
 
-# Worst setup and hold path of each mode, release 1.1 at 1250 ps and the
-# grade at 937.5 ps, each on its own extraction.
-g4266-paths: g4266-finish eco1-finish
+# Worst setup and hold path of each mode, the 3200 grade at 1250 ps and the
+# 4266 grade at 937.5 ps, each on its own extraction.
+g4266-paths: g4266-finish finish
 	@mkdir -p $(G4266)/paths
-	@PATHS_DB=$(ECO1_DB)/final/dre_top PATHS_SPEF=$(ECO1_DB)/final PATHS_OUT=$(G4266)/paths/release_1_1.txt PATHS_WHEN=1.1 \
-	    $(PNR_RUN) eco/report_paths.tcl > $(G4266)/paths/release_1_1.log 2>&1 || { tail -n 5 $(G4266)/paths/release_1_1.log; exit 1; }
+	@PATHS_DB=$(BUILD)/final/dre_top PATHS_SPEF=$(BUILD)/final PATHS_OUT=$(G4266)/paths/grade_3200.txt PATHS_WHEN=3200 \
+	    $(PNR_RUN) eco/report_paths.tcl > $(G4266)/paths/grade_3200.log 2>&1 || { tail -n 5 $(G4266)/paths/grade_3200.log; exit 1; }
 	@FLOW_GRADE=$(G4266_SETTINGS) PATHS_DB=$(G4266)/flow/final/dre_top PATHS_SPEF=$(G4266)/flow/final \
 	    PATHS_OUT=$(G4266)/paths/grade.txt PATHS_WHEN=4266 \
 	    $(PNR_RUN) eco/report_paths.tcl > $(G4266)/paths/grade.log 2>&1 || { tail -n 5 $(G4266)/paths/grade.log; exit 1; }
-	@cat $(G4266)/paths/release_1_1.txt $(G4266)/paths/grade.txt
+	@cat $(G4266)/paths/grade_3200.txt $(G4266)/paths/grade.txt
 
 # OWN CHECKS AND SIGN-OFF
 # The release's own checks, on the grade's floorplan, layout, extraction,
@@ -119,6 +124,12 @@ g4266-check-spares: g4266-finish
 
 g4266-check-spares-bad: g4266-finish
 	$(MAKE) --no-print-directory check-spares-bad $(G4266_CHECKS)
+
+# The floorplan and utilization checks must fail on each settings file that
+# departs from the specification, read after the grade's.
+.PHONY: g4266-check-settings-bad
+g4266-check-settings-bad: g4266-floorplan
+	$(MAKE) --no-print-directory check-floorplan-settings-bad check-utilization-settings-bad $(G4266_CHECKS)
 
 own-checks-bad: g4266-check-spares-bad
 

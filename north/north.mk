@@ -1,20 +1,19 @@
-# THE NORTH-EDGE DERIVATIVE OF THE 4266 GRADE, RELEASE 1.6
-# Release 1.5's source (build/eco2/src: the release RTL with the hot_rate
-# and stop_on_mismatch patches, synthesized as RTL) through the release flow
-# rules, on its own outline, floorplan and pins, with the grade's settings
-# and its own after them, in build/north.
+# THE NORTH-EDGE DERIVATIVE OF THE 4266 GRADE
+# The 4266 grade's source (build/g4266/src) through the release flow rules,
+# on its own outline, floorplan and pins, with the grade's settings and its
+# own after them, in build/north.
 NORTH := build/north
 NORTH_DB := $(NORTH)/flow
 NORTH_SETTINGS := $(G4266_SETTINGS) north/settings.tcl
 NORTH_PLAN := north/floorplan_macros.tcl north/floorplan_pins.tcl
-NORTH_MAKE = $(MAKE) --no-print-directory BUILD=$(NORTH_DB) FLOW_GRADE="$(NORTH_SETTINGS)" RTL="$(ECO2_RTL)" \
-    SIGNOFF_CONFIG=signoff/dre_top_4266_north.toml TREE_STAGE=7_spares FLOORPLAN_PLAN="$(NORTH_PLAN)"
+NORTH_MAKE = $(MAKE) --no-print-directory BUILD=$(NORTH_DB) FLOW_GRADE="$(NORTH_SETTINGS)" RTL="$(G4266_RTL)" \
+    SIGNOFF_CONFIG=signoff/dre_top_4266_north.toml TREE_STAGE=7_spares FLOORPLAN_PLAN="$(NORTH_PLAN)" SOURCE_RULE=
 
 NORTH_STAGES := synth floorplan scan global-place stitch place cts spares repair global-route detail-route eco finish \
     timing flow-checks early equivalence equivalence-final picture latency compare-views
 .PHONY: north-classes-placed north-classes $(addprefix north-,$(NORTH_STAGES))
 
-$(addprefix north-,$(NORTH_STAGES)): north-%: eco2-source
+$(addprefix north-,$(NORTH_STAGES)): north-%: g4266-source
 	@$(NORTH_MAKE) $*
 
 # Worst path of each clk_core path class at placement (ideal clocks) and,
@@ -67,13 +66,21 @@ north-check-floorplan-bad: north-place
 	    grep '^MISS' $$log | grep -qE "$$expect" || { echo "$$name: no miss of the damaged part"; exit 1; }; \
 	done
 
+# The floorplan and utilization checks must fail on each settings file that
+# departs from the specification, read after the derivative's: its outline
+# is turned and its keep-out at the northeast, but it keeps the 30 x 30 um
+# keep-out, 53% and 1.5:1.
+.PHONY: north-check-settings-bad
+north-check-settings-bad: north-floorplan
+	$(MAKE) --no-print-directory check-floorplan-settings-bad check-utilization-settings-bad $(NORTH_CHECKS)
+
 # OWN CHECKS AND SIGN-OFF
 # The release's own checks on the derivative's floorplan, layout,
 # extraction, netlists and RTL, with its settings; its spare cells; its
 # floorplan check.
 NORTH_CHECKS = FLOW_GRADE="$(NORTH_SETTINGS)" CHECK_DIR=$(NORTH)/checks FLOORPLAN_DB=$(NORTH_DB)/2_floorplan \
     LAYOUT_DB=$(NORTH_DB)/final/dre_top CLOCK_DB=$(NORTH_DB)/final/dre_top FLOW_PARASITICS=$(NORTH_DB)/final \
-    SCAN_NETLIST=$(NORTH_DB)/final/dre_top.v SYNTH_NETLIST=$(NORTH_DB)/synth/dre_top.v CHECK_RTL="$(ECO2_RTL)" \
+    SCAN_NETLIST=$(NORTH_DB)/final/dre_top.v SYNTH_NETLIST=$(NORTH_DB)/synth/dre_top.v CHECK_RTL="$(G4266_RTL)" \
     SPARE_PREFIX=spare_
 .PHONY: north-own-checks north-check-spares north-check-spares-bad north-check-spares-placed north-signoff north-handoff \
     north-port-hold north-function
@@ -94,8 +101,8 @@ north-check-spares-placed: north-spares
 	$(MAKE) --no-print-directory check-spares check-spares-bad $(NORTH_CHECKS) LAYOUT_DB=$(NORTH_DB)/7_spares \
 	    CHECK_DIR=$(NORTH)/checks_placed
 
-# Lock, design and bench as the sign-off runs them: release 1.5's source.
-north-function: eco2-source
+# Lock, design and bench as the sign-off runs them: the 4266 grade's source.
+north-function: g4266-source
 	$(SIGNOFF) run signoff/dre_top_4266_north.toml --only lock,design,bench -j $(THREADS) --out build/signoff/north_function
 
 north-signoff: north-finish
@@ -131,15 +138,15 @@ north-pictures: north-finish
 	    $(NORTH)/north_demand_northeast.png 100 60 181.44 120.96
 	@$(NORTH_MAKE) picture
 
-# The derivative's abstract against release 1.5's: the same pins by name,
+# The derivative's abstract against the 4266 grade's: the same pins by name,
 # direction and use. A copy with one pin renamed and one turned round must
 # fail.
 .PHONY: north-compare-pins
-north-compare-pins: north-handoff eco2-handoff
-	python3 scripts/compare_lef_pins.py $(ECO2_DB)/handoff/dre_top.lef $(NORTH_DB)/handoff/dre_top.lef
+north-compare-pins: north-handoff g4266-handoff
+	python3 scripts/compare_lef_pins.py $(G4266)/flow/handoff/dre_top.lef $(NORTH_DB)/handoff/dre_top.lef
 	@sed -e 's/PIN tmon_hot/PIN tmon_hit/; s/END tmon_hot/END tmon_hit/' \
 	    -e '/PIN clk_core/,/END clk_core/s/DIRECTION INPUT/DIRECTION OUTPUT/' \
 	    $(NORTH_DB)/handoff/dre_top.lef > $(NORTH)/dre_top_damaged.lef
-	@if python3 scripts/compare_lef_pins.py $(ECO2_DB)/handoff/dre_top.lef $(NORTH)/dre_top_damaged.lef \
+	@if python3 scripts/compare_lef_pins.py $(G4266)/flow/handoff/dre_top.lef $(NORTH)/dre_top_damaged.lef \
 	    > $(NORTH)/compare_pins_bad.log; then echo "the comparison passed a renamed and a turned pin"; exit 1; fi
 	@cat $(NORTH)/compare_pins_bad.log

@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # Builds the top-level testbench in Verilator and runs every run of design.json.
 # Usage: scripts/bench.sh [PLUSARGS ...]   (no argument: all runs)
+# BENCH_RUNS="+test=a;+test=b" runs several runs that design.json does not list.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -28,6 +29,8 @@ print(next(c["period_ns"] for c in json.load(open(sys.argv[1]))["clocks"] if c["
 ' "$design")
 if [ $# -gt 0 ]; then
     runs=("$*")
+elif [ -n "${BENCH_RUNS:-}" ]; then
+    IFS=';' read -ra runs <<< "$BENCH_RUNS"
 fi
 
 # The kit's cell models give the clock mux and clock gate cells of the RTL.

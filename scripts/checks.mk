@@ -1,7 +1,7 @@
 CHECK_DIR := build/checks
 CHECK_THREADS ?= 2
 OPENROAD ?= openroad
-CHECK_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+CHECK_RTL = $(RTL)
 
 # Databases, as paths without extension: the scripts read their DEF.
 FLOORPLAN_DB ?= build/flow/2_floorplan
@@ -19,8 +19,8 @@ TIMING_RUN = env CHECK_DEF=$(CLOCK_DB).def CHECK_SPEF=$(call spef_for,SS) $(LAYO
 
 .PHONY: own-checks own-checks-bad check-slvt check-clock check-offsets check-hold-buffers \
         check-utilization check-scan-shift check-fourstate check-slvt-bad check-clock-bad \
-        check-offsets-bad check-hold-buffers-bad check-utilization-bad \
-        check-scan-shift-bad check-fourstate-bad check-spares check-spares-bad
+        check-offsets-bad check-hold-buffers-bad check-utilization-bad check-utilization-settings-bad \
+        check-floorplan-settings-bad check-scan-shift-bad check-fourstate-bad check-spares check-spares-bad
 
 # A check passes only when its script exits 0 and prints PASS; the log keeps
 # the rest. $(1) names the log, $(2) is the command.
@@ -47,7 +47,8 @@ own-checks: check-slvt check-clock check-offsets check-hold-buffers check-utiliz
             check-scan-shift check-fourstate
 
 own-checks-bad: check-slvt-bad check-clock-bad check-offsets-bad check-hold-buffers-bad \
-                check-utilization-bad check-scan-shift-bad check-fourstate-bad
+                check-utilization-bad check-utilization-settings-bad check-floorplan-settings-bad \
+                check-scan-shift-bad check-fourstate-bad
 
 # LAYOUT
 check-slvt:
@@ -70,6 +71,31 @@ check-hold-buffers-bad:
 check-utilization-bad:
 	$(call expect_miss,utilization_bad,env CHECK_DEF=$(FLOORPLAN_DB).def CHECK_DAMAGE=tests/cases/core_rows_removed.tcl \
 	    $(LAYOUT_RUN) scripts/check_utilization.tcl)
+
+# SETTINGS AGAINST THE SPECIFICATION
+# A settings file that departs from the specification's keep-out,
+# utilization or outline ratio, read after the configuration's own, must
+# fail each check on a good floorplan by that setting's name and no other.
+SETTINGS_BAD_CASES := settings_keepout_29:keepout_size settings_utilization_55:utilization \
+    settings_aspect_ratio_1_6:aspect_ratio
+
+check-floorplan-settings-bad:
+	@mkdir -p $(CHECK_DIR)
+	@for case in $(SETTINGS_BAD_CASES); do \
+	    name=$${case%%:*}; setting=$${case##*:}; log=$(CHECK_DIR)/floorplan_$$name.log; \
+	    if env FLOW_GRADE="$(FLOW_GRADE) tests/cases/$$name.tcl" CHECK_STAGE=floorplan CHECK_DEF=$(FLOORPLAN_DB).def \
+	        $(PNR_RUN) scripts/check_floorplan.tcl > $$log 2>&1; then echo "$$name: the check passed"; exit 1; fi; \
+	    grep -q '^CHECK FAIL' $$log || { echo "$$name: the check ended without a verdict"; tail -n 5 $$log; exit 1; }; \
+	    echo "== $$name"; grep '^MISS' $$log; \
+	    if grep '^MISS' $$log | grep -vq "setting $$setting "; then echo "$$name: a miss that the setting does not explain"; exit 1; fi; \
+	    grep '^MISS' $$log | grep -q "setting $$setting " || { echo "$$name: no miss of $$setting"; exit 1; }; \
+	done
+
+check-utilization-settings-bad:
+	$(call expect_miss,utilization_settings_bad,env FLOW_GRADE="$(FLOW_GRADE) tests/cases/settings_utilization_55.tcl" \
+	    CHECK_DEF=$(FLOORPLAN_DB).def $(LAYOUT_RUN) scripts/check_utilization.tcl)
+	@if grep '^MISS' $(CHECK_DIR)/utilization_settings_bad.log | grep -vq '^MISS setting utilization '; then \
+	    echo "utilization_settings_bad: a miss that the setting does not explain"; exit 1; fi
 
 # Spare cells, for a configuration whose settings plan them.
 check-spares:

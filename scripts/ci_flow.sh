@@ -14,6 +14,7 @@ release)
     step make place
     step make check-floorplan
     step make check-floorplan-bad
+    step make check-floorplan-settings-bad check-utilization-settings-bad
     step make flow-checks
     step make equivalence
     step make early
@@ -22,6 +23,7 @@ g4266)
     step make g4266-place
     step make g4266-check-utilization
     step make g4266-check-floorplan
+    step make g4266-check-settings-bad
     step make g4266-flow-checks
     step make g4266-equivalence
     step make g4266-early
@@ -31,16 +33,19 @@ north)
     step make north-place
     step make north-check-floorplan
     step make north-check-floorplan-bad
+    step make north-check-settings-bad
+    step make north-flow-checks
+    step make north-equivalence
     step make north-early
+    step make north-check-spares-placed
     ;;
-eco2)
+g4266-routed)
     step make g4266-finish
-    step make eco2-finish
-    step make eco2-check-spares
-    step make eco2-check-spares-bad
+    step make g4266-check-spares
+    step make g4266-check-spares-bad
     ;;
 *)
-    echo "usage: scripts/ci_flow.sh release|g4266|eco2|north" >&2
+    echo "usage: scripts/ci_flow.sh release|g4266|g4266-routed|north" >&2
     exit 2
     ;;
 esac

@@ -9,11 +9,12 @@ def = "build/g4266/flow/final/dre_top.def"
 gds = "build/g4266/flow/final/dre_top.gds"
 
 # FROZEN
-# The grade starts from release 1.1's routed layout.
+# The outline, rows, macros and pins of releases 1.0 to 1.5, written by
+# scripts/pins_reference.py from their floorplan.
 [frozen]
-start = "build/eco1/flow/final/dre_top.def"
+start = "signoff/reference/dre_top_pins.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "the 4266 grade takes the place of the 3200 grade on the chip: chip integration keeps the ports, pin shapes and order and the outline of release 1.1"
+reason = "the 4266 grade takes the place of the 3200 grade on the chip: chip integration keeps the ports, pin shapes and order and the outline of releases 1.0 to 1.5"
 
 # MODES
 [[mode]]

@@ -1,8 +1,7 @@
 include = ["signoff/dre_top_4266.limits.toml", "signoff/dre_top_shared.toml"]
 name = "dre_top-4266-north"
-# The derivative builds release 1.5's source, the release RTL with the
-# hot_rate and stop_on_mismatch patches, as the ECO 2 configuration makes it.
-design = "build/eco2/src/design.json"
+# The derivative builds the 4266 grade's source.
+design = "build/g4266/src/design.json"
 patience = 2
 
 [files]
