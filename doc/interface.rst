@@ -285,9 +285,10 @@ What each reset does alone:
      - ``s_axis_tready`` is low while the ingest link flushes. APB accesses to core registers complete
        with ``pslverr``. A command pair whose first part has left on DFI completes with its second part
        in the next cycle, then ``cs`` and ``cke`` are 0. ``rddata_valid`` is ignored while the reset
-       lasts and for 64 clk_core cycles after it ends. If the ingest had accepted part of a packet
-       when the flush began, the beats up to and including the next ``tlast`` are accepted and dropped
-       afterwards.
+       lasts and for 64 clk_core cycles after it ends: with cycle 0 beginning at the clk_core edge
+       that first samples ``core_rst_n`` high, a valid word is compared again from cycle 65 on. If the
+       ingest had accepted part of a packet when the flush began, the beats up to and including the
+       next ``tlast`` are accepted and dropped afterwards.
    * - ``fab_rst_n``
      - every clk_fab register, the ``m_axis`` output register included; the ingest FIFO and the
        mismatch FIFO through their links, both ends; the unpacker's delta state and any repeat in
@@ -400,8 +401,8 @@ Bit 61 of every entry other than PAD is the channel.
      - ignored
 
 A DELTA entry holds sub-record A in bits 59:30 and sub-record B in bits 29:0. Bit 60 set means both
-are used (A first); clear means only A. A sub-record gives the command, rank and bank absolutely, and
-the rest relative to the channel's previous record.
+are used (A first); clear means only A. A sub-record gives the command, rank, bank and gap as they
+stand, and the address and pattern index relative to the channel's previous record.
 
 .. list-table:: DELTA sub-record (30 bits)
    :header-rows: 1
@@ -512,7 +513,7 @@ the LPDDR4 command truth table (JESD209-4, command truth table).
      - p1
    * - ACT-1
      - R15 R14 R13 R12 0 1
-     - R16 R10 R11 BA2 BA1 BA0
+     - R11 R10 R16 BA2 BA1 BA0
    * - ACT-2
      - R9 R8 R7 R6 1 1
      - R5 R4 R3 R2 R1 R0
@@ -642,7 +643,8 @@ Limits, Apply and configuration
 Limits and ``CONFIG`` are written into staging registers on pclk. ``COMMAND.apply`` carries all of
 them to shadow registers on clk_core through one toggle handshake, and the core takes all of them in
 one cycle. Every check made in a later cycle uses the new values; counters that are already running
-keep the value that they were loaded with. Apply is accepted while the replay runs. While an apply
+keep the value that they were loaded with until a command issued after the Apply loads them again; a
+shortened limit then also ends an earlier command's wait. Apply is accepted while the replay runs. While an apply
 is in flight (``STATUS.apply_busy``), writes to the staging registers are refused with ``pslverr`` so
 the values in transit stay stable. After ``core_rst_n`` every shadow register is 0, so both channels
 are disabled until the first Apply.
@@ -650,13 +652,45 @@ are disabled until the first Apply.
 Channel enable and CKE
 ~~~~~~~~~~~~~~~~~~~~~~
 
-A channel is ready when its ``CONFIG.channel_enable`` bit is in use, ``dfiC_init_complete`` is high,
-at least 64 cycles have passed since the core reset ended (so that no read of the new replay can
-return inside the window in which read data is ignored) and its start sequence has finished since it
-last became enabled. ``cke`` of rank r is 1 while the
-channel is enabled and ``CONFIG.rank_enable[r]`` is set. When a channel is disabled, or its
-``init_complete`` falls, it finishes any command pair under way and issues nothing more; ``cke``
-falls in the cycle after the last part leaves.
+``cke`` of rank r is 1 while the channel is active and ``CONFIG.rank_enable[r]`` is set, as soon as
+the power-down rules below allow it, and 0 otherwise. A channel is active while its
+``CONFIG.channel_enable`` bit is in use, ``dfiC_init_complete`` is high and at least 64 cycles have
+passed since the core reset ended, so that no read of the new replay can return inside the window in
+which read data is ignored. It is ready when it is active and its start sequence has finished since
+it last became active. A channel that stops being active finishes any command pair under way and
+issues nothing more.
+
+A rank whose ``cke`` is to change takes no new command part, and its ``cke`` changes in the first
+cycle k that meets every rule below. Here c is the cycle of a CAS-2 to the rank on DFI, and p that of
+any command part to it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Condition
+     - JEDEC LPDDR4 term
+   * - fall after a READ
+     - k >= c + ``RDLAT`` + 9
+     - tRDPDEN, with tDQSCKmax 3.5 ns
+   * - fall after a WRITE
+     - k >= c + max(``T_WRP``, ``WRLAT`` + 5) + 1
+     - tWRPDEN
+   * - any change after a command part
+     - k >= p + 3
+     - tCMDCKE
+   * - any change after the last one, in cycle q
+     - k >= q + 8
+     - tCKE
+   * - any command part after a change in cycle k
+     - no earlier than k + 8
+     - tXP after a rise
+
+A change also comes no earlier than three cycles after the channel state would first allow it, so
+``cke`` falls seven cycles after ``init_complete`` falls when no rule above holds it longer. The
+counts are legal at every clk_core period down to 0.9375 ns, where 7.5 ns is 8 cycles. A trace
+command to a rank whose ``rank_enable`` bit is clear is sent as written, with that rank's ``cke``
+low. A core reset takes ``cke`` to 0 without these holds (see `Clocks and resets`_).
 
 Start sequence
 ~~~~~~~~~~~~~~
@@ -668,13 +702,16 @@ a refresh precharge does (see `Refresh`_), and marks already set are kept. It ru
 - When a channel becomes ready (enabled by an Apply while ``init_complete`` is high, or
   ``init_complete`` rising while it is enabled), the sequence first loads every limit counter of the
   channel with its full limit, as if every kind of command had just been issued to every bank and
-  rank, so that any operation begun before a reset has ended. Neither refresh nor replay issues
-  anything until this sequence has finished. After ``core_rst_n`` the table is empty, so nothing is
+  rank, so that any operation begun before a reset has ended. With ``RANKS`` = 1 only this load uses
+  ``T_RANK``. The sequence's PREA replaces the load in the ACT counter of each bank that it closes with
+  ``T_RPAB``. Neither refresh nor replay issues anything until this sequence has finished. After ``core_rst_n`` the table is empty, so nothing is
   re-opened, and the first command of a channel is the PREA of this sequence, at least ``T_RFCAB``
   cycles after the channel's conditions were met.
 - At each Start of a ready channel, without the counter load: the counters are exact, because the
   channel has issued every command since it became ready. A refresh round that is pending goes
   first, so Starts cannot postpone refresh.
+
+With no rank enabled the sequence is empty, and the channel is ready in the cycle after the load.
 
 Start and Stop
 ~~~~~~~~~~~~~~
@@ -684,7 +721,7 @@ ready channel runs its start sequence and then replays its queue from its head. 
 ready while the replay runs does the same. ``COMMAND.stop`` ends the replay: each channel finishes the
 command pair under way, if any, and issues no further trace command. Records stay in the queue, and
 the next Start continues from the head. Refresh goes on while stopped, and the data of bursts already
-issued completes. Stop holds the head whatever its command, so a DES retires only while the replay
+issued completes. A start sequence under way completes after a Stop. Stop holds the head whatever its command, so a DES retires only while the replay
 runs.
 
 Start timing
@@ -692,7 +729,8 @@ Start timing
 
 The core takes a ``COMMAND`` write at the ``pclk`` edge that ends its setup phase, not at the end of
 its access phase. The Start toggle then passes the two-flop synchronizer into clk_core, and the
-command pulse, the scheduler, the issue register and the DFI register each add one cycle. Let that
+pending register (the pulse leaves one cycle after its toggle is taken), the command pulse, the
+scheduler, the issue register and the DFI register each add one cycle. Let that
 setup edge fall in clk_core cycle m, and the edge that ends the access phase in cycle n = m + d.
 The first command after the Start leaves DFI in cycle m + 7, or in m + 8 when the first synchronizer
 flop resolves late, which is n - d + 7 or n - d + 8. One ``pclk`` cycle is 8 clk_core cycles at
@@ -739,7 +777,52 @@ past the window, and nothing else does:
   after the Start.
 
 A Start written while a sequence that the channel began on becoming ready is still pending may
-share that sequence, whose PREA follows the rules of `Start sequence`_ instead.
+share that sequence, whose PREA follows the rules of `Start sequence`_ instead. The Start shares it
+when that sequence's last PREA leaves DFI in cycle m + 6 or later (m + 7 when the flop resolves
+late). Otherwise the Start runs a sequence of its own.
+
+Latency of each request
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The other ``COMMAND`` bits and ``CONTROL`` pass the same synchronizer as Start. With m the clk_core
+cycle of the setup edge as in `Start timing`_, the table gives the cycles in port terms, the figure in
+parentheses for a first synchronizer flop that resolves late. c is the cycle in which a burst's CAS-2
+is on ``dfiC_address``, and r the cycle in which its last read word is valid on ``dfiC_rddata`` (the
+cycle whose closing edge samples it).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Request
+     - Takes effect
+   * - ``COMMAND.apply``
+     - The core uses the new limits and ``CONFIG`` from cycle m + 3 (m + 4). A command part that leaves
+       DFI in cycle m + 5 (m + 6) or later loads its counters with the new limits. The first CAS-2 to
+       use the new ``WRLAT`` or ``RDLAT`` is the first with c >= m + 4 (m + 5).
+   * - ``COMMAND.stop``
+     - The stop pulse comes in cycle m + 4 (m + 5). The last first part of a trace command leaves DFI
+       in cycle m + 6 (m + 7) and its second part in m + 7 (m + 8).
+   * - ``COMMAND.clear``
+     - The clear pulse comes in cycle m + 4 (m + 5), and the counters and sticky errors are 0 from
+       cycle m + 5 (m + 6), as the status snapshot then carries them to ``pclk``. Read numbering
+       restarts at 0 with the first burst whose r >= m + 3 (m + 4).
+   * - counting
+     - ``WRITES`` counts a write burst at the edge that ends cycle c + ``WRLAT`` + 1, and ``READS`` a
+       read burst at the edge that ends cycle r + 4. A count made at the edge that ends cycle m + 4
+       (m + 5) or earlier is cleared. So a burst with r = m + 1 or m + 2 (m + 2 or m + 3) keeps its
+       old read number but counts after the clear.
+   * - ``CONTROL.hot``, ``CONTROL.follow_monitor``
+     - The refresh timer compares with the new interval from cycle k + 3 (k + 4), k being the cycle of
+       the ``CONTROL`` write's setup edge.
+   * - ``CONTROL.hot_rate``
+     - From cycle k + 2 (k + 3).
+   * - ``tmon_hot``
+     - From cycle t + 3 (t + 4), t being the cycle whose closing edge first samples the new level.
+
+Each bit resolves in its own synchronizer flop, and ``hot_rate`` has one register fewer than the hot
+state. Bits written together therefore take effect up to two cycles apart, one cycle when their flops
+resolve alike, and for those cycles the timer uses the interval of the mixed setting, for example
+``T_REFI`` / 2 for a cycle when ``hot`` and ``hot_rate`` are cleared together.
 
 Stop on mismatch
 ~~~~~~~~~~~~~~~~
@@ -780,13 +863,18 @@ channel's ``EVENTS`` counter has grown since that Start knows that a mismatch st
 either channel on ``m_axis`` after the Start (or, if it was dropped, the one that ``OVERFLOWS``
 counts); the bursts that follow it are those already issued when the stop took effect.
 
-A Start while the bit is set. The scheduler takes a Start in cycle m + 5 (m + 6 when the first
-synchronizer flop resolves late), m as in `Start timing`_. A stop pulse in the same cycle as the
-Start's pulse loses: the replay starts. So an event made in cycle m + 3 or earlier (m + 4 when the
-flop resolves late) does not stop the new replay, and an event made in any later cycle stops it,
-even when its burst was read before the Start. Software that restarts after a stop by mismatch
-waits until the reads already issued have been compared (``READS`` no longer grows) before it
-writes the Start.
+A Start while the bit is set. The Start's pulse reaches the scheduler in cycle m + 4 (m + 5 when the
+first synchronizer flop resolves late), m as in `Start timing`_, and the scheduler acts on it from
+the next cycle. The event of cycle e gives its stop pulse in e + 2.
+
+- With the replay stopped, an event made in cycle m + 2 or earlier (m + 3 when the flop resolves
+  late) does not stop the new replay, and an event made in any later cycle stops it, even when its
+  burst was read before the Start.
+- With the replay running, the Start is ignored. An event made in cycle m + 1 or earlier (m + 2 when
+  late) stops the replay, and the Start then starts it again. A later event leaves it stopped.
+
+Software that restarts after a stop by mismatch waits until the reads already issued have been
+compared (``READS`` no longer grows) before it writes the Start.
 
 The bit set or cleared while the replay runs. A write of ``CONTROL`` is taken at the ``pclk`` edge
 that ends its setup phase, as a write of ``COMMAND`` is. Let k be the clk_core cycle in which that
@@ -844,22 +932,52 @@ and raises a due flag when the count is greater than or equal to the effective i
 of interval takes effect within the current interval. An effective interval of 0 acts as 1: a
 refresh falls due in every cycle.
 
-When a refresh falls due, each enabled rank of the channel gets one refresh, rank 0 first:
+When a refresh falls due, a round gives one REFRESH to every rank whose ``CONFIG.rank_enable`` bit
+is set, lowest rank first:
 
 - all-bank mode (``CONFIG.per_bank_refresh`` = 0): PREA to the rank if any of its banks is open, then
   REFRESH all banks;
 - per-bank mode: the next bank of the rank in round-robin order 0 to 7 (starting at 0 after a core
   reset); PRECHARGE to that bank if it is open, then REFRESH per bank.
 
+The ranks of a round are read from the ``rank_enable`` in use when each of its commands issues, so a
+round follows an Apply that changes the bits:
+
+- a rank enabled while a round is pending is served by that round in rank order, unless the round
+  has already ended;
+- a rank disabled while a round is pending is not served. A round whose remaining ranks are all
+  disabled ends without a further REFRESH and leaves the count of pending rounds. This also holds
+  between a refresh precharge and its REFRESH: the REFRESH is dropped, the bank keeps its mark and
+  the rank's round-robin pointer does not advance;
+- while no rank is enabled, no refresh falls due and pending rounds are kept. They are issued to the
+  ranks enabled later, rank 0 first.
+
+No refresh command reaches a rank whose bit is clear, also in the cycle in which an Apply clears it.
+
 A due refresh takes priority over the queue head in the first cycle in which no two-part command is
 open, so it never splits a pair, and holds the head (a DES included) until the round's last REFRESH
-has issued, also while that REFRESH or its precharge waits for limits. Each refresh command waits for
-its own limits like any other command. One exception keeps the replay from starving: while the replay
-runs, a refresh that falls due after a re-open ACT waits until the RD or WR that the ACT serves has
-issued.
+has issued, also while that REFRESH or its precharge waits for limits, except while a waiting PREA
+holds the rank's per-bank refresh (below). Each refresh command waits for its own limits like any
+other command. One exception keeps the replay from starving: while the replay runs, a refresh that
+falls due after a re-open ACT waits until the RD or WR that the ACT serves has issued.
+
+Precharge and per-bank refresh. No precharge reaches a bank inside tRFCpb, since JEDEC LPDDR4 makes
+a bank under per-bank refresh inaccessible for tRFCpb. When the effective interval is shorter than
+``T_RFCPB`` (the quarter rate with JEDEC values, 97 against 112 cycles at LPDDR4X-3200), each round
+would give the rank a new REFpb before the last one ends, and a PREA would never issue. So while a
+PREA of the queue head (its gap elapsed and the replay running) or of a start sequence waits for a
+closed bank of its rank, that rank's next per-bank refresh is held, and the head uses the cycles that
+the round would have taken. The hold starts up to two cycles after the PREA begins to wait and ends
+up to two cycles after it issues, never separates a refresh precharge from its REFpb, and ends at the
+latest when 4 rounds are pending; refresh then takes priority again, so no more than 8 rounds are
+ever pending. Every command stays legal: the PREA still waits for ``T_RFCPB``, ``T_RP``, ``T_RPAB``
+and ``T_RC`` of every closed bank, and the held refresh waits for its own limits after the PREA. A
+PRE of one bank needs no hold, because that bank's next REFpb comes eight rounds later, and in
+all-bank mode nothing is held, because REFab loads no bank counter.
 If a round of refreshes is still pending when the next one falls due, the next round is counted and
 issued after it. Up to 8 rounds may be pending; beyond that the count saturates and the sticky error
-``refresh_overrun`` is set.
+``refresh_overrun`` is set. A round whose last REFRESH issues in the cycle in which the next one falls
+due no longer counts toward the 8.
 
 Limit cases of the interval:
 
@@ -1060,7 +1178,8 @@ Where requests meet
    * - Meeting
      - Outcome
    * - both channels produce a mismatch event in one cycle
-     - both are kept; the merge writes them in turn, the channel that lost last time first
+     - both are kept; the merge writes them in turn, the channel whose event was not the last one
+       written first
    * - a refresh falls due while the head is legal
      - the refresh sequence wins, unless a two-part command is open
    * - a refresh falls due between ACT-1 and ACT-2, or between READ-1 or WRITE-1 and CAS-2
@@ -1102,7 +1221,15 @@ Each channel issues at most one command part per clk_core cycle and transfers on
 cycle in each direction. With every limit met and the queue not empty, the engine adds no idle cycle:
 a record whose limits and gap are met in cycle t issues in cycle t. The unpacker writes up to one
 record per channel per cycle. At 800 MHz the peaks are 2,000 CA command parts per 1,000 clk_core
-cycles over both channels and 12,800 MB/s of DFI data over both channels.
+cycles over both channels and 12,800 MB/s of DFI data over both channels. The unpacker takes the
+entries of one channel at one per cycle whatever their pairing in a beat: a beat whose two entries
+are for one channel is taken in two cycles, and the next beat follows without an idle cycle.
+
+Latency of a record. On a started channel whose queue is empty, the first CA part of the first record
+of a beat is on DFI at the 12th clk_core edge after the ``clk_fab`` edge that accepts the beat,
+counting the first clk_core edge after it as the first, or at the 13th when the write pointer's
+synchronizer resolves late. That is 11 to 12 clk_core cycles (13.8 to 14.8 ns at 1.25 ns with
+``clk_fab`` at 2 ns, 10.5 to 11.2 ns at 0.9375 ns), whatever the ratio of the two clocks.
 
 Speed grade LPDDR4X-4266
 ------------------------
