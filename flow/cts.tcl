@@ -302,10 +302,11 @@ estimate_parasitics -placement
 
 # SCHEDULED OFFSETS
 # An early group hangs on the trunk through a buffer of its own beside each
-# macro pin. Where that is not early enough, buffers go in between the trunk
-# and the three taps, which moves every register later and leaves the group
-# where it is. Delay buffers in front of each pin then bring it within
-# tolerance of the plan.
+# macro pin. Where that is not early enough, a buffer goes in between the
+# trunk and each tap, beside the tap, which moves every register later and
+# leaves the group where it is. One buffer for all three taps sat between
+# them and left the DFI tap 34 to 40 ps after the band taps (run 027). Delay
+# buffers in front of each pin then bring it within tolerance of the plan.
 set offset_targets {}
 foreach {group pins offset} $offset_plan {
     foreach pin $pins {
@@ -316,7 +317,6 @@ foreach {group pins offset} $offset_plan {
         dict set offset_targets $pin [list $group [expr {$offset - $offset_route_allowance}]]
     }
 }
-set tap_inputs [dict values $tap_entries]
 proc offset_misses {} {
     set worst -1e9
     dict for {pin entry} $::offset_targets {
@@ -329,8 +329,12 @@ proc offset_misses {} {
 estimate_parasitics -placement
 for {set count 0} {$count < 6 && [offset_misses] > $offset_tolerance} {incr count} {
     puts [format "CTS offsets late by up to %.1f ps: the taps move later" [offset_misses]]
-    insert_buffer -buffer_cell $clock_root_buffer -load_pins [get_pins $tap_inputs] \
-        -buffer_name clk_core_register_delay -net_name clk_core_registers
+    foreach band $bands {
+        set delay [insert_buffer -buffer_cell $clock_root_buffer -load_pins [get_pins [dict get $tap_entries $band]] \
+            -location [dict get $tap_place $band] -buffer_name clk_core_${band}_register_delay$count \
+            -net_name clk_core_${band}_registers$count]
+        dict set tap_entries $band [pin_name [input_of [$block findInst [get_full_name $delay]]]]
+    }
     estimate_parasitics -placement
 }
 

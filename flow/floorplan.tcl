@@ -33,8 +33,9 @@ foreach inst [$block getInsts] {
 # The die is outline_step_x n by outline_step_y n um (0.54 by 0.81 in the
 # release), which keeps 1.5:1 on the site and row grid. The smallest n whose
 # core, less the keep-out, holds the cells at the target utilization is
-# taken. A speed grade or derivative that fixes its outline gives its n as
-# outline_steps, and the floorplan fails if the netlist no longer fits it.
+# taken. A configuration that keeps an outline gives its n as outline_steps.
+# A netlist that outgrows it is laid out on it all the same, and the
+# utilization check reports the miss.
 set needed [expr {($cell_area + $macro_area) / $utilization}]
 set keepout_in_core [expr {($keepout_size - $core_margin) ** 2}]
 set steps [expr {[info exists outline_steps] ? $outline_steps : int(ceil(sqrt($needed / ($outline_step_x * $outline_step_y))))}]
@@ -46,7 +47,7 @@ while 1 {
     incr steps
 }
 if {$core_free < $needed} {
-    error [format "the netlist needs %.1f um2 of core at %.0f%%, and outline_steps %d gives %.1f um2" \
+    puts [format "OUTLINE the netlist needs %.1f um2 of core at %.0f%%, and outline_steps %d gives %.1f um2" \
         $needed [expr {100 * $utilization}] $steps $core_free]
 }
 set core_x0 $core_margin

@@ -44,10 +44,13 @@ set macro_halo 2.0
 set macro_edge_gap 16.2         ;# 14 um of rows beside the halo keeps their taps
 set pin_clearance 5.0           ;# DFI pins stay this far above the keep-out
 set tap_distance 25
-# The die is outline_step_x n by outline_step_y n um, n from the cells, so
-# that the ratio holds on the site and row grid: long east and west edges.
+# The die is outline_step_x n by outline_step_y n um, so that the ratio
+# holds on the site and row grid: long east and west edges. n = 224 is the
+# outline of releases 1.0 to 1.5 (120.96 x 181.44 um), which every grade
+# keeps for its site.
 set outline_step_x 0.54
 set outline_step_y 0.81
+set outline_steps 224
 # The keep-out's corner, and the scripts that place the macros and the pins.
 set keepout_corner southeast
 set floorplan_macros flow/floorplan_macros.tcl
