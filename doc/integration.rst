@@ -3,13 +3,55 @@ Integration notes
 
 These notes are for the chip team that places ``dre_top`` next to the DDR PHY. The ports and
 registers are specified in the interface specification; the plan gives the floorplan and clocks.
-They describe release 1.1, the functional ECO on release 1.0 that adds ``CONTROL.hot_rate``
-(``doc/eco_hot_rate.rst``). The ports, pin shapes and order, outline and the place of every
-release 1.0 cell are unchanged, and so are the clock trees. Release 1.2 adds the LPDDR4X-4266
-grade of the same block (`Speed grade LPDDR4X-4266`_). Release 1.5 adds ``CONTROL.stop_on_mismatch``
-to the 4266 grade only, as a metal-only change on release 1.4's layout (`Release 1.5`_). Release 1.6
-is release 1.5's design on a layout for sites with the PHY on the north side
-(`Release 1.6: the north-edge derivative`_).
+They describe release 1.7, whose three configurations are laid out from RTL that carries every
+change since release 1.0: the 3200 grade with ``CONTROL.hot_rate`` (release 1.1's function), the
+LPDDR4X-4266 grade (`Speed grade LPDDR4X-4266`_) with ``CONTROL.stop_on_mismatch`` (`Release 1.5`_),
+and the 4266 grade on the layout for sites with the PHY on the north side
+(`Release 1.6: the north-edge derivative`_). The two grades keep the ports, pin shapes and order and
+the outline of releases 1.0 to 1.5. The clock arrivals, offsets and view comparisons below are
+those of run 027 where a table says so; the sections on releases 1.1 to 1.6 describe those
+releases' layouts, which run at commit ``467b54e``.
+
+Release 1.7 for the PHY and software
+------------------------------------
+
+- ACT-1's second edge carries R11 R10 R16 BA2 BA1 BA0 on CA5 to CA0, as the JEDEC truth table has it.
+  Earlier releases swapped R11 and R16.
+- ``cke`` keeps JEDEC power-down entry and exit: it falls no earlier than tRDPDEN or tWRPDEN after
+  the last READ or WRITE to the rank, changes no sooner than tCKE after its last change, and no
+  command reaches the rank within tXP (8 cycles) after it changes (interface specification, Channel
+  enable and CKE). With no burst to wait for it falls seven cycles after ``init_complete`` falls.
+- A refresh round takes the ranks enabled as its commands issue, and a PREA waiting for a bank in
+  tRFCpb holds its rank's next per-bank refresh (interface specification, Refresh).
+- The handed-off ``dre_top_shift.sdc`` holds the scan flops' ``SE`` pins, not ``scan_en``.
+
+Clock arrivals at the DFI port registers of release 1.7 (run 027, ``make latency``, ``make
+g4266-latency``, ``make north-latency``), midway between early and late arrival, one corner a
+session:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration, ``clk_core``, 300 DFI port registers
+     - SS min / mean / max
+     - TT min / mean / max
+     - FF min / mean / max
+   * - 3200 grade
+     - 230.5 / 233.1 / 237.7 ps
+     - 172.3 / 174.1 / 177.4 ps
+     - 140.7 / 142.2 / 144.9 ps
+   * - 4266 grade
+     - 260.1 / 283.4 / 314.1 ps
+     - 191.4 / 212.7 / 242.4 ps
+     - 154.6 / 174.7 / 203.8 ps
+   * - north-edge derivative
+     - 261.3 / 267.5 / 274.0 ps
+     - 195.6 / 201.2 / 207.6 ps
+     - 158.7 / 164.0 / 170.3 ps
+
+The 4266 grade's DFI registers spread over 54 ps at SS, against 24 ps in release 1.5; the sign-off
+holds each within 46.9 ps of the mean of all clk_core registers (42.4 ps at SS). The latest
+clk_core sinks at SS are 287.3, 339.4 and 294.5 ps.
 
 Release 1.1 for software
 ------------------------
@@ -35,10 +77,10 @@ keep ``CONTROL`` bit 3 at 0 and ``ID`` version 2.
 Views
 -----
 
-``make handoff`` builds every view of release 1.1 from the ECO database, after its timing ECO
-stage, into ``build/eco1/flow/handoff`` (``make eco1-handoff`` alone), and those of release 1.0
-into ``build/flow/handoff``. ``make eco1-compare-views`` and ``make compare-views`` hold each
-Liberty view to flat timing of the routed block at its corner (runs 011 and 009 have the tables).
+``make handoff`` builds every view of the three configurations into ``build/flow/handoff`` (the 3200
+grade), ``build/g4266/flow/handoff`` and ``build/north/flow/handoff``. ``make compare-views``,
+``make g4266-compare-views`` and ``make north-compare-views`` hold each Liberty view to flat timing of
+the routed block at its corner (run 027).
 
 .. list-table::
    :header-rows: 1

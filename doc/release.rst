@@ -1,6 +1,62 @@
 Releases
 ========
 
+Release 1.7
+-----------
+
+Release 1.7 mends five faults against JEDEC LPDDR4 and the interface specification in the source
+of every configuration, and lays out each handed-off configuration again from that source: the
+3200 grade (``signoff/dre_top.toml``, in the site of releases 1.0 and 1.1), the 4266 grade
+(``signoff/dre_top_4266.toml``, release 1.5's function in the same site) and the north-edge
+derivative (``signoff/dre_top_4266_north.toml``). Run 027 gives the layouts and sign-offs.
+
+The faults and their mends (``mend/``, applied after each grade's patches):
+
+- ACT-1 sent R11 and R16 on each other's CA pins. The encoder now sends R11 R10 R16 BA2 BA1 BA0 on
+  the second edge, as the JEDEC command truth table has it, and the checker decodes it so
+  (``mend/cke_rtl.patch``, ``mend/replay_bench.patch``).
+- A beat with two entries of one channel took three cycles, because the ingest read ahead on the
+  guess that the beat would be taken. The macros are now read at the entry after the head only in
+  a cycle in which the output register takes the head (``mend/ingest_rtl.patch``).
+- After a ``rank_enable`` change refresh went to the ranks enabled before it. The refresh block now
+  keeps the ranks that a round has served and takes the lowest enabled rank still owed, and checks
+  the target against ``rank_enable`` in the cycle in which an Apply lands
+  (``mend/refresh_rtl.patch``).
+- Per-bank refresh at the quarter rate starved every PREA and the replay stopped. A waiting PREA of
+  the head or of a start sequence now holds its rank's next per-bank refresh, at most until 4 rounds
+  are pending (``mend/refresh_rtl.patch``).
+- CKE ignored power-down entry and exit. Each rank's ``cke`` now waits for tRDPDEN or tWRPDEN after
+  its last CAS-2, tCMDCKE after a command part and tCKE after its last change, and the rank takes no
+  command part for tXP after a change (``mend/cke_rtl.patch``).
+
+Seven directed runs test them (``make mend-tests``, ``doc/testbench.rst``, Tests of the replay
+mends). The specification states the rules that the mends set (CA encoding, Channel enable and CKE,
+Refresh). Also in this release:
+
+- The shift-mode constraints hold the scan flops' SE pins rather than ``scan_en``, so the project's
+  own timer clocks the pclk register banks behind the clock gates in shift mode, and the hand-off's
+  ``dre_top_shift.sdc`` is that file.
+- CI runs the flow checks, the equivalence proof and the placed spare check on the north-edge
+  derivative, and the floorplan checks hold the requirements' keep-out, utilization and aspect
+  ratio as constants, with a bad settings file for each.
+- Every grade keeps the outline of releases 1.0 to 1.5 (n = 224); the floorplan no longer stops on
+  a netlist that outgrows it, and the utilization check reports it.
+- The tree stage moves the three clk_core taps later with one buffer beside each tap, not one
+  shared by all three.
+
+The ECO flows of releases 1.1 and 1.5 (``eco/eco.mk``, ``eco/eco2.mk``, ``eco/eco2_bench.mk``,
+``eco/eco2_checks.mk``, ``eco/hot_rate.tcl``, ``eco/stop_on_mismatch.tcl`` and the configurations
+``eco/dre_top_eco1.toml`` and ``eco/dre_top_4266_eco2.toml``) stay in the tree, outside the build
+and CI; they run at commit ``467b54e``. So do the layouts of releases 1.0, 1.1, 1.4 and 1.5.
+
+What was checked: the whole sign-off of each configuration with ``--record`` in the project's
+build folder on the files of commit ``7836643``, SIGNOFF PASS with nothing pending (``dre_top`` 29
+passed, ``dre_top-4266`` 29, ``dre_top-4266-north`` 28); the project's equivalence proof, every own
+check, the hand-off views against flat timing, ``make mend-tests`` and a clean-clone CI run. Not
+done for this release: a whole sign-off under the release bars on a clean clone. Three mutants of the
+mended logic and one of ``T_RC``'s short flag survive (run 027), and the 4266 grade's DFI port
+registers lie up to 42.4 ps from the mean of its clk_core registers, against a bar of 46.9 ps.
+
 Release 1.6
 -----------
 

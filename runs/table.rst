@@ -418,6 +418,47 @@ sign-off. Area is the design area that the flow reports, less the 2,537 um2 of m
      - 0 deck markers
      - 9,368
 
+   * - 027 4266 grade, first ingest mend (hold register)
+     - ECO stage
+     - -42.8 (path_delay; +10.0 after the ECO)
+     - -42.8
+     - +16.3
+     - 
+     - 0 router markers
+     - 8,437 (floorplan, 53.63%)
+   * - 027 4266 grade, ingest read at the head + 1 on a load
+     - GDS (own clock check: insertion 352.2 ps)
+     - +116.2
+     - 0
+     - +13.6
+     - 
+     - 0 router markers
+     - 8,356 (floorplan, 53.23%)
+   * - 027 release 1.7: 3200 grade
+     - sign-off (SIGNOFF PASS, --record)
+     - +203.0
+     - 0
+     - +15.9 (shift, FF)
+     - 1 track
+     - 0 deck markers
+     - 9,261
+   * - 027 release 1.7: 4266 grade, one buffer beside each tap
+     - sign-off (SIGNOFF PASS, --record)
+     - +39.2
+     - 0
+     - +8.8 (shift, FF)
+     - 8 tracks
+     - 0 deck markers
+     - 9,390
+   * - 027 release 1.7: north-edge derivative
+     - sign-off (SIGNOFF PASS, --record)
+     - +106.0
+     - 0
+     - +17.5 (func and shift, FF)
+     - 3 tracks
+     - 0 deck markers
+     - 9,594
+
 Run 018 built no layout. It ran diagnostic copies of the 4266 grade's bench for its largest
 covered latencies, its tDQSCK and the event loss of its limits of use
 (``runs/018_g4266_bench_diagnostics.rst``). Run 019 signed the grade off on run 015's layout with
@@ -427,5 +468,7 @@ run of release 1.3 (``runs/020_release_1_3.rst``), run 021 lays the grade out wi
 (``runs/022_release_1_4.rst``), run 023 is the metal-only change of release 1.5 on the spares
 (``runs/023_eco2_stop_on_mismatch.rst``), run 024 its release run (``runs/024_release_1_5.rst``) and
 run 025 the first build and record run of the north-edge derivative
-(``runs/025_north_derivative.rst``) and run 026 the release run of release 1.6
-(``runs/026_release_1_6.rst``).
+(``runs/025_north_derivative.rst``), run 026 the release run of release 1.6
+(``runs/026_release_1_6.rst``) and run 027 the layouts and sign-offs of release 1.7's mends
+(``runs/027_replay_mends.rst``). Run 027's area column is the cell area that the sign-off reports
+where it signed off, else the cell area at the floorplan.
