@@ -670,10 +670,10 @@ any command part to it.
    * - Rule
      - Condition
      - JEDEC LPDDR4 term
-   * - fall after a READ
+   * - any change after a READ
      - k >= c + ``RDLAT`` + 9
      - tRDPDEN, with tDQSCKmax 3.5 ns
-   * - fall after a WRITE
+   * - any change after a WRITE
      - k >= c + max(``T_WRP``, ``WRLAT`` + 5) + 1
      - tWRPDEN
    * - any change after a command part
@@ -686,8 +686,9 @@ any command part to it.
      - no earlier than k + 8
      - tXP after a rise
 
-A change also comes no earlier than three cycles after the channel state would first allow it, so
-``cke`` falls seven cycles after ``init_complete`` falls when no rule above holds it longer. The
+A change also needs three cycles in a row in which the rank takes no new part, because its ``cke``
+is to change or it is within tXP of the last change, so ``cke`` falls seven cycles after
+``init_complete`` falls when no rule above holds it longer. The
 counts are legal at every clk_core period down to 0.9375 ns, where 7.5 ns is 8 cycles. A trace
 command to a rank whose ``rank_enable`` bit is clear is sent as written, with that rank's ``cke``
 low. A core reset takes ``cke`` to 0 without these holds (see `Clocks and resets`_).
@@ -949,8 +950,9 @@ round follows an Apply that changes the bits:
   disabled ends without a further REFRESH and leaves the count of pending rounds. This also holds
   between a refresh precharge and its REFRESH: the REFRESH is dropped, the bank keeps its mark and
   the rank's round-robin pointer does not advance;
-- while no rank is enabled, no refresh falls due and pending rounds are kept. They are issued to the
-  ranks enabled later, rank 0 first.
+- while no rank is enabled, no refresh falls due and pending rounds are kept. The interval timer
+  runs on meanwhile, so a round falls due as soon as a rank is enabled once the interval has passed.
+  Pending rounds are issued to the ranks enabled later, rank 0 first.
 
 No refresh command reaches a rank whose bit is clear, also in the cycle in which an Apply clears it.
 
@@ -958,8 +960,9 @@ A due refresh takes priority over the queue head in the first cycle in which no 
 open, so it never splits a pair, and holds the head (a DES included) until the round's last REFRESH
 has issued, also while that REFRESH or its precharge waits for limits, except while a waiting PREA
 holds the rank's per-bank refresh (below). Each refresh command waits for its own limits like any
-other command. One exception keeps the replay from starving: while the replay runs, a refresh that
-falls due after a re-open ACT waits until the RD or WR that the ACT serves has issued.
+other command. One exception keeps the replay from starving: while the replay runs, a refresh round that
+is pending when a re-open ACT issues, or falls due after it, waits until the RD or WR that the ACT
+serves has issued.
 
 Precharge and per-bank refresh. No precharge reaches a bank inside tRFCpb, since JEDEC LPDDR4 makes
 a bank under per-bank refresh inaccessible for tRFCpb. When the effective interval is shorter than
