@@ -276,15 +276,17 @@ What each reset does alone:
      - Kept
      - Ports during and after
    * - ``core_rst_n``
-     - every clk_core register: both command queues, the unpacker, trackers, scheduler (replay
-       stopped), refresh timers, open-row tables, pattern and compare FIFOs, shadow limits and
+     - every clk_core register but the CKE state: both command queues, the unpacker, trackers,
+       scheduler (replay stopped), refresh timers, open-row tables, pattern and compare FIFOs, shadow limits and
        configuration (both channels disabled), counters and sticky errors; the ingest FIFO and the
        mismatch FIFO through their links, both ends; every pclk to clk_core handshake, both ends
      - pattern memory contents; the APB staging registers and ``CONTROL``; the beat in the
-       ``m_axis`` output register
+       ``m_axis`` output register; each rank's ``cke`` and the power-down rules that time its change
      - ``s_axis_tready`` is low while the ingest link flushes. APB accesses to core registers complete
        with ``pslverr``. A command pair whose first part has left on DFI completes with its second part
-       in the next cycle, then ``cs`` and ``cke`` are 0. ``rddata_valid`` is ignored while the reset
+       in the next cycle, then ``cs`` is 0. Each rank's ``cke`` falls in the first cycle that the
+       rules of `Channel enable and CKE`_ allow, as for a channel that stops being active, and
+       stays 0 until the channel is active again. ``rddata_valid`` is ignored while the reset
        lasts and for 64 clk_core cycles after it ends: with cycle 0 beginning at the clk_core edge
        that first samples ``core_rst_n`` high, a valid word is compared again from cycle 65 on. If the
        ingest had accepted part of a packet when the flush began, the beats up to and including the
@@ -691,7 +693,9 @@ is to change or it is within tXP of the last change, so ``cke`` falls seven cycl
 ``init_complete`` falls when no rule above holds it longer. The
 counts are legal at every clk_core period down to 0.9375 ns, where 7.5 ns is 8 cycles. A trace
 command to a rank whose ``rank_enable`` bit is clear is sent as written, with that rank's ``cke``
-low. A core reset takes ``cke`` to 0 without these holds (see `Clocks and resets`_).
+low. A core reset counts as the channel ceasing to be active, so every rule above holds while the
+reset lasts and ``cke`` stays 0 from its fall until the channel is active again. Only a reset of all
+three domains at once, as at power-on, clears this state and takes ``cke`` to 0 at once.
 
 Start sequence
 ~~~~~~~~~~~~~~

@@ -50,8 +50,9 @@ Checks
 DRAM side. The checker decodes the CA words of every cycle with the specification's table and
 rejects an unknown first part, a broken pair, ``cs_p1`` high, both ranks selected, CA bits without
 ``cs``, reserved bits set, ``cke`` that differs between phases, a part to a rank with ``cke`` low, a
-new command more than six cycles after ``init_complete`` fell, and any ``cs`` or ``cke`` from the
-sixth cycle of a core reset on. Each bank has a DRAM state, so an ACT to an open bank, a RD or WR to
+new command more than six cycles after ``init_complete`` fell, any ``cs`` from the sixth cycle of a
+core reset on, and a ``cke`` that rises in a core reset or stays high there past its power-down holds
+(Tests of the replay mends). Each bank has a DRAM state, so an ACT to an open bank, a RD or WR to
 a closed bank and a refresh of an open bank fail. Every limit is kept as the cycle from which the
 next command may issue, loaded when the earlier command issues, so a command checked after an Apply
 uses the value that was in force when its predecessor issued:
@@ -1105,7 +1106,16 @@ changes: the checker decodes ACT-1 by the truth table and flags a command inside
 rise, a ``cke`` fall before tRDPDEN or tWRPDEN, a change within tCKE of the last and a change within
 tCMDCKE of a command part. The model drops the REFRESH of a rank that an Apply disables.
 
-Seven directed runs test the faults. They are not among the twelve sign-off runs. ``make
+A sixth fault, ``cke`` taken to 0 at once by a core reset among bursts, is mended by
+``mend/cke_reset_rtl.patch``, which builds on ``mend/cke_rtl.patch``. ``mend/cke_reset_bench.patch``
+holds every ``cke`` change in a core reset to the same rules, and only the three resets low together
+(as at power-on) excuse an early fall. In a core reset the checker also fails a ``cke`` that rises,
+and one still high more than one cycle after the latest of its holds (tRDPDEN, tWRPDEN, tCMDCKE,
+tCKE) or, with no hold, after cycle 8 of the reset. The extra cycle covers a synchronizer that
+resolves late. The DFI model treats a burst whose pair completes within four cycles after
+``core_rst_n`` rises as optional, since the core is still in reset then.
+
+Eight directed runs test the faults. They are not among the twelve sign-off runs. ``make
 mend-tests`` runs each on both grades with every mend and on a copy without the RTL patch of its
 fault, where it must fail with the message in ``mend/expected_failures.txt``; ``make mend-tests-bad``
 shows the judgement failing on a wrong message. CI runs ``make mend-tests``.
@@ -1145,6 +1155,12 @@ shows the judgement failing on a wrong message. CI runs ``make mend-tests``.
      - CKE exit
      - rank 1 enabled while PREs to it run, one every 10 cycles and two back to back: the first
        part to rank 1 at least 8 cycles after its ``cke`` rises
+   * - ``cke_core_reset``
+     - CKE at a core reset
+     - ``core_rst_n`` low for 20 cycles 100 to 300 cycles into RD bursts, then WR bursts, then 3 and
+       60 cycles into RD bursts (``WRLAT`` 6, ``RDLAT`` 8, ``T_WRP`` 6): the last burst still holds
+       ``cke`` when the reset has taken effect, ``cke`` falls no earlier than its holds allow and is
+       low before a 60-cycle reset ends; then all three resets together take it low at once
 
 The 4266 grade's ``prea_refresh_hot`` takes the grade bench's own limits, which keep the 3200 counts
 for the limits in ns. The CKE tests at each grade run at that grade's period only.

@@ -5,17 +5,19 @@
 # The tests are not among the twelve sign-off runs.
 MEND := build/mend
 MEND_EXPECTED ?= mend/expected_failures.txt
-MEND_PARTS := ingest refresh cke
+MEND_PARTS := ingest refresh cke cke_reset
 MEND_COPIES := $(foreach grade,grade_3200 g4266,$(grade) $(addprefix $(grade)_without_,$(MEND_PARTS)))
 
 .PHONY: mend-tests mend-sources mend-tests-bad
 
+# mend/cke_reset_rtl.patch builds on mend/cke_rtl.patch, so the copy without
+# the latter lacks both.
 mend-sources:
 	@rm -rf $(MEND)/src && mkdir -p $(MEND)/src
 	@sh eco/make_source.sh $(MEND)/src/grade_3200 $(SOURCE_PATCHES) > /dev/null
 	@env SOURCE_CLOCKS=clk_core=0.9375 sh eco/make_source.sh $(MEND)/src/g4266 $(G4266_PATCHES) > /dev/null
 	@for part in $(MEND_PARTS); do \
-	    rtl=$$(echo "$(MEND_RTL_PATCHES)" | tr ' ' '\n' | grep -v "^mend/$${part}_rtl.patch$$" | tr '\n' ' '); \
+	    rtl=$$(echo "$(MEND_RTL_PATCHES)" | tr ' ' '\n' | grep -v "^mend/$${part}_" | tr '\n' ' '); \
 	    sh eco/make_source.sh $(MEND)/src/grade_3200_without_$$part $(HOT_RATE_PATCHES) $$rtl $(MEND_BENCH_PATCHES) \
 	        > /dev/null || exit 1; \
 	    env SOURCE_CLOCKS=clk_core=0.9375 sh eco/make_source.sh $(MEND)/src/g4266_without_$$part $(G4266_BASE_PATCHES) \
