@@ -11,6 +11,18 @@ set_max_fanout $max_fanout [current_design]
 estimate_parasitics -placement
 report_clock_slack $build_dir/reports/8_before_repair_func.txt
 
+# PORT BUFFERS
+# Setup repair may take out the buffer between a port and its logic, which
+# it did once on an APB address input. The buffers on port nets stay.
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[string match BUF* [[$inst getMaster] getName]]} { $inst setDoNotTouch 1 }
+    }
+}
+
 # DESIGN RULES
 repair_design
 
