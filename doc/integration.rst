@@ -3,14 +3,24 @@ Integration notes
 
 These notes are for the chip team that places ``dre_top`` next to the DDR PHY. The ports and
 registers are specified in the interface specification; the plan gives the floorplan and clocks.
-They describe release 1.7, whose three configurations are laid out from RTL that carries every
+They describe release 1.8, whose three configurations are laid out from RTL that carries every
 change since release 1.0: the 3200 grade with ``CONTROL.hot_rate`` (release 1.1's function), the
 LPDDR4X-4266 grade (`Speed grade LPDDR4X-4266`_) with ``CONTROL.stop_on_mismatch`` (`Release 1.5`_),
 and the 4266 grade on the layout for sites with the PHY on the north side
 (`Release 1.6: the north-edge derivative`_). The two grades keep the ports, pin shapes and order and
 the outline of releases 1.0 to 1.5. The clock arrivals, offsets and view comparisons below are
-those of run 027 where a table says so; the sections on releases 1.1 to 1.6 describe those
+those of the run that each table names; the sections on releases 1.1 to 1.6 describe those
 releases' layouts, which run at commit ``467b54e``.
+
+Release 1.8 for the PHY
+-----------------------
+
+- A core reset no longer takes ``cke`` low at once. Each rank's ``cke`` stays as it is until the
+  power-down entry rules allow a fall (tRDPDEN or tWRPDEN after the last READ or WRITE, tCMDCKE
+  after the last command part, tCKE after the last change), then falls and stays low until the
+  channel is active again after the reset. With nothing to wait for it falls about eight clk_core
+  cycles into the reset. Only the core, fabric and APB resets low together, as at power-on, take it
+  low at once (interface specification, Clocks and resets).
 
 Release 1.7 for the PHY and software
 ------------------------------------
@@ -25,9 +35,10 @@ Release 1.7 for the PHY and software
   tRFCpb holds its rank's next per-bank refresh (interface specification, Refresh).
 - The handed-off ``dre_top_shift.sdc`` holds the scan flops' ``SE`` pins, not ``scan_en``.
 
-Clock arrivals at the DFI port registers of release 1.7 (run 027, ``make latency``, ``make
-g4266-latency``, ``make north-latency``), midway between early and late arrival, one corner a
-session:
+Clock arrivals at the DFI port registers (``make latency``, ``make g4266-latency``, ``make
+north-latency``), midway between early and late arrival, one corner a session. The 3200 grade's
+row is release 1.8's (run 028); the other two are release 1.7's (run 027) and were not measured
+again, and the sign-off holds their port registers within 8.6 and 48.8 (over its 46.9 ps bar: open) ps of the mean in release 1.8:
 
 .. list-table::
    :header-rows: 1
@@ -36,22 +47,22 @@ session:
      - SS min / mean / max
      - TT min / mean / max
      - FF min / mean / max
-   * - 3200 grade
-     - 230.5 / 233.1 / 237.7 ps
-     - 172.3 / 174.1 / 177.4 ps
-     - 140.7 / 142.2 / 144.9 ps
-   * - 4266 grade
+   * - 3200 grade (run 028)
+     - 250.4 / 257.6 / 268.9 ps
+     - 183.3 / 190.3 / 201.6 ps
+     - 146.4 / 154.0 / 164.9 ps
+   * - 4266 grade (run 027)
      - 260.1 / 283.4 / 314.1 ps
      - 191.4 / 212.7 / 242.4 ps
      - 154.6 / 174.7 / 203.8 ps
-   * - north-edge derivative
+   * - north-edge derivative (run 027)
      - 261.3 / 267.5 / 274.0 ps
      - 195.6 / 201.2 / 207.6 ps
      - 158.7 / 164.0 / 170.3 ps
 
-The 4266 grade's DFI registers spread over 54 ps at SS, against 24 ps in release 1.5; the sign-off
-holds each within 46.9 ps of the mean of all clk_core registers (42.4 ps at SS). The latest
-clk_core sinks at SS are 287.3, 339.4 and 294.5 ps.
+In release 1.8 the sign-off holds each DFI port register within 8.6 ps in the 4266 grade; the derivative's reach 48.8 ps, over its bar, and the 3200 grade's were not signed off of the mean of all
+clk_core registers (bars 62.5, 46.9 and 46.9 ps), and the latest clk_core sinks at SS are 318.3,
+285.6 and 323.7 ps (own clock check).
 
 Release 1.1 for software
 ------------------------
@@ -80,7 +91,9 @@ Views
 ``make handoff`` builds every view of the three configurations into ``build/flow/handoff`` (the 3200
 grade), ``build/g4266/flow/handoff`` and ``build/north/flow/handoff``. ``make compare-views``,
 ``make g4266-compare-views`` and ``make north-compare-views`` hold each Liberty view to flat timing of
-the routed block at its corner (run 027).
+the routed block at its corner: within 0.2 ps for the 3200 grade in run 028. The 4266 grade's and
+the derivative's views were last compared in run 027 (within 0.5 and 0.4 ps) and were not written
+again for release 1.8.
 
 .. list-table::
    :header-rows: 1

@@ -1,6 +1,46 @@
 Releases
 ========
 
+Release 1.8
+-----------
+
+Release 1.8 mends a sixth fault against JEDEC LPDDR4 in the source of every configuration and lays
+out each handed-off configuration again from that source, as release 1.7 did: the 3200 grade
+(``signoff/dre_top.toml``), the 4266 grade (``signoff/dre_top_4266.toml``) and the north-edge
+derivative (``signoff/dre_top_4266_north.toml``). Run 028 gives the layouts and sign-offs.
+
+The fault: a core reset among READ or WRITE bursts took ``cke`` to 0 inside tRDPDEN and tWRPDEN,
+because each rank's CKE register and hold counters in the scheduler and the DFI ``cke`` register in
+the channel were reset with the rest of the core. They now take a reset of their own that is low
+only while the core, fabric and APB resets are all low, as at power-on
+(``mend/cke_reset_rtl.patch``, after ``mend/cke_rtl.patch``). In a core reset alone the channel
+stops being active, so ``cke`` falls under the rules of every other change (Channel enable and CKE
+in the interface specification): RDLAT + 9 after a READ's CAS-2, max(``T_WRP``, ``WRLAT`` + 5) + 1
+after a WRITE's, tCMDCKE after a part and tCKE after the last change. With no hold pending it
+falls about eight cycles into the reset, after the three cycles without a part that every change
+needs. ``mend/cke_reset_bench.patch`` holds the checker to the same rules in a core
+reset and adds the run ``cke_core_reset``, which fails on release 1.7's source and passes on this
+one (``make mend-tests``).
+
+The interface specification also states four points of the design as it is: the three-cycle wait
+of a ``cke`` change counts cycles held by tXP too; the READ and WRITE holds apply to a rise as well;
+a refresh round pending when a re-open ACT issues waits for its RD or WR; and the refresh interval
+timer runs on while no rank is enabled.
+
+Also in this release, the repair stage marks the buffers on port nets don't-touch before it
+repairs, since setup repair once took out the buffer on ``apb_paddr[3]`` and the sign-off's
+electrical check failed (run 028).
+
+What was checked: the whole sign-off with ``--record`` in the project's build folder on the files
+of commit ``7590bab``: ``dre_top-4266`` SIGNOFF PASS, 29 passed; ``dre_top-4266-north`` SIGNOFF FAIL,
+27 passed, clocks failed (port registers 48.8 ps from the mean, bar 46.9 ps); ``dre_top`` not run.
+Also the project's equivalence proof
+and every own check on all three; the 3200 grade's hand-off views against flat timing; ``make
+mend-tests`` (16 verdicts, each of the eight runs on both grades) in clean-clone CI runs of
+``c8fdc1a`` and ``7590bab`` (17 passed, 0 failed). Open: the derivative's clocks check and the 3200
+grade's whole sign-off. Not done: a whole sign-off under the release bars on a clean clone, the
+4266 grade's and the derivative's hand-off views, and ``make north-compare-pins``. A reset of all three domains at once among bursts still takes ``cke`` to 0 at once.
+
 Release 1.7
 -----------
 

@@ -1165,10 +1165,12 @@ shows the judgement failing on a wrong message. CI runs ``make mend-tests``.
 The 4266 grade's ``prea_refresh_hot`` takes the grade bench's own limits, which keep the 3200 counts
 for the limits in ns. The CKE tests at each grade run at that grade's period only.
 
-Four mutants of the sign-off's draw survive on both grades besides mutant 16 (run 027): in channel
-1's scheduler the head's rank select stuck at 0 in the precharge-wait flag (29) and bit 3 of rank
-1's CAS hold counter in the CKE logic stuck at 1 (90), in channel 0's refresh block ``|unserved``
-stuck at 1 in the idle bank (93), and bit 3 of ``T_RC`` stuck at 1 in channel 0's ``rc_short`` flag
-(2). The first three lie in the mended logic, which the mends' own runs reach but the twelve
-sign-off runs, on which mutants are judged, do not hold closely enough; the fourth shows only with a ``T_RC``
-of 0 or 1. No run was added for them, and the bars hold (27 of 30, 18 of 20).
+Three mutants of the sign-off's draw survive on both grades besides mutant 16 (run 028): bit 3 of
+rank 1's CAS hold counter in channel 1's CKE logic stuck at 1 (90), in channel 0's refresh block
+``|unserved`` stuck at 1 in the idle bank (93), and bit 3 of ``T_RC`` stuck at 1 in channel 0's
+``rc_short`` flag (2). The first two lie in the mended logic, which the mends' own runs reach but the
+twelve sign-off runs, on which mutants are judged, do not hold closely enough; the third shows only
+with a ``T_RC`` of 0 or 1. Run 027's survivor 29, the head's rank select stuck at 0 in the
+precharge-wait flag, is no longer in the draw (number 29 is now another mutant, caught), so it was not
+judged in run 028 and stays listed. No run was added for these four, and the bars hold (28 of 30,
+18 of 20).

@@ -458,6 +458,46 @@ sign-off. Area is the design area that the flow reports, less the 2,537 um2 of m
      - 3 tracks
      - 0 deck markers
      - 9,594
+   * - 028 4266 grade, core-reset mend with the hold loaded in reset
+     - sign-off (SIGNOFF PASS, --record); ``cke_core_reset`` failed, not kept
+     - +119.6
+     - 0
+     - +14.6 (shift, FF)
+     - 1 track
+     - 0 deck markers
+     - 8,343 (floorplan, 53.17%)
+   * - 028 4266 grade, final mend
+     - sign-off: FAIL electrical (port buffer on ``apb_paddr[3]`` removed by repair)
+     - -52.0 (path_delay, before the ECO stage; +14.3 after)
+     - -97.1
+     - +16.5
+     - 1 track
+     - 0 router markers
+     - 8,330 (floorplan, 53.11%)
+   * - 028 release 1.8: 3200 grade
+     - GDS and own checks; whole sign-off not run
+     - +63.1 (ECO stage; not signed off)
+     - 0
+     - +11.1 (shift, FF, flow)
+     - 7 tracks
+     - 0 deck markers
+     - 8,311 (floorplan, 53.01%)
+   * - 028 release 1.8: 4266 grade, port buffers kept
+     - sign-off (SIGNOFF PASS, --record)
+     - +13.5
+     - 0
+     - +14.9 (shift, FF)
+     - 1 track
+     - 0 deck markers
+     - 9,429
+   * - 028 release 1.8: north-edge derivative
+     - sign-off: FAIL clocks (port registers 48.8 ps from the mean, bar 46.9 ps)
+     - +67.0
+     - 0
+     - +16.4 (func and shift, FF)
+     - 1 track
+     - 0 deck markers
+     - 9,470
 
 Run 018 built no layout. It ran diagnostic copies of the 4266 grade's bench for its largest
 covered latencies, its tDQSCK and the event loss of its limits of use
@@ -470,5 +510,5 @@ run of release 1.3 (``runs/020_release_1_3.rst``), run 021 lays the grade out wi
 run 025 the first build and record run of the north-edge derivative
 (``runs/025_north_derivative.rst``), run 026 the release run of release 1.6
 (``runs/026_release_1_6.rst``) and run 027 the layouts and sign-offs of release 1.7's mends
-(``runs/027_replay_mends.rst``). Run 027's area column is the cell area that the sign-off reports
-where it signed off, else the cell area at the floorplan.
+(``runs/027_replay_mends.rst``) and run 028 those of release 1.8's (``runs/028_cke_core_reset.rst``). The area column of runs 027 and 028 is the cell area that the
+sign-off reports where it signed off, else the cell area at the floorplan.
