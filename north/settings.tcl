@@ -52,7 +52,14 @@ set scan_port_edge west
 set clock_band_axis x
 set clock_bands {west east}
 set clock_band_split $column_split
-set tap_route_allowance {dfi 0 west 25 east 25}
+# The DFI registers spread along the whole north edge and down to the
+# pattern SRAMs, so their tree has long wires, which the tree stage's
+# estimate under-reads more than the band trees'. From the balance loop's
+# last estimate to the routed extraction at SS (run 028) the DFI tree grew
+# 19.3 ps and the west and east trees 12.1 and 11.6 ps; with the grade's
+# 25 ps on the band taps the DFI registers came 26 ps after the mean of all
+# clk_core registers, and the latest 48.8 ps after it.
+set tap_route_allowance {dfi 8 west 0 east 0}
 
 # SPARE CELLS
 # The port groups of the grade, on this derivative's edges.
