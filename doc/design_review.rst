@@ -419,3 +419,14 @@ was found; three minor ones were.
        the 55.7 um east of it, ending 5 um west of the keep-out
      - the floorplan check (``clk_core`` at 90.732 um, ``dfi1_*`` to 146.27 um) and its bad case;
        the DFI port registers within 18.9 ps of the mean at SS (run 025)
+   * - N4
+     - With the 4266 grade's allowance of 25 ps on the band taps, the DFI registers came 26 ps
+       after the mean of all clk_core registers and the latest 48.8 ps, against the sign-off's bar
+       of 46.9 ps: the DFI tree, spread along the whole north edge, grew 19.3 ps from the balance
+       loop's estimate to the routed layout and the band trees 11.6 and 12.1 ps (run 028).
+     - serious
+     - the derivative's own allowance, 8 ps on the DFI tap and none on the band taps
+       (``north/settings.tcl``); the DFI tap gets two delay buffers in place of four
+     - run 029: DFI registers 17.7 ps before to 18.2 ps after the mean at SS, 22.7 ps before to
+       13.6 ps after at FF (``make north-port-hold``), func hold at least +45.7 ps on every DFI
+       output and +26.3 ps on every input at FF; the sign-off's clocks check

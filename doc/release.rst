@@ -1,6 +1,27 @@
 Releases
 ========
 
+Release 1.9
+-----------
+
+Release 1.9 keeps release 1.8's source and lays out the north-edge derivative again, so that all
+three configurations are signed off. Run 029 gives the cause, the layout and the sign-offs.
+
+The derivative failed the sign-off's clocks check in release 1.8: its 300 DFI registers came 26 ps
+after the mean of all clk_core registers, and the latest 48.8 ps (bar 46.9 ps). Its tree stage
+had taken the 4266 grade's routing allowance of 25 ps on the band taps, but in the derivative the
+DFI tree, whose registers spread along the whole north edge, grows more from the tree stage's
+estimate to the routed layout than the band trees do. It now has an allowance of its own, 8 ps on
+the DFI tap and none on the band taps (``north/settings.tcl``), and its DFI registers lie within
+18.2 ps of the mean. The two grades' layouts are release 1.8's (run 028).
+
+What was checked: the whole sign-off with ``--record`` in the project's build folder on the files
+of commit ``5864fb1``: ``dre_top`` SIGNOFF PASS, 29 passed; ``dre_top-4266`` SIGNOFF PASS, 29
+passed; ``dre_top-4266-north`` SIGNOFF PASS, 28 passed. Also the project's equivalence proof and
+every own check on the two 4266 configurations (the 3200 grade's are run 028's, on the same
+layout); the 4266 grade's and the derivative's hand-off views against flat timing (within 0.4 ps)
+and ``make north-compare-pins``. Not done: a whole sign-off under the release bars on a clean clone.
+
 Release 1.8
 -----------
 

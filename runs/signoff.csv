@@ -2,19 +2,19 @@ name,figure,value
 dre_top,bench_ca_cmds_per_kcycle,2000
 dre_top,bench_cycles,22039
 dre_top,bench_dfi_mbytes_per_s,12800
-dre_top,cell_area_um2,9300.54
+dre_top,cell_area_um2,9288.15
 dre_top,core_area_um2,21298.5
 dre_top,die_area_um2,21947
 dre_top,excepted_endpoints,1646
 dre_top,exceptions,28
-dre_top,hold_slack_ns,0.012872
+dre_top,hold_slack_ns,0.010572
 dre_top,max_delays_ns,2.25
 dre_top,period_ns,1.25
-dre_top,power_mw,54.7709
-dre_top,setup_slack_ns,0.150648
-dre_top,synth_cells,51297
+dre_top,power_mw,54.4925
+dre_top,setup_slack_ns,0.062655
+dre_top,synth_cells,51220
 dre_top,timed_endpoints,53279
-dre_top,wire_length_um,323356
+dre_top,wire_length_um,330480
 dre_top-4266,bench_ca_cmds_per_kcycle,2000
 dre_top-4266,bench_cycles,25542
 dre_top-4266,bench_dfi_mbytes_per_s,17066
@@ -34,16 +34,16 @@ dre_top-4266,wire_length_um,337812
 dre_top-4266-north,bench_ca_cmds_per_kcycle,2000
 dre_top-4266-north,bench_cycles,25542
 dre_top-4266-north,bench_dfi_mbytes_per_s,17066
-dre_top-4266-north,cell_area_um2,9470.16
+dre_top-4266-north,cell_area_um2,9453.96
 dre_top-4266-north,core_area_um2,21298.5
 dre_top-4266-north,die_area_um2,21947
 dre_top-4266-north,excepted_endpoints,1648
 dre_top-4266-north,exceptions,28
-dre_top-4266-north,hold_slack_ns,0.016371
+dre_top-4266-north,hold_slack_ns,0.012165
 dre_top-4266-north,max_delays_ns,1.9375
 dre_top-4266-north,period_ns,0.9375
-dre_top-4266-north,power_mw,65.5873
-dre_top-4266-north,setup_slack_ns,0.067006
+dre_top-4266-north,power_mw,65.529
+dre_top-4266-north,setup_slack_ns,0.034056
 dre_top-4266-north,synth_cells,51442
 dre_top-4266-north,timed_endpoints,53291
-dre_top-4266-north,wire_length_um,338272
+dre_top-4266-north,wire_length_um,337039

@@ -498,6 +498,30 @@ sign-off. Area is the design area that the flow reports, less the 2,537 um2 of m
      - 1 track
      - 0 deck markers
      - 9,470
+   * - 029 release 1.9: 3200 grade (run 028's layout)
+     - sign-off (SIGNOFF PASS, --record)
+     - +62.7 (clk_fab)
+     - 0
+     - +10.6 (shift, FF)
+     - 7 tracks
+     - 0 deck markers
+     - 9,288
+   * - 029 release 1.9: 4266 grade (run 028's layout, built with 8 threads)
+     - sign-off (SIGNOFF PASS, --record)
+     - +13.5
+     - 0
+     - +14.9 (shift, FF)
+     - 1 track
+     - 0 deck markers
+     - 9,429
+   * - 029 release 1.9: north-edge derivative, its own tap allowance
+     - sign-off (SIGNOFF PASS, --record)
+     - +34.1
+     - 0
+     - +12.2 (func and shift, FF)
+     - 5 tracks
+     - 0 deck markers
+     - 9,454
 
 Run 018 built no layout. It ran diagnostic copies of the 4266 grade's bench for its largest
 covered latencies, its tDQSCK and the event loss of its limits of use
@@ -510,5 +534,6 @@ run of release 1.3 (``runs/020_release_1_3.rst``), run 021 lays the grade out wi
 run 025 the first build and record run of the north-edge derivative
 (``runs/025_north_derivative.rst``), run 026 the release run of release 1.6
 (``runs/026_release_1_6.rst``) and run 027 the layouts and sign-offs of release 1.7's mends
-(``runs/027_replay_mends.rst``) and run 028 those of release 1.8's (``runs/028_cke_core_reset.rst``). The area column of runs 027 and 028 is the cell area that the
+(``runs/027_replay_mends.rst``), run 028 those of release 1.8's (``runs/028_cke_core_reset.rst``) and run 029 the derivative's tap
+allowance and the sign-offs of release 1.9 (``runs/029_north_tap_allowance.rst``). The area column of runs 027 to 029 is the cell area that the
 sign-off reports where it signed off, else the cell area at the floorplan.
