@@ -20,7 +20,9 @@ of commit ``5864fb1``: ``dre_top`` SIGNOFF PASS, 29 passed; ``dre_top-4266`` SIG
 passed; ``dre_top-4266-north`` SIGNOFF PASS, 28 passed. Also the project's equivalence proof and
 every own check on the two 4266 configurations (the 3200 grade's are run 028's, on the same
 layout); the 4266 grade's and the derivative's hand-off views against flat timing (within 0.4 ps)
-and ``make north-compare-pins``. Not done: a whole sign-off under the release bars on a clean clone.
+and ``make north-compare-pins``. Under the release bars (``--release``) in the same build folder,
+on the files of commit ``e93bd82``: SIGNOFF PASS for all three (30, 30 and 29 passed). Not done: a
+whole sign-off on a clean clone.
 
 Release 1.8
 -----------

@@ -157,6 +157,18 @@ Sign-off
      port_skew/func/SS/clk_core 18.2 ps (at most 46.9), u_regs.u_core.init_held[0] at 270.2, mean 252.0
      ir VDD 0.97 %, VSS 1.28 %; power 65.53 mW; coverage 99.8 / 99.2 %; mutants 28 of 30, 18 of 20
 
+Each configuration then ran once more under the release bars, each with an ``--out`` folder of its
+own, in the same build folder on the files of commit ``e93bd82`` (the same layouts):
+
+.. code-block:: text
+
+   signoff run signoff/dre_top.toml -j 8 --release --out build/signoff_release/dre_top
+   SIGNOFF PASS dre_top: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   signoff run signoff/dre_top_4266.toml -j 8 --release --out build/signoff_release/dre_top_4266
+   SIGNOFF PASS dre_top-4266: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   signoff run signoff/dre_top_4266_north.toml -j 8 --release --out build/signoff_release/dre_top_4266_north
+   SIGNOFF PASS dre_top-4266-north: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 The surviving mutants are those of run 028 on every configuration: 2, 16, 90 and 93. The records
 in ``runs/signoff.csv`` are those of these three runs.
 
@@ -175,4 +187,5 @@ Not run or not closed
 - The allowance is derived from one routed layout of the derivative, and the balance moves in delay
   buffers of about 15 ps, so another placement may land a DFI mean some ps off; the check's margin
   in this run is 28.7 ps.
-- No whole sign-off ran under the release bars on a clean clone.
+- No whole sign-off ran on a clean clone. A clean clone of ``e93bd82`` passed CI with an empty
+  ``HOME`` (17 passed, 0 failed, 35.9 min).
