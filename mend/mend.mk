@@ -5,7 +5,7 @@
 # The tests are not among the twelve sign-off runs.
 MEND := build/mend
 MEND_EXPECTED ?= mend/expected_failures.txt
-MEND_PARTS := ingest refresh cke cke_reset
+MEND_PARTS := ingest refresh cke cke_reset refresh_rounds cke_reset_all
 MEND_COPIES := $(foreach grade,grade_3200 g4266,$(grade) $(addprefix $(grade)_without_,$(MEND_PARTS)))
 
 .PHONY: mend-tests mend-sources mend-tests-bad
