@@ -3,7 +3,7 @@ Integration notes
 
 These notes are for the chip team that places ``dre_top`` next to the DDR PHY. The ports and
 registers are specified in the interface specification; the plan gives the floorplan and clocks.
-They describe release 1.9, whose three configurations are laid out from RTL that carries every
+They describe release 1.10, whose three configurations are laid out from RTL that carries every
 change since release 1.0: the 3200 grade with ``CONTROL.hot_rate`` (release 1.1's function), the
 LPDDR4X-4266 grade (`Speed grade LPDDR4X-4266`_) with ``CONTROL.stop_on_mismatch`` (`Release 1.5`_),
 and the 4266 grade on the layout for sites with the PHY on the north side
@@ -11,6 +11,19 @@ and the 4266 grade on the layout for sites with the PHY on the north side
 the outline of releases 1.0 to 1.5. The clock arrivals, offsets and view comparisons below are
 those of the run that each table names; the sections on releases 1.1 to 1.6 describe those
 releases' layouts, which run at commit ``467b54e``.
+
+Release 1.10 for the PHY
+------------------------
+
+- Every reset keeps each rank's ``cke`` and its power-down rules, the core, fabric and APB resets
+  low together included. A channel's CKE state is cleared, and its ``cke`` taken to 0 at once, only
+  while all three resets are low and its ``dfiC_init_complete`` is low, as at power-up (interface
+  specification, Channel enable and CKE). Each ``dfiC_init_complete`` now also reaches one flop
+  without a reset in its channel, so 302 registers lie on the DFI ports.
+- Per-bank refresh at the quarter rate no longer stops the replay behind a PREA (interface
+  specification, Refresh).
+- All three configurations are laid out again; their DFI port registers clock as in the table
+  below, and their hand-off views are new.
 
 Release 1.9 for the PHY
 -----------------------
@@ -25,9 +38,8 @@ Release 1.8 for the PHY
 - A core reset no longer takes ``cke`` low at once. Each rank's ``cke`` stays as it is until the
   power-down entry rules allow a fall (tRDPDEN or tWRPDEN after the last READ or WRITE, tCMDCKE
   after the last command part, tCKE after the last change), then falls and stays low until the
-  channel is active again after the reset. With nothing to wait for it falls about eight clk_core
-  cycles into the reset. Only the core, fabric and APB resets low together, as at power-on, take it
-  low at once (interface specification, Clocks and resets).
+  channel is active again after the reset, in the cycle that the interface specification gives
+  (Clocks and resets, the ``core_rst_n`` row).
 
 Release 1.7 for the PHY and software
 ------------------------------------
@@ -43,32 +55,34 @@ Release 1.7 for the PHY and software
 - The handed-off ``dre_top_shift.sdc`` holds the scan flops' ``SE`` pins, not ``scan_en``.
 
 Clock arrivals at the DFI port registers (``make latency``, ``make g4266-latency``, ``make
-north-latency``), midway between early and late arrival, one corner a session, release 1.9 (the
-grades' layouts of run 028, the derivative's of run 029):
+north-latency``), midway between early and late arrival, one corner a session, release 1.10
+(run 030):
 
 .. list-table::
    :header-rows: 1
 
-   * - Configuration, ``clk_core``, 300 DFI port registers
+   * - Configuration, ``clk_core``, 302 DFI port registers
      - SS min / mean / max
      - TT min / mean / max
      - FF min / mean / max
-   * - 3200 grade (run 028)
-     - 250.4 / 257.6 / 268.9 ps
-     - 183.3 / 190.3 / 201.6 ps
-     - 146.4 / 154.0 / 164.9 ps
-   * - 4266 grade (run 028)
-     - 241.0 / 244.4 / 246.8 ps
-     - 179.6 / 182.7 / 184.9 ps
-     - 145.2 / 148.8 / 151.5 ps
-   * - north-edge derivative (run 029)
-     - 234.3 / 247.4 / 270.2 ps
-     - 170.4 / 184.1 / 206.9 ps
-     - 136.0 / 150.0 / 172.3 ps
+   * - 3200 grade
+     - 237.2 / 242.4 / 250.9 ps
+     - 174.5 / 179.9 / 186.2 ps
+     - 140.0 / 146.1 / 152.4 ps
+   * - 4266 grade
+     - 262.7 / 266.0 / 272.4 ps
+     - 192.7 / 196.6 / 203.5 ps
+     - 154.0 / 158.2 / 165.0 ps
+   * - north-edge derivative
+     - 207.6 / 211.0 / 215.2 ps
+     - 153.4 / 155.8 / 158.7 ps
+     - 124.2 / 126.1 / 128.8 ps
 
-In release 1.9 the sign-off holds every port register of clk_core within 28.5, 8.6 and 18.2 ps of
-the mean of all clk_core registers at SS (bars 62.5, 46.9 and 46.9 ps; run 029), and the latest
-clk_core sinks at SS are 318.3, 285.6 and 294.5 ps (own clock check).
+In release 1.10 the sign-off holds every port register of clk_core within 24.5, 4.9 and 25.1 ps of
+the mean of all clk_core registers at SS (bars 62.5, 46.9 and 46.9 ps; run 030), and the latest
+clk_core sinks at SS are 300.0, 298.0 and 267.4 ps (own clock check). The derivative's DFI
+registers now clock 25 to 30 ps before that mean at FF, and its func hold at FF is at least +33.0 ps
+on every DFI output and +32.0 ps on every input (``make north-port-hold``).
 
 Release 1.1 for software
 ------------------------
@@ -214,8 +228,9 @@ Resets and start-up
 - The three resets are asynchronous and active low. Each is synchronized on assertion and release
   in every domain that it reaches, and must stay low for at least two cycles of its own clock while
   every clock runs.
-- At power-up, assert all three resets together. The four-phase reset links between the domains
-  start from a known state only then; afterwards any one reset may be pulsed alone.
+- At power-up, assert all three resets together while both ``dfiC_init_complete`` inputs are low.
+  The four-phase reset links between the domains start from a known state only then, and only then
+  is the CKE state cleared; afterwards any one reset may be pulsed alone.
 - A typical start: write the limits and ``CONFIG`` (channels and ranks enabled), write
   ``COMMAND.apply``, wait for ``STATUS`` to show both channels ready, load the pattern words, stream
   the trace on ``s_axis`` and write ``COMMAND.start``. Refresh runs from the moment a channel is
@@ -231,8 +246,8 @@ Each reset alone, as the interface specification states it (Clocks and resets):
      - Keeps
    * - ``core_rst_n``
      - all clk_core state, both ends of the ingest and mismatch FIFOs and of every pclk handshake;
-       a command pair already started completes, then ``cs`` and ``cke`` are 0, and read data is
-       ignored for 64 cycles after the reset
+       a command pair already started completes, then ``cs`` is 0, each rank's ``cke`` falls once
+       the power-down entry rules allow, and read data is ignored for 64 cycles after the reset
      - pattern memory contents, the APB staging registers and ``CONTROL``, the ``m_axis`` output
        register
    * - ``fab_rst_n``

@@ -284,9 +284,9 @@ What each reset does alone:
        ``m_axis`` output register; each rank's ``cke`` and the power-down rules that time its change
      - ``s_axis_tready`` is low while the ingest link flushes. APB accesses to core registers complete
        with ``pslverr``. A command pair whose first part has left on DFI completes with its second part
-       in the next cycle, then ``cs`` is 0. Each rank's ``cke`` falls in the first cycle that the
-       rules of `Channel enable and CKE`_ allow, as for a channel that stops being active, and
-       stays 0 until the channel is active again. ``rddata_valid`` is ignored while the reset
+       in the next cycle, then ``cs`` is 0. Each rank's ``cke`` falls in the first cycle, five or
+       more cycles after the reset takes effect, that the rules of `Channel enable and CKE`_
+       allow, and stays 0 until the channel is active again. ``rddata_valid`` is ignored while the reset
        lasts and for 64 clk_core cycles after it ends: with cycle 0 beginning at the clk_core edge
        that first samples ``core_rst_n`` high, a valid word is compared again from cycle 65 on. If the
        ingest had accepted part of a packet when the flush began, the beats up to and including the
@@ -306,6 +306,9 @@ What each reset does alone:
      - all clk_core state: shadow limits and configuration, replay, counters
      - ``apb_pready`` low while in reset. An access that begins in the first cycle after ``presetn``
        rises completes normally once the reset has passed the synchronizer.
+
+At power-up all three resets must be low together while both ``dfiC_init_complete`` inputs are
+low, because only then is the CKE state cleared (see `Channel enable and CKE`_).
 
 Note that ``CONTROL`` lives on the APB side, so ``presetn`` alone clears the hot bit, the monitor
 enable and the hot rate, and software must write them again.
@@ -694,8 +697,10 @@ is to change or it is within tXP of the last change, so ``cke`` falls seven cycl
 counts are legal at every clk_core period down to 0.9375 ns, where 7.5 ns is 8 cycles. A trace
 command to a rank whose ``rank_enable`` bit is clear is sent as written, with that rank's ``cke``
 low. A core reset counts as the channel ceasing to be active, so every rule above holds while the
-reset lasts and ``cke`` stays 0 from its fall until the channel is active again. Only a reset of all
-three domains at once, as at power-on, clears this state and takes ``cke`` to 0 at once.
+reset lasts and ``cke`` stays 0 from its fall until the channel is active again. The other resets,
+alone or together with it, change nothing in this state. It is cleared, and ``cke`` taken to 0 at
+once, only while all three resets are low and the channel's ``dfiC_init_complete`` is low, as at
+power-up.
 
 Start sequence
 ~~~~~~~~~~~~~~
@@ -781,8 +786,9 @@ past the window, and nothing else does:
   the flop resolves late): the round goes first, and its first command is then the first command
   after the Start.
 
-A Start written while a sequence that the channel began on becoming ready is still pending may
-share that sequence, whose PREA follows the rules of `Start sequence`_ instead. The Start shares it
+A Start written while a start sequence of the channel is still pending, one begun on becoming
+ready or one that an earlier Start began and that completes after a Stop, may share that sequence,
+whose PREA follows the rules of `Start sequence`_ instead. The Start shares it
 when that sequence's last PREA leaves DFI in cycle m + 6 or later (m + 7 when the flop resolves
 late). Otherwise the Start runs a sequence of its own.
 
@@ -974,13 +980,21 @@ a bank under per-bank refresh inaccessible for tRFCpb. When the effective interv
 would give the rank a new REFpb before the last one ends, and a PREA would never issue. So while a
 PREA of the queue head (its gap elapsed and the replay running) or of a start sequence waits for a
 closed bank of its rank, that rank's next per-bank refresh is held, and the head uses the cycles that
-the round would have taken. The hold starts up to two cycles after the PREA begins to wait and ends
-up to two cycles after it issues, never separates a refresh precharge from its REFpb, and ends at the
-latest when 4 rounds are pending; refresh then takes priority again, so no more than 8 rounds are
-ever pending. Every command stays legal: the PREA still waits for ``T_RFCPB``, ``T_RP``, ``T_RPAB``
-and ``T_RC`` of every closed bank, and the held refresh waits for its own limits after the PREA. A
-PRE of one bank needs no hold, because that bank's next REFpb comes eight rounds later, and in
-all-bank mode nothing is held, because REFab loads no bank counter.
+the round would have taken. The hold starts up to two cycles after the PREA begins to wait, ends up
+to two cycles after it issues, and never separates a refresh precharge from its REFpb.
+
+The hold reads the count of pending rounds, in which a round counts from the cycle after it falls
+due to the cycle after its last REFRESH is issued. When the count reaches 4, in the cycle after the
+fourth round falls due, the hold ends, and it is not applied again until the count is 0. Refresh
+then takes priority until every pending round has issued. The first REFRESH that can be held again is one that would leave DFI two cycles or more
+after the last REFRESH of those rounds. A PREA held back by these rounds then gets a hold that lasts
+until the banks that they refreshed are past ``T_RFCPB``, because at most 3 more rounds fall due in
+``T_RFCPB`` cycles while the effective interval is at least ``T_RFCPB`` / 3.
+
+Every command stays legal: the PREA still waits for ``T_RFCPB``, ``T_RP``, ``T_RPAB`` and ``T_RC``
+of every closed bank, and the held refresh waits for its own limits after the PREA. A PRE of one
+bank needs no hold, because that bank's next REFpb comes eight rounds later, and in all-bank mode
+nothing is held, because REFab loads no bank counter.
 If a round of refreshes is still pending when the next one falls due, the next round is counted and
 issued after it. Up to 8 rounds may be pending; beyond that the count saturates and the sticky error
 ``refresh_overrun`` is set. A round whose last REFRESH issues in the cycle in which the next one falls

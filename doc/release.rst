@@ -1,6 +1,36 @@
 Releases
 ========
 
+Release 1.10
+------------
+
+Release 1.10 mends two faults of earlier causes in the source of every configuration and lays out
+the 3200 grade, the 4266 grade and the north-edge derivative again from that source. Run 030 gives
+the layouts and sign-offs.
+
+- Per-bank refresh at the quarter rate: once 3 rounds were pending, each new round ended the
+  precharge hold and refreshed the waiting PREA's rank again within tRFCpb, so the PREA never
+  issued and the replay stopped. The hold is now disarmed at 4 pending rounds and armed again only
+  when none is pending (``mend/refresh_rounds_rtl.patch``).
+- A reset of all three domains among bursts took ``cke`` to 0 at once, inside tRDPDEN or tWRPDEN.
+  Every reset now keeps the CKE state, and a channel clears it only while all three resets are low
+  and its ``dfiC_init_complete`` is low, as at power-up (``mend/cke_reset_all_rtl.patch``).
+
+The runs ``prea_refresh_rounds`` and ``cke_reset_all`` fail on release 1.9's source and pass on this
+one (``make mend-tests``). The interface specification gives the hold's count and cycles, the
+power-up clear, the cycle in which ``cke`` falls in a core reset, and the sharing of a start
+sequence that an earlier Start began and that completes after a Stop.
+
+What was checked: the whole sign-off with ``--record`` in the project's build folder on the files
+of commit ``c26fa2f``: ``dre_top`` SIGNOFF PASS, 29 passed; ``dre_top-4266`` SIGNOFF PASS, 29
+passed; ``dre_top-4266-north`` SIGNOFF PASS, 28 passed. Also the project's equivalence proof and
+every own check on all three, each configuration's hand-off views against flat timing (within 0.4
+ps), ``make north-compare-pins``, and ``make mend-tests`` (20 verdicts) on the files of commit
+``0674710``. Mutant 19, the APB reset stuck high in the CKE clear, survives the sign-off's bench on
+every configuration and fails the four-state check (``make mend-fourstate-bad``). Not done: a whole
+sign-off under the release bars or on a clean clone, and a bench run that drives the CKE clear among
+bursts.
+
 Release 1.9
 -----------
 

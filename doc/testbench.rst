@@ -1108,14 +1108,23 @@ tCMDCKE of a command part. The model drops the REFRESH of a rank that an Apply d
 
 A sixth fault, ``cke`` taken to 0 at once by a core reset among bursts, is mended by
 ``mend/cke_reset_rtl.patch``, which builds on ``mend/cke_rtl.patch``. ``mend/cke_reset_bench.patch``
-holds every ``cke`` change in a core reset to the same rules, and only the three resets low together
-(as at power-on) excuse an early fall. In a core reset the checker also fails a ``cke`` that rises,
+holds every ``cke`` change in a core reset to the same rules. In a core reset the checker also fails a ``cke`` that rises,
 and one still high more than one cycle after the latest of its holds (tRDPDEN, tWRPDEN, tCMDCKE,
 tCKE) or, with no hold, after cycle 8 of the reset. The extra cycle covers a synchronizer that
 resolves late. The DFI model treats a burst whose pair completes within four cycles after
 ``core_rst_n`` rises as optional, since the core is still in reset then.
 
-Eight directed runs test the faults. They are not among the twelve sign-off runs. ``make
+Two more faults are mended by ``mend/refresh_rounds_rtl.patch`` and ``mend/cke_reset_all_rtl.patch``.
+Once 4 rounds were pending at the quarter rate, each new round refreshed the waiting PREA's rank
+within tRFCpb and the PREA never issued, and the three resets low together among bursts took
+``cke`` to 0 at once. ``mend/refresh_rounds_bench.patch`` moves the tRFCpb and postponement checks
+of ``prea_refresh_hot`` into one function, which also fails a rank more than 8 rounds behind at any
+logged command. ``mend/cke_reset_all_bench.patch`` applies every ``cke`` rule at every reset. The
+checker skips only a change before the first command part and one within 8 cycles of the clear
+(all three resets and the channel's ``init_complete`` low), and fails a ``cke`` still high after all
+three resets have been low for 272 cycles.
+
+Ten directed runs test the faults. They are not among the twelve sign-off runs. ``make
 mend-tests`` runs each on both grades with every mend and on a copy without the RTL patch of its
 fault, where it must fail with the message in ``mend/expected_failures.txt``; ``make mend-tests-bad``
 shows the judgement failing on a wrong message. CI runs ``make mend-tests``.
@@ -1160,7 +1169,19 @@ shows the judgement failing on a wrong message. CI runs ``make mend-tests``.
      - ``core_rst_n`` low for 20 cycles 100 to 300 cycles into RD bursts, then WR bursts, then 3 and
        60 cycles into RD bursts (``WRLAT`` 6, ``RDLAT`` 8, ``T_WRP`` 6): the last burst still holds
        ``cke`` when the reset has taken effect, ``cke`` falls no earlier than its holds allow and is
-       low before a 60-cycle reset ends; then all three resets together take it low at once
+       low before a 60-cycle reset ends
+   * - ``prea_refresh_rounds``
+     - PREA starved after 4 rounds
+     - the limits of ``prea_refresh_hot``, 40 PREAs to rank 0, then ACT, RD and PRE to bank 2 on
+       channel 0: the trace completes within a bound derived from the limits (6,700 cycles at
+       1.25 ns), no precharge inside tRFCpb, no rank more than 8 rounds behind, no
+       ``refresh_overrun``
+   * - ``cke_reset_all``
+     - CKE at all three resets
+     - ``core_rst_n``, ``fab_rst_n`` and ``presetn`` low together for 40 cycles 100 to 300 cycles into
+       RD bursts, then WR bursts, then for 300 cycles into RD bursts, with ``init_complete`` high
+       (the limits of ``cke_core_reset``): the last burst still holds ``cke`` when the resets have
+       taken effect and ``cke`` falls no earlier than its holds allow
 
 The 4266 grade's ``prea_refresh_hot`` takes the grade bench's own limits, which keep the 3200 counts
 for the limits in ns. The CKE tests at each grade run at that grade's period only.
@@ -1172,5 +1193,10 @@ rank 1's CAS hold counter in channel 1's CKE logic stuck at 1 (90), in channel 0
 twelve sign-off runs, on which mutants are judged, do not hold closely enough; the third shows only
 with a ``T_RC`` of 0 or 1. Run 027's survivor 29, the head's rank select stuck at 0 in the
 precharge-wait flag, is no longer in the draw (number 29 is now another mutant, caught), so it was not
-judged in run 028 and stays listed. No run was added for these four, and the bars hold (28 of 30,
-18 of 20).
+judged in run 028 and stays listed. No run was added for these four.
+
+Run 030 adds mutant 19 on every configuration: the APB reset stuck high in the CKE clear, so the
+clear never comes. Verilator starts every flop at zero, so the bench sees no difference, and the
+bars hold at 27 of 30 and 18 of 20. The four-state check fails on it (``make mend-fourstate-bad``,
+``tests/cases/rtl_cke_clear_apb_stuck.patch``): ``cke`` is unknown in all 400 samples after the
+resets.

@@ -522,6 +522,30 @@ sign-off. Area is the design area that the flow reports, less the 2,537 um2 of m
      - 5 tracks
      - 0 deck markers
      - 9,454
+   * - 030 release 1.10: 3200 grade, the mends of the hold and the CKE clear
+     - sign-off (SIGNOFF PASS, --record)
+     - +194.7
+     - 0
+     - +7.8 (shift, FF)
+     - 3 tracks
+     - 0 deck markers
+     - 9,296
+   * - 030 release 1.10: 4266 grade
+     - sign-off (SIGNOFF PASS, --record)
+     - +41.2
+     - 0
+     - +10.3 (shift, FF)
+     - 23 tracks
+     - 0 deck markers
+     - 9,544
+   * - 030 release 1.10: north-edge derivative
+     - sign-off (SIGNOFF PASS, --record)
+     - +63.7
+     - 0
+     - +10.4 (func and shift, FF)
+     - 4 tracks
+     - 0 deck markers
+     - 9,418
 
 Run 018 built no layout. It ran diagnostic copies of the 4266 grade's bench for its largest
 covered latencies, its tDQSCK and the event loss of its limits of use
@@ -535,5 +559,6 @@ run 025 the first build and record run of the north-edge derivative
 (``runs/025_north_derivative.rst``), run 026 the release run of release 1.6
 (``runs/026_release_1_6.rst``) and run 027 the layouts and sign-offs of release 1.7's mends
 (``runs/027_replay_mends.rst``), run 028 those of release 1.8's (``runs/028_cke_core_reset.rst``) and run 029 the derivative's tap
-allowance and the sign-offs of release 1.9 (``runs/029_north_tap_allowance.rst``). The area column of runs 027 to 029 is the cell area that the
+allowance and the sign-offs of release 1.9 (``runs/029_north_tap_allowance.rst``), and run 030 the layouts and sign-offs of
+release 1.10's mends (``runs/030_refresh_rounds_cke_resets.rst``). The area column of runs 027 to 030 is the cell area that the
 sign-off reports where it signed off, else the cell area at the floorplan.
