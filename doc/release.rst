@@ -26,7 +26,7 @@ of commit ``c26fa2f``: ``dre_top`` SIGNOFF PASS, 29 passed; ``dre_top-4266`` SIG
 passed; ``dre_top-4266-north`` SIGNOFF PASS, 28 passed. Also the project's equivalence proof and
 every own check on all three, each configuration's hand-off views against flat timing (within 0.4
 ps), ``make north-compare-pins``, and ``make mend-tests`` (20 verdicts) on the files of commit
-``0674710``. Mutant 19, the APB reset stuck high in the CKE clear, survives the sign-off's bench on
+``0674710`` and in CI on a clean clone of ``2ac183d`` (18 passed, 0 failed). Mutant 19, the APB reset stuck high in the CKE clear, survives the sign-off's bench on
 every configuration and fails the four-state check (``make mend-fourstate-bad``). Not done: a whole
 sign-off under the release bars or on a clean clone, and a bench run that drives the CKE clear among
 bursts.

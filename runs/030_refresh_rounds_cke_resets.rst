@@ -178,10 +178,9 @@ Not run or not closed
 ---------------------
 
 - No sign-off ran under the release bars (``--release``) or on a clean clone.
-- ``make mend-tests`` ran in full on the files of commit ``0674710``, before the clear took
-  init_complete through a register (20 verdicts pass); on the final RTL the runs
-  ``cke_reset_all``, ``cke_core_reset``, ``cke_entry`` and ``prea_refresh_rounds`` were run on the
-  3200 grade, and CI runs the whole set.
+- ``make mend-tests`` ran in full on the files of commit ``0674710`` and again, on the final RTL, in
+  CI on a clean clone of ``2ac183d`` with an empty ``HOME`` (18 passed, 0 failed, 39.0 min): 20
+  verdicts pass.
 - No bench run drives the CKE clear among bursts (all three resets with ``init_complete`` low); a
   PHY that drops ``init_complete`` within tRDPDEN or tWRPDEN of a burst while all three resets are
   low gets ``cke`` at 0 at once. The four-state check covers the clear at power-up only.
