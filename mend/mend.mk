@@ -5,7 +5,7 @@
 # The tests are not among the twelve sign-off runs.
 MEND := build/mend
 MEND_EXPECTED ?= mend/expected_failures.txt
-MEND_PARTS := ingest refresh cke cke_reset refresh_rounds cke_reset_all
+MEND_PARTS := ingest refresh cke cke_reset refresh_rounds cke_reset_all cke_reset_all_clear
 MEND_COPIES := $(foreach grade,grade_3200 g4266,$(grade) $(addprefix $(grade)_without_,$(MEND_PARTS)))
 
 .PHONY: mend-tests mend-sources mend-tests-bad mend-fourstate-bad
@@ -50,12 +50,12 @@ mend-tests-bad: mend-tests
 	    echo "the judgement passed a test that failed on another message"; exit 1; fi
 	@grep '^FAIL' $(MEND)/judge_bad.log
 
-# The sign-off's mutant 19, the APB reset stuck high in the CKE clear, leaves
-# the CKE state unknown after power-up. The bench starts from zeros and misses
-# it, so the four-state check must fail on it.
+# With the CKE clear cut off, the CKE state stays unknown after power-up. The
+# bench starts from zeros and misses it, so the four-state check must fail on
+# it.
 mend-fourstate-bad:
-	@sh eco/make_source.sh $(MEND)/src/cke_clear_apb_stuck $(SOURCE_PATCHES) tests/cases/rtl_cke_clear_apb_stuck.patch > /dev/null
+	@sh eco/make_source.sh $(MEND)/src/cke_clear_cut $(SOURCE_PATCHES) tests/cases/rtl_cke_clear_cut.patch > /dev/null
 	@if tools/fourstate.sh $(MEND)/fourstate_bad rtl $$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
-	    $(MEND)/src/cke_clear_apb_stuck/design.json) > $(MEND)/fourstate_bad.log 2>&1; then \
-	    echo "the four-state check passed with the APB reset stuck high in the CKE clear"; exit 1; fi
+	    $(MEND)/src/cke_clear_cut/design.json) > $(MEND)/fourstate_bad.log 2>&1; then \
+	    echo "the four-state check passed with the CKE clear cut off"; exit 1; fi
 	@grep -E '^(FIGURE|FAIL)' $(MEND)/fourstate_bad.log

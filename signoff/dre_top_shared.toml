@@ -88,6 +88,11 @@ from = ["u_regs.control"]
 reason = "CONTROL bits (hot, follow_monitor, and hot_rate from release 1.1 on) are static levels taken into clk_core bit by bit"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["core_low_at_p[47]"]
+reason = "last stage of the pclk chain that times the core reset for the CKE clear, a level that stays high while the reset lasts"
+
+[[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "fab_rst_n", "presetn"]
 reason = "each reset enters every domain that it affects through a two-flop synchronizer"

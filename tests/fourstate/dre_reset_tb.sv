@@ -4,7 +4,7 @@ module dre_reset_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam int RESET_NS = 400;        // forty pclk cycles
+  localparam int RESET_NS = 1000;       // a hundred pclk cycles, more than the 50 that clear the CKE state
   localparam int CHECKED_CYCLES = 400;  // clk_core cycles after the release
 
   // CLOCKS
