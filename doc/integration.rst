@@ -3,7 +3,7 @@ Integration notes
 
 These notes are for the chip team that places ``dre_top`` next to the DDR PHY. The ports and
 registers are specified in the interface specification; the plan gives the floorplan and clocks.
-They describe release 1.10, whose three configurations are laid out from RTL that carries every
+They describe release 1.11, whose three configurations are laid out from RTL that carries every
 change since release 1.0: the 3200 grade with ``CONTROL.hot_rate`` (release 1.1's function), the
 LPDDR4X-4266 grade (`Speed grade LPDDR4X-4266`_) with ``CONTROL.stop_on_mismatch`` (`Release 1.5`_),
 and the 4266 grade on the layout for sites with the PHY on the north side
@@ -12,18 +12,32 @@ the outline of releases 1.0 to 1.5. The clock arrivals, offsets and view compari
 those of the run that each table names; the sections on releases 1.1 to 1.6 describe those
 releases' layouts, which run at commit ``467b54e``.
 
+Release 1.11 for the PHY
+------------------------
+
+- No reset and no fall of ``dfiC_init_complete`` takes ``cke`` to 0 at once any more, the core,
+  fabric and APB resets low together with both ``init_complete`` inputs included: every fall waits
+  for the power-down entry rules. The CKE state of both channels is cleared once ``pclk`` has
+  sampled ``core_rst_n`` low at 48 edges in a row, when the rules have already taken every ``cke``
+  to 0 (interface specification, Channel enable and CKE). This holds with ``pclk`` at up to 139
+  MHz.
+- At power-up ``core_rst_n`` must stay low for at least 50 ``pclk`` cycles (`Resets and
+  start-up`_); ``cke`` is unknown until then. ``dfiC_init_complete`` no longer takes part in the
+  clear, and 300 registers lie on the DFI ports again.
+- All three configurations are laid out again; their DFI port registers clock as in the table
+  below, and their hand-off views are new.
+
 Release 1.10 for the PHY
 ------------------------
 
-- Every reset keeps each rank's ``cke`` and its power-down rules, the core, fabric and APB resets
-  low together included. A channel's CKE state is cleared, and its ``cke`` taken to 0 at once, only
-  while all three resets are low and its ``dfiC_init_complete`` is low, as at power-up (interface
-  specification, Channel enable and CKE). Each ``dfiC_init_complete`` now also reaches one flop
-  without a reset in its channel, so 302 registers lie on the DFI ports.
+- Every reset kept each rank's ``cke`` and its power-down rules, the core, fabric and APB resets
+  low together included. A channel's CKE state was cleared, and its ``cke`` taken to 0 at once, only
+  while all three resets were low and its ``dfiC_init_complete`` was low. Each
+  ``dfiC_init_complete`` also reached one flop without a reset in its channel, so 302 registers lay
+  on the DFI ports.
 - Per-bank refresh at the quarter rate no longer stops the replay behind a PREA (interface
   specification, Refresh).
-- All three configurations are laid out again; their DFI port registers clock as in the table
-  below, and their hand-off views are new.
+- All three configurations were laid out again (run 030), with new hand-off views.
 
 Release 1.9 for the PHY
 -----------------------
@@ -55,34 +69,34 @@ Release 1.7 for the PHY and software
 - The handed-off ``dre_top_shift.sdc`` holds the scan flops' ``SE`` pins, not ``scan_en``.
 
 Clock arrivals at the DFI port registers (``make latency``, ``make g4266-latency``, ``make
-north-latency``), midway between early and late arrival, one corner a session, release 1.10
-(run 030):
+north-latency``), midway between early and late arrival, one corner a session, release 1.11
+(run 031):
 
 .. list-table::
    :header-rows: 1
 
-   * - Configuration, ``clk_core``, 302 DFI port registers
+   * - Configuration, ``clk_core``, 300 DFI port registers
      - SS min / mean / max
      - TT min / mean / max
      - FF min / mean / max
    * - 3200 grade
-     - 237.2 / 242.4 / 250.9 ps
-     - 174.5 / 179.9 / 186.2 ps
-     - 140.0 / 146.1 / 152.4 ps
+     - 238.1 / 241.0 / 244.2 ps
+     - 177.4 / 181.1 / 185.1 ps
+     - 144.4 / 148.4 / 152.9 ps
    * - 4266 grade
-     - 262.7 / 266.0 / 272.4 ps
-     - 192.7 / 196.6 / 203.5 ps
-     - 154.0 / 158.2 / 165.0 ps
+     - 262.4 / 266.6 / 272.5 ps
+     - 195.2 / 199.8 / 205.5 ps
+     - 158.7 / 163.4 / 169.2 ps
    * - north-edge derivative
-     - 207.6 / 211.0 / 215.2 ps
-     - 153.4 / 155.8 / 158.7 ps
-     - 124.2 / 126.1 / 128.8 ps
+     - 223.1 / 227.2 / 237.3 ps
+     - 160.4 / 164.0 / 171.9 ps
+     - 126.4 / 129.7 / 136.2 ps
 
-In release 1.10 the sign-off holds every port register of clk_core within 24.5, 4.9 and 25.1 ps of
-the mean of all clk_core registers at SS (bars 62.5, 46.9 and 46.9 ps; run 030), and the latest
-clk_core sinks at SS are 300.0, 298.0 and 267.4 ps (own clock check). The derivative's DFI
-registers now clock 25 to 30 ps before that mean at FF, and its func hold at FF is at least +33.0 ps
-on every DFI output and +32.0 ps on every input (``make north-port-hold``).
+In release 1.11 the sign-off holds every port register of clk_core within 22.5, 15.2 and 23.4 ps of
+the mean of all clk_core registers at SS (bars 62.5, 46.9 and 46.9 ps; run 031), and the latest
+clk_core sinks at SS are 294.6, 292.1 and 281.6 ps (own clock check). The derivative's DFI
+registers clock 22 to 32 ps before that mean at FF, and its func hold at FF is at least +45.7 ps
+on every DFI output and +43.5 ps on every input (``make north-port-hold``).
 
 Release 1.1 for software
 ------------------------
@@ -228,9 +242,10 @@ Resets and start-up
 - The three resets are asynchronous and active low. Each is synchronized on assertion and release
   in every domain that it reaches, and must stay low for at least two cycles of its own clock while
   every clock runs.
-- At power-up, assert all three resets together while both ``dfiC_init_complete`` inputs are low.
-  The four-phase reset links between the domains start from a known state only then, and only then
-  is the CKE state cleared; afterwards any one reset may be pulsed alone.
+- At power-up, assert all three resets together, and hold ``core_rst_n`` low for at least 50
+  ``pclk`` cycles. The four-phase reset links between the domains start from a known state only
+  then, and the CKE state is cleared only after those 50 cycles; afterwards any one reset may be
+  pulsed alone.
 - A typical start: write the limits and ``CONFIG`` (channels and ranks enabled), write
   ``COMMAND.apply``, wait for ``STATUS`` to show both channels ready, load the pattern words, stream
   the trace on ``s_axis`` and write ``COMMAND.start``. Refresh runs from the moment a channel is

@@ -276,7 +276,8 @@ What each reset does alone:
      - Kept
      - Ports during and after
    * - ``core_rst_n``
-     - every clk_core register but the CKE state: both command queues, the unpacker, trackers,
+     - every clk_core register but the CKE state, which is cleared only once the reset has lasted
+       48 ``pclk`` edges (see `Channel enable and CKE`_): both command queues, the unpacker, trackers,
        scheduler (replay stopped), refresh timers, open-row tables, pattern and compare FIFOs, shadow limits and
        configuration (both channels disabled), counters and sticky errors; the ingest FIFO and the
        mismatch FIFO through their links, both ends; every pclk to clk_core handshake, both ends
@@ -307,8 +308,9 @@ What each reset does alone:
      - ``apb_pready`` low while in reset. An access that begins in the first cycle after ``presetn``
        rises completes normally once the reset has passed the synchronizer.
 
-At power-up all three resets must be low together while both ``dfiC_init_complete`` inputs are
-low, because only then is the CKE state cleared (see `Channel enable and CKE`_).
+At power-up ``core_rst_n`` must stay low for at least 50 ``pclk`` cycles with ``pclk`` and
+clk_core running, because only then is the CKE state cleared and ``cke`` known (see `Channel enable
+and CKE`_).
 
 Note that ``CONTROL`` lives on the APB side, so ``presetn`` alone clears the hot bit, the monitor
 enable and the hot rate, and software must write them again.
@@ -697,10 +699,13 @@ is to change or it is within tXP of the last change, so ``cke`` falls seven cycl
 counts are legal at every clk_core period down to 0.9375 ns, where 7.5 ns is 8 cycles. A trace
 command to a rank whose ``rank_enable`` bit is clear is sent as written, with that rank's ``cke``
 low. A core reset counts as the channel ceasing to be active, so every rule above holds while the
-reset lasts and ``cke`` stays 0 from its fall until the channel is active again. The other resets,
-alone or together with it, change nothing in this state. It is cleared, and ``cke`` taken to 0 at
-once, only while all three resets are low and the channel's ``dfiC_init_complete`` is low, as at
-power-up.
+reset lasts and ``cke`` stays 0 from its fall until the channel is active again. The other resets
+and ``dfiC_init_complete``, alone or together with it, change nothing in this state. Once ``pclk``
+has sampled ``core_rst_n`` low at 48 edges in a row (at least 470 ns at 100 MHz), the CKE state of
+both channels is cleared, with ``cke`` 0. The longest hold and the change after it end within 270
+clk_core cycles of the last CAS-2 before the reset (337.5 ns at 1.25 ns, 253 ns at 0.9375 ns), so
+the clear finds every ``cke`` at 0 already and changes nothing, with ``pclk`` at up to 139 MHz. The
+clear gives the state its first value after power-up.
 
 Start sequence
 ~~~~~~~~~~~~~~

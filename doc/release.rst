@@ -1,6 +1,32 @@
 Releases
 ========
 
+Release 1.11
+------------
+
+Release 1.11 mends the last case of release 1.10's CKE fault in the source of every configuration
+and lays out the 3200 grade, the 4266 grade and the north-edge derivative again from that source.
+Run 031 gives the layouts and sign-offs.
+
+- The three resets low together with both ``dfiC_init_complete`` inputs among bursts, as when the
+  PHY is reset with the block, took ``cke`` to 0 at once, inside tRDPDEN or tWRPDEN, because that
+  was the condition of release 1.10's power-up clear. The CKE state of both channels is now cleared
+  once ``pclk`` has sampled the core reset at 48 edges in a row, after the longest hold has run out,
+  so the clear changes nothing in use (``mend/cke_reset_all_clear_rtl.patch``). At power-up
+  ``core_rst_n`` must stay low for 50 ``pclk`` cycles.
+
+The run ``cke_reset_clear`` fails on release 1.10's source and passes on this one (``make
+mend-tests``, 22 verdicts). The interface specification gives the clear and the power-up rule
+(Channel enable and CKE, Clocks and resets), with no exception for any reset.
+
+What was checked: the whole sign-off with ``--record`` in the project's build folder on the files
+of commit ``293ba49``: ``dre_top`` SIGNOFF PASS, 29 passed; ``dre_top-4266`` SIGNOFF PASS, 29
+passed; ``dre_top-4266-north`` SIGNOFF PASS, 28 passed. Also the project's equivalence proof and
+every own check on all three, each configuration's hand-off views against flat timing (within 0.5
+ps), ``make north-compare-pins``, ``make mend-tests`` and ``make mend-fourstate-bad``. Not done: a
+whole sign-off under the release bars or on a clean clone, and a bench run with ``pclk`` faster
+than 100 MHz.
+
 Release 1.10
 ------------
 
@@ -13,8 +39,9 @@ the layouts and sign-offs.
   issued and the replay stopped. The hold is now disarmed at 4 pending rounds and armed again only
   when none is pending (``mend/refresh_rounds_rtl.patch``).
 - A reset of all three domains among bursts took ``cke`` to 0 at once, inside tRDPDEN or tWRPDEN.
-  Every reset now keeps the CKE state, and a channel clears it only while all three resets are low
-  and its ``dfiC_init_complete`` is low, as at power-up (``mend/cke_reset_all_rtl.patch``).
+  Every reset kept the CKE state from then on, and a channel cleared it only while all three
+  resets were low and its ``dfiC_init_complete`` was low, as at power-up
+  (``mend/cke_reset_all_rtl.patch``).
 
 The runs ``prea_refresh_rounds`` and ``cke_reset_all`` fail on release 1.9's source and pass on this
 one (``make mend-tests``). The interface specification gives the hold's count and cycles, the
@@ -26,10 +53,9 @@ of commit ``c26fa2f``: ``dre_top`` SIGNOFF PASS, 29 passed; ``dre_top-4266`` SIG
 passed; ``dre_top-4266-north`` SIGNOFF PASS, 28 passed. Also the project's equivalence proof and
 every own check on all three, each configuration's hand-off views against flat timing (within 0.4
 ps), ``make north-compare-pins``, and ``make mend-tests`` (20 verdicts) on the files of commit
-``0674710`` and in CI on a clean clone of ``2ac183d`` (18 passed, 0 failed). Mutant 19, the APB reset stuck high in the CKE clear, survives the sign-off's bench on
-every configuration and fails the four-state check (``make mend-fourstate-bad``). Not done: a whole
-sign-off under the release bars or on a clean clone, and a bench run that drives the CKE clear among
-bursts.
+``0674710`` and in CI on a clean clone of ``2ac183d`` (18 passed, 0 failed). Mutant 19, the APB reset stuck high in the CKE clear, survived the sign-off's bench on
+every configuration and failed the four-state check. Not done: a whole sign-off under the release
+bars or on a clean clone, and a bench run that drove the CKE clear among bursts.
 
 Release 1.9
 -----------

@@ -1119,12 +1119,17 @@ Once 4 rounds were pending at the quarter rate, each new round refreshed the wai
 within tRFCpb and the PREA never issued, and the three resets low together among bursts took
 ``cke`` to 0 at once. ``mend/refresh_rounds_bench.patch`` moves the tRFCpb and postponement checks
 of ``prea_refresh_hot`` into one function, which also fails a rank more than 8 rounds behind at any
-logged command. ``mend/cke_reset_all_bench.patch`` applies every ``cke`` rule at every reset. The
-checker skips only a change before the first command part and one within 8 cycles of the clear
-(all three resets and the channel's ``init_complete`` low), and fails a ``cke`` still high after all
-three resets have been low for 272 cycles.
+logged command. ``mend/cke_reset_all_bench.patch`` applies every ``cke`` rule at every reset, and
+fails a ``cke`` still high after all three resets have been low for 272 cycles.
 
-Ten directed runs test the faults. They are not among the twelve sign-off runs. ``make
+``mend/cke_reset_all_clear_rtl.patch``, after ``mend/cke_reset_all_rtl.patch``, mends the last case
+of that fault: the three resets and both ``init_complete`` inputs low together among bursts took
+``cke`` to 0 at once, since that was the condition of the power-up clear. The CKE state is now
+cleared once ``pclk`` has sampled the core reset at 48 edges in a row, when every hold has run
+out. ``mend/cke_reset_all_clear_bench.patch`` leaves the checker only one exception to the ``cke``
+rules, a change before the first command part.
+
+Eleven directed runs test the faults. They are not among the twelve sign-off runs. ``make
 mend-tests`` runs each on both grades with every mend and on a copy without the RTL patch of its
 fault, where it must fail with the message in ``mend/expected_failures.txt``; ``make mend-tests-bad``
 shows the judgement failing on a wrong message. CI runs ``make mend-tests``.
@@ -1182,6 +1187,12 @@ shows the judgement failing on a wrong message. CI runs ``make mend-tests``.
        RD bursts, then WR bursts, then for 300 cycles into RD bursts, with ``init_complete`` high
        (the limits of ``cke_core_reset``): the last burst still holds ``cke`` when the resets have
        taken effect and ``cke`` falls no earlier than its holds allow
+   * - ``cke_reset_clear``
+     - CKE at the resets with ``init_complete`` low
+     - the three resets and both ``init_complete`` inputs low together for 40 cycles 100 to 300
+       cycles into RD bursts, then WR bursts (the limits of ``cke_core_reset``); then ``T_WRP`` 200
+       and ``core_rst_n`` low for 900 cycles, past the CKE clear, into WR bursts: each fall no
+       earlier than its holds allow, and every later change within the rules
 
 The 4266 grade's ``prea_refresh_hot`` takes the grade bench's own limits, which keep the 3200 counts
 for the limits in ns. The CKE tests at each grade run at that grade's period only.
@@ -1195,8 +1206,11 @@ with a ``T_RC`` of 0 or 1. Run 027's survivor 29, the head's rank select stuck a
 precharge-wait flag, is no longer in the draw (number 29 is now another mutant, caught), so it was not
 judged in run 028 and stays listed. No run was added for these four.
 
-Run 030 adds mutant 19 on every configuration: the APB reset stuck high in the CKE clear, so the
-clear never comes. Verilator starts every flop at zero, so the bench sees no difference, and the
-bars hold at 27 of 30 and 18 of 20. The four-state check fails on it (``make mend-fourstate-bad``,
-``tests/cases/rtl_cke_clear_apb_stuck.patch``): ``cke`` is unknown in all 400 samples after the
-resets.
+In run 031 the survivors on every configuration are 2, 17, 90 and 93 (28 of 30, 18 of 20). Mutant
+17 is the mismatch register file's write clock inverted, the mutation that runs 028 to 030 drew
+as 16. Run 030's mutant 19, the APB reset stuck high in the CKE clear, left with that reset. A clear
+that never comes is invisible to the bench, since Verilator starts every flop at zero; the
+four-state check fails on one (``make mend-fourstate-bad``, ``tests/cases/rtl_cke_clear_cut.patch``):
+``cke`` is unknown in all 400 samples after the resets. The twelve sign-off runs never hold the
+core reset for the 48 ``pclk`` edges of the clear, so its line and branch in ``dre_channel`` are not
+covered there (98.9% of lines, 98.8% of branches).

@@ -546,6 +546,30 @@ sign-off. Area is the design area that the flow reports, less the 2,537 um2 of m
      - 4 tracks
      - 0 deck markers
      - 9,418
+   * - 031 release 1.11: 3200 grade, the CKE clear timed on pclk
+     - sign-off (SIGNOFF PASS, --record)
+     - +187.0
+     - 0
+     - +9.6 (shift, FF)
+     - 14 tracks
+     - 0 deck markers
+     - 9,366
+   * - 031 release 1.11: 4266 grade
+     - sign-off (SIGNOFF PASS, --record)
+     - +111.5
+     - 0
+     - +14.8 (shift, FF)
+     - 30 tracks
+     - 0 deck markers
+     - 9,516
+   * - 031 release 1.11: north-edge derivative
+     - sign-off (SIGNOFF PASS, --record)
+     - +122.3
+     - 0
+     - +17.5 (func and shift, FF)
+     - 5 tracks
+     - 0 deck markers
+     - 9,527
 
 Run 018 built no layout. It ran diagnostic copies of the 4266 grade's bench for its largest
 covered latencies, its tDQSCK and the event loss of its limits of use
@@ -559,6 +583,7 @@ run 025 the first build and record run of the north-edge derivative
 (``runs/025_north_derivative.rst``), run 026 the release run of release 1.6
 (``runs/026_release_1_6.rst``) and run 027 the layouts and sign-offs of release 1.7's mends
 (``runs/027_replay_mends.rst``), run 028 those of release 1.8's (``runs/028_cke_core_reset.rst``) and run 029 the derivative's tap
-allowance and the sign-offs of release 1.9 (``runs/029_north_tap_allowance.rst``), and run 030 the layouts and sign-offs of
-release 1.10's mends (``runs/030_refresh_rounds_cke_resets.rst``). The area column of runs 027 to 030 is the cell area that the
+allowance and the sign-offs of release 1.9 (``runs/029_north_tap_allowance.rst``), run 030 the layouts and sign-offs of
+release 1.10's mends (``runs/030_refresh_rounds_cke_resets.rst``), and run 031 those of release 1.11's
+(``runs/031_cke_clear_at_pclk.rst``). The area column of runs 027 to 031 is the cell area that the
 sign-off reports where it signed off, else the cell area at the floorplan.
