@@ -1129,6 +1129,17 @@ cleared once ``pclk`` has sampled the core reset at 48 edges in a row, when ever
 out. ``mend/cke_reset_all_clear_bench.patch`` leaves the checker only one exception to the ``cke``
 rules, a change before the first command part.
 
+The bench holds the resets for 12 clk_core cycles at power-up, shorter than the 50 ``pclk`` cycles
+that the specification now asks for. Verilator starts every flop at zero, so the sign-off's runs
+and the Verilator copies see no difference. The four-state copies of the 4266 grade's bench
+(``make g4266-sim-range``, ``g4266-sim-jedec``, ``g4266-sim-jedec-miss`` and
+``g4266-sim-event-rate``) start with every flop unknown; with 12 cycles ``cke`` was unknown in cycle
+11 of every run, so they add ``tests/cases/bench_power_up_600ns.patch``, which holds the first
+reset for 600 ns, a whole number of cycles of every clock. The sign-off's bench does not take that
+patch: with it the 3200 grade's ``restart`` fails in Verilator (``ch0 cycle 22140: ACT issued at
+cycle 22140, before its gap ends at 22186``), on release 1.11's RTL and on release 1.10's alike.
+The cause was not found; the 4266 grade's four-state copies pass ``restart`` with the patch.
+
 Eleven directed runs test the faults. They are not among the twelve sign-off runs. ``make
 mend-tests`` runs each on both grades with every mend and on a copy without the RTL patch of its
 fault, where it must fail with the message in ``mend/expected_failures.txt``; ``make mend-tests-bad``

@@ -18,7 +18,7 @@ G4266_MAKE = $(MAKE) --no-print-directory BUILD=$(G4266)/flow FLOW_GRADE=$(G4266
 
 G4266_STAGES := synth floorplan scan global-place stitch place cts spares repair global-route detail-route eco finish \
     timing flow-checks early equivalence equivalence-final picture latency check-floorplan compare-views
-.PHONY: g4266-source g4266-crowding g4266-picture-spares g4266-check-spares g4266-check-spares-bad g4266-check-spares-placed g4266-bench g4266-range-source g4266-bench-range g4266-sim-range g4266-jedec-source g4266-bench-jedec g4266-sim-jedec g4266-sim-jedec-miss g4266-event-rate g4266-sim-event-rate g4266-paths g4266-classes g4266-own-checks g4266-signoff g4266-handoff g4266-check-utilization g4266-function $(addprefix g4266-,$(G4266_STAGES))
+.PHONY: g4266-source g4266-crowding g4266-picture-spares g4266-check-spares g4266-check-spares-bad g4266-check-spares-placed g4266-bench g4266-range-source g4266-bench-range g4266-sim-range g4266-jedec-source g4266-jedec-4s-source g4266-bench-jedec g4266-sim-jedec g4266-sim-jedec-miss g4266-event-rate g4266-sim-event-rate g4266-paths g4266-classes g4266-own-checks g4266-signoff g4266-handoff g4266-check-utilization g4266-function $(addprefix g4266-,$(G4266_STAGES))
 
 g4266-source:
 	@FLOW_BUILD=$(G4266)/flow $(STAGE) g4266-source "$(SOURCE_INPUTS) $(G4266_PATCHES)" "$(G4266_SOURCE)/design.json" \
@@ -75,8 +75,15 @@ g4266-range-source:
 g4266-bench-range: g4266-range-source
 	BENCH_DESIGN=$(G4266)/range/design.json BENCH_OUT=$(G4266)/range_bench scripts/bench.sh
 
-g4266-sim-range: g4266-range-source
-	BENCH_DESIGN=$(G4266)/range/design.json BENCH_OUT=$(G4266)/range_sim $(BENCH_SIM)
+# The copies in the four-state simulator start with every flop unknown, so they
+# hold the power-up reset for 600 ns, as the specification's 50 pclk cycles
+# ask; the Verilator copies and the sign-off's bench start from zeros.
+FOURSTATE_POWER_UP := tests/cases/bench_power_up_600ns.patch
+
+g4266-sim-range:
+	env SOURCE_CLOCKS=clk_core=0.9375 sh eco/make_source.sh $(G4266)/range_4s $(G4266_PATCHES) tests/cases/bench_latency_range.patch \
+	    $(FOURSTATE_POWER_UP)
+	BENCH_DESIGN=$(G4266)/range_4s/design.json BENCH_OUT=$(G4266)/range_sim $(BENCH_SIM)
 
 # Every limit of the 4266 bin, from the JEDEC values at tCK 0.46875 ns.
 # JEDEC_MEND=tests/cases/model_reopen_start.patch adds the model mend that
@@ -88,13 +95,17 @@ g4266-jedec-source:
 g4266-bench-jedec: g4266-jedec-source
 	BENCH_DESIGN=$(G4266)/jedec/design.json BENCH_OUT=$(G4266)/jedec_bench scripts/bench.sh
 
-g4266-sim-jedec: g4266-jedec-source
-	BENCH_DESIGN=$(G4266)/jedec/design.json BENCH_OUT=$(G4266)/jedec_sim $(BENCH_SIM)
+g4266-jedec-4s-source:
+	env SOURCE_CLOCKS=clk_core=0.9375 sh eco/make_source.sh $(G4266)/jedec_4s $(G4266_PATCHES) tests/cases/bench_limits_jedec_4266.patch \
+	    $(JEDEC_MEND) $(FOURSTATE_POWER_UP)
+
+g4266-sim-jedec: g4266-jedec-4s-source
+	BENCH_DESIGN=$(G4266)/jedec_4s/design.json BENCH_OUT=$(G4266)/jedec_sim $(BENCH_SIM)
 
 # The listed miss: without the mend, restart alone fails in the simulator, on
 # the model's re-open flag. This target fails if anything else changes.
-g4266-sim-jedec-miss: g4266-jedec-source
-	@status=0; BENCH_DESIGN=$(G4266)/jedec/design.json BENCH_OUT=$(G4266)/jedec_sim $(BENCH_SIM) \
+g4266-sim-jedec-miss: g4266-jedec-4s-source
+	@status=0; BENCH_DESIGN=$(G4266)/jedec_4s/design.json BENCH_OUT=$(G4266)/jedec_sim $(BENCH_SIM) \
 	    > $(G4266)/jedec_sim.log 2>&1 || status=$$?; cat $(G4266)/jedec_sim.log; \
 	test $$status -ne 0 && grep -qx '11 passed, 1 failed' $(G4266)/jedec_sim.log \
 	    && grep -q '^FAIL  +test=restart: .*REFab between a re-open ACT and its RD or WR' $(G4266)/jedec_sim.log \
@@ -106,7 +117,8 @@ g4266-event-rate:
 	EVENT_RATE_PATCHES="$(G4266_PATCHES)" grade/bench_event_rate.sh
 
 g4266-sim-event-rate:
-	EVENT_RATE_PATCHES="$(G4266_PATCHES)" BENCH_RUNNER=$(BENCH_SIM) EVENT_RATE_OUT=$(G4266)/event_rate_sim grade/bench_event_rate.sh
+	EVENT_RATE_PATCHES="$(G4266_PATCHES) $(FOURSTATE_POWER_UP)" BENCH_RUNNER=$(BENCH_SIM) EVENT_RATE_OUT=$(G4266)/event_rate_sim \
+	    grade/bench_event_rate.sh
 
 # The grade's lock, design and bench, as the sign-off runs them.
 g4266-function: g4266-source
