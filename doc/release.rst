@@ -25,7 +25,9 @@ passed; ``dre_top-4266-north`` SIGNOFF PASS, 28 passed. Also the project's equiv
 every own check on all three, each configuration's hand-off views against flat timing (within 0.5
 ps), ``make north-compare-pins``, ``make mend-tests`` and ``make mend-fourstate-bad``. Not done: a
 whole sign-off under the release bars or on a clean clone, and a bench run with ``pclk`` faster
-than 100 MHz.
+than 100 MHz. The sign-off's bench keeps a power-up reset of 12 clk_core cycles; with 600 ns the
+3200 grade's ``restart`` fails in the model's gap check, on release 1.10's RTL as well, for a cause
+not found (run 031).
 
 Release 1.10
 ------------

@@ -167,12 +167,35 @@ inverted, is the mutation that run 030 listed as 16. Coverage fell from 99.8 and
 clear of the DFI ``cke`` register in ``dre_channel`` (its line and its branch) is not reached
 there. The records in ``runs/signoff.csv`` are those of these three runs.
 
+CI and the power-up of the bench
+--------------------------------
+
+CI on a clean clone of ``5afcc02`` with an empty ``HOME`` failed in four steps: the four-state
+copies of the 4266 grade's bench (``make g4266-sim-range``, ``g4266-sim-jedec``,
+``g4266-sim-jedec-miss``, ``g4266-sim-event-rate``) found ``cke`` unknown in cycle 11 of every run.
+The bench releases the resets 12 clk_core cycles after power-up, before the chain can fill; the
+specification now asks for 50 ``pclk`` cycles. Holding the first reset longer in every bench copy
+(``8e56c20``) made the 3200 grade's ``restart`` fail in the sign-off's own bench, in a second
+sign-off of the 3200 grade on the files of that commit (``SIGNOFF FAIL``: bench, coverage, mutants
+and gatesim on that one run):
+
+.. code-block:: text
+
+   FAIL  +test=restart: ch0 cycle 22140: ACT issued at cycle 22140, before its gap ends at 22186
+
+The same copy of the bench fails the same way on release 1.10's RTL, so the cause lies outside this
+release's change; it was not found. ``f6591d4`` puts the sign-off's bench back to that of
+``293ba49``, on which the sign-offs above ran, and gives the four-state copies alone a 600 ns first
+reset (``tests/cases/bench_power_up_600ns.patch``); all four pass. The failed sign-off's records
+were not kept in ``runs/signoff.csv``.
+
 Not run or not closed
 ---------------------
 
 - No sign-off ran under the release bars (``--release``) or on a clean clone.
 - The twelve sign-off runs do not reach the CKE clear; ``cke_reset_clear`` in ``make mend-tests``
   and the four-state check do.
+- The 3200 grade's ``restart`` fails with a 600 ns power-up reset (above); unexplained.
 - The clear's margin rests on ``pclk``: with ``pclk`` above 139 MHz at clk_core 1.25 ns a core
   reset of 48 ``pclk`` cycles could clear the state before a ``T_WRP`` hold of 255 has run out. No
   bench run drives ``pclk`` faster than 100 MHz.
