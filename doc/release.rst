@@ -23,7 +23,8 @@ What was checked: the whole sign-off with ``--record`` in the project's build fo
 of commit ``293ba49``: ``dre_top`` SIGNOFF PASS, 29 passed; ``dre_top-4266`` SIGNOFF PASS, 29
 passed; ``dre_top-4266-north`` SIGNOFF PASS, 28 passed. Also the project's equivalence proof and
 every own check on all three, each configuration's hand-off views against flat timing (within 0.5
-ps), ``make north-compare-pins``, ``make mend-tests`` and ``make mend-fourstate-bad``. Not done: a
+ps), ``make north-compare-pins``, ``make mend-tests`` and ``make mend-fourstate-bad``, and CI on a
+clean clone of ``f6591d4`` with an empty ``HOME`` (18 passed, 0 failed). Not done: a
 whole sign-off under the release bars or on a clean clone, and a bench run with ``pclk`` faster
 than 100 MHz. The sign-off's bench keeps a power-up reset of 12 clk_core cycles; with 600 ns the
 3200 grade's ``restart`` fails in the model's gap check, on release 1.10's RTL as well, for a cause
