@@ -669,7 +669,8 @@ issues nothing more.
 
 A rank whose ``cke`` is to change takes no new command part, and its ``cke`` changes in the first
 cycle k that meets every rule below. Here c is the cycle of a CAS-2 to the rank on DFI, and p that of
-any command part to it.
+any command part to it. ``RDLAT`` and ``WRLAT`` in the table are those that the CAS-2's data uses,
+and ``T_WRP`` is the one that it loads into its counters (see ``COMMAND.apply``).
 
 .. list-table::
    :header-rows: 1
