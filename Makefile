@@ -26,9 +26,11 @@ endif
 # SOURCE_RULE empty, since they make their own copy first.
 HOT_RATE_PATCHES := eco/hot_rate_rtl.patch eco/hot_rate_model.patch eco/hot_rate_bench.patch
 MEND_RTL_PATCHES := mend/ingest_rtl.patch mend/refresh_rtl.patch mend/cke_rtl.patch mend/cke_reset_rtl.patch \
-    mend/refresh_rounds_rtl.patch mend/cke_reset_all_rtl.patch mend/cke_reset_all_clear_rtl.patch
+    mend/refresh_rounds_rtl.patch mend/cke_reset_all_rtl.patch mend/cke_reset_all_clear_rtl.patch \
+    mend/cke_reset_hold_limits_rtl.patch
 MEND_BENCH_PATCHES := mend/replay_model.patch mend/replay_bench.patch mend/cke_reset_bench.patch \
-    mend/refresh_rounds_bench.patch mend/cke_reset_all_bench.patch mend/cke_reset_all_clear_bench.patch
+    mend/refresh_rounds_bench.patch mend/cke_reset_all_bench.patch mend/cke_reset_all_clear_bench.patch \
+    mend/cke_reset_hold_limits_bench.patch
 MEND_PATCHES := $(MEND_RTL_PATCHES) $(MEND_BENCH_PATCHES)
 SOURCE := build/src
 SOURCE_PATCHES := $(HOT_RATE_PATCHES) $(MEND_PATCHES)

@@ -5,13 +5,14 @@
 # The tests are not among the twelve sign-off runs.
 MEND := build/mend
 MEND_EXPECTED ?= mend/expected_failures.txt
-MEND_PARTS := ingest refresh cke cke_reset refresh_rounds cke_reset_all cke_reset_all_clear
+MEND_PARTS := ingest refresh cke cke_reset refresh_rounds cke_reset_all cke_reset_all_clear cke_reset_hold_limits
 MEND_COPIES := $(foreach grade,grade_3200 g4266,$(grade) $(addprefix $(grade)_without_,$(MEND_PARTS)))
 
 .PHONY: mend-tests mend-sources mend-tests-bad mend-fourstate-bad
 
-# mend/cke_reset_rtl.patch builds on mend/cke_rtl.patch, so the copy without
-# the latter lacks both.
+# A part's patches build on those of every part whose name begins its own
+# (mend/cke_reset_rtl.patch on mend/cke_rtl.patch), so the copy without a part
+# lacks those that build on it too.
 mend-sources:
 	@rm -rf $(MEND)/src && mkdir -p $(MEND)/src
 	@sh eco/make_source.sh $(MEND)/src/grade_3200 $(SOURCE_PATCHES) > /dev/null
