@@ -68,7 +68,12 @@ if not scan_flops:
 
 # CHAINS FROM THE NETLIST
 # From a net, the scan inputs and scan_out ports that it reaches through
-# buffers and inverters, each with the inversions on the way.
+# buffers and inverters, each with the inversions on the way. Hold repair can
+# place twenty or more buffers between a scan_in port and its first flop, so
+# the bound only stops a loop.
+MAX_BUFFERS = 256
+
+
 def targets(net, inverted, depth=0):
     found = [("port", port, inverted) for port in aliases.get(net, []) if port.startswith("scan_out[")]
     for alias in aliases.get(net, []):
@@ -78,7 +83,7 @@ def targets(net, inverted, depth=0):
         master, pins = instances[name]
         if pin == "SI" and name in scan_flops:
             found.append(("flop", name, inverted))
-        elif pin == "A" and depth < 16 and re.match(r"(BUF|HB|INV|CKINV)", master):
+        elif pin == "A" and depth < MAX_BUFFERS and re.match(r"(BUF|HB|INV|CKINV)", master):
             output = pins.get("Y")
             if output:
                 found += targets(output, inverted ^ master.startswith(("INV", "CKINV")), depth + 1)
