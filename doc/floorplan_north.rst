@@ -155,7 +155,9 @@ The derivation (``north/floorplan_macros.tcl``):
   During global placement a partial blockage (10% density) keeps that strip for them, as the
   release keeps its west strip (``port_strip_edge`` south).
 * The mismatch FIFO stands ``macro_edge_gap`` from the west edge too, since the west edge carries
-  the scan ports. Its centre line fixes the M7 lattice (below).
+  the scan ports. Its centre line fixes the M7 lattice (below). During global placement a partial
+  blockage (10% density) holds the rows behind it, between its west edge and the core edge, so
+  that its write data logic is placed east of it, where its pins face (``back_strip_macros``).
 * The two ingest macros face each other across a channel at the split, on the nearest lattice
   lines that leave at least 14 um of rows and both halos between them (their centres 74.32 and
   106.72 um; 20 um of rows between the halos). The unpacker, which reads both halves of each beat,

@@ -33,8 +33,26 @@ switch $port_strip_edge {
 }
 $strip setMaxDensity 10
 
+# The rows behind a macro of back_strip_macros, from its back edge to the core
+# edge and as tall as the macro with its halo, are held the same way.
+set halo [expr {round($macro_halo * $dbu)}]
+set back_strips {}
+foreach name $back_strip_macros {
+    set box [[$block findInst $name] getBBox]
+    if {[dict get $macro_faces $name] eq "east"} {
+        set back [odb::dbBlockage_create $block [$core xMin] [expr {[$box yMin] - $halo}] \
+            [expr {[$box xMin] - $halo}] [expr {[$box yMax] + $halo}]]
+    } else {
+        set back [odb::dbBlockage_create $block [expr {[$box xMax] + $halo}] [expr {[$box yMin] - $halo}] \
+            [$core xMax] [expr {[$box yMax] + $halo}]]
+    }
+    $back setMaxDensity 10
+    lappend back_strips $back
+}
+
 # Pins and macros are fixed by the floorplan.
 global_placement -timing_driven -routability_driven -density $placement_density
 
 odb::dbBlockage_destroy $strip
+foreach back $back_strips { odb::dbBlockage_destroy $back }
 save_stage 4_global_place

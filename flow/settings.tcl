@@ -58,6 +58,9 @@ set floorplan_pins flow/floorplan_pins.tcl
 # The strip of rows between the stream ports and the macros that global
 # placement keeps for the port buffers (see global_place.tcl).
 set port_strip_edge west
+# Macros whose back, the edge away from their pins, has rows to the core
+# edge; global placement keeps those rows for the port buffers too.
+set back_strip_macros {}
 
 # ROUTING LAYERS
 set signal_layers M2-M7

@@ -24,6 +24,9 @@ set pin_strap_clearance 0.06
 set m7_lattice_macros u_mismatch.*
 # The stream ports are on the south edge, under the macro band.
 set port_strip_edge south
+# The mismatch FIFO faces east, and the rows behind it, kept for the west
+# edge's scan ports, drew its write data logic away from its pins.
+set back_strip_macros u_mismatch.u_rf.u_macro
 # Each macro's pins face its logic: the side they face, by instance.
 set macro_faces {
     u_mismatch.u_rf.u_macro        east
