@@ -3,7 +3,7 @@ Integration notes
 
 These notes are for the chip team that places ``dre_top`` next to the DDR PHY. The ports and
 registers are specified in the interface specification; the plan gives the floorplan and clocks.
-They describe release 1.11, whose three configurations are laid out from RTL that carries every
+They describe release 1.12, whose three configurations are laid out from RTL that carries every
 change since release 1.0: the 3200 grade with ``CONTROL.hot_rate`` (release 1.1's function), the
 LPDDR4X-4266 grade (`Speed grade LPDDR4X-4266`_) with ``CONTROL.stop_on_mismatch`` (`Release 1.5`_),
 and the 4266 grade on the layout for sites with the PHY on the north side
@@ -11,6 +11,17 @@ and the 4266 grade on the layout for sites with the PHY on the north side
 the outline of releases 1.0 to 1.5. The clock arrivals, offsets and view comparisons below are
 those of the run that each table names; the sections on releases 1.1 to 1.6 describe those
 releases' layouts, which run at commit ``467b54e``.
+
+Release 1.12 for the PHY
+------------------------
+
+- After an Apply among bursts, ``cke`` now waits for the power-down entry rules with the
+  ``RDLAT`` and ``WRLAT`` that each burst's data uses and the ``T_WRP`` that its CAS-2 loads
+  (interface specification, Channel enable and CKE). Release 1.11 could take ``cke`` low while the
+  last burst's data was still to come when the Apply raised a latency and disabled the channel or a
+  rank.
+- All three configurations are laid out again; their DFI port registers clock as in the table
+  below, and their hand-off views are new.
 
 Release 1.11 for the PHY
 ------------------------
@@ -69,8 +80,8 @@ Release 1.7 for the PHY and software
 - The handed-off ``dre_top_shift.sdc`` holds the scan flops' ``SE`` pins, not ``scan_en``.
 
 Clock arrivals at the DFI port registers (``make latency``, ``make g4266-latency``, ``make
-north-latency``), midway between early and late arrival, one corner a session, release 1.11
-(run 031):
+north-latency``), midway between early and late arrival, one corner a session, release 1.12
+(run 032):
 
 .. list-table::
    :header-rows: 1
@@ -80,23 +91,23 @@ north-latency``), midway between early and late arrival, one corner a session, r
      - TT min / mean / max
      - FF min / mean / max
    * - 3200 grade
-     - 238.1 / 241.0 / 244.2 ps
-     - 177.4 / 181.1 / 185.1 ps
-     - 144.4 / 148.4 / 152.9 ps
+     - 248.5 / 252.0 / 259.4 ps
+     - 182.1 / 187.3 / 192.4 ps
+     - 145.8 / 151.7 / 156.2 ps
    * - 4266 grade
-     - 262.4 / 266.6 / 272.5 ps
-     - 195.2 / 199.8 / 205.5 ps
-     - 158.7 / 163.4 / 169.2 ps
+     - 264.9 / 268.2 / 274.0 ps
+     - 195.6 / 198.5 / 207.0 ps
+     - 156.2 / 160.0 / 169.3 ps
    * - north-edge derivative
-     - 223.1 / 227.2 / 237.3 ps
-     - 160.4 / 164.0 / 171.9 ps
-     - 126.4 / 129.7 / 136.2 ps
+     - 210.1 / 220.0 / 228.0 ps
+     - 154.0 / 162.3 / 170.1 ps
+     - 123.5 / 131.0 / 138.3 ps
 
-In release 1.11 the sign-off holds every port register of clk_core within 22.5, 15.2 and 23.4 ps of
-the mean of all clk_core registers at SS (bars 62.5, 46.9 and 46.9 ps; run 031), and the latest
-clk_core sinks at SS are 294.6, 292.1 and 281.6 ps (own clock check). The derivative's DFI
-registers clock 22 to 32 ps before that mean at FF, and its func hold at FF is at least +45.7 ps
-on every DFI output and +43.5 ps on every input (``make north-port-hold``).
+In release 1.12 the sign-off holds every port register of clk_core within 28.4, 16.6 and 35.3 ps of
+the mean of all clk_core registers, at FF in each (bars 62.5, 46.9 and 46.9 ps; run 032), and the
+latest clk_core sinks at SS are 299.0, 295.8 and 278.2 ps (own clock check). The derivative's DFI
+registers clock 20 to 35 ps before that mean at FF, and its func hold at FF is at least +39.7 ps
+on every DFI output and +22.3 ps on every input (``make north-port-hold``).
 
 Release 1.1 for software
 ------------------------

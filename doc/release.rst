@@ -1,6 +1,36 @@
 Releases
 ========
 
+Release 1.12
+------------
+
+Release 1.12 mends the power-down hold after an Apply in the source of every configuration and lays
+out the 3200 grade, the 4266 grade and the north-edge derivative again from that source. Run 032
+gives the layouts and sign-offs.
+
+- After an Apply that changed ``RDLAT``, ``WRLAT`` or ``T_WRP`` while bursts ran, a CAS-2 in cycle
+  m + 4 or m + 5 held ``cke`` with the old values, so with a raised latency ``cke`` could fall
+  before the burst's data, and with a lowered ``T_WRP`` it fell up to 4 cycles late. The hold now
+  loads two cycles after the scheduler takes the CAS-2, with the latency of the burst's data and the
+  ``T_WRP`` that its counters loaded (``mend/cke_reset_hold_limits_rtl.patch``). The hold times
+  every fall of ``cke``, so the channel disable, a cleared ``rank_enable`` bit, ``init_complete``
+  falling and a core reset all take it.
+
+The run ``cke_apply_limits`` fails on release 1.11's source and passes on this one (``make
+mend-tests``). The interface specification says which limits the power-down rules use (Channel
+enable and CKE). The derivative's global placement now holds the rows behind the mismatch FIFO, and
+the scan check follows any number of buffers from a scan port (run 032).
+
+What was checked: the whole sign-off with ``--record`` in the project's build folder on the files
+of commit ``553d07b``: ``dre_top`` SIGNOFF PASS, 29 passed; ``dre_top-4266`` SIGNOFF PASS, 29
+passed; ``dre_top-4266-north`` SIGNOFF PASS, 28 passed. Also the project's equivalence proof and
+every own check on all three, each configuration's hand-off views against flat timing (within 0.5
+ps), ``make north-compare-pins`` and ``make mend-tests`` (24 verdicts, all pass). Not done: a whole
+sign-off under the release bars or on a clean clone, the 3200 grade's ``restart`` with a 600 ns
+power-up reset, and a run that lowers ``WRLAT`` between back-to-back writes. The 4266 grade's
+worst setup path, a scan port bounded by one clk_core period, keeps 7.5 ps after the flow's ECO
+stage repaired it (run 032).
+
 Release 1.11
 ------------
 

@@ -67,10 +67,15 @@ to ``T_RRD`` and ``T_FAW`` like an ACT, and a PRE or PREA that reaches a closed 
 bank ready for ACT.
 
 While an Apply is in flight the checker uses the smaller of the old and new value of each limit,
-because the cycle in which the core takes it is not visible.
+because the cycle in which the core takes it is not visible. The exceptions are the latencies and
+the power-down entry holds: each RD and WR takes the ``RDLAT`` or ``WRLAT`` of its own data and the
+``T_WRP`` that its CAS-2 loads, the new ones from c >= m + 4 and c >= m + 5 after an Apply whose
+setup edge falls in cycle m (interface specification, ``COMMAND.apply``). The bench records the
+staged values and m of every accepted Apply, and the DFI model times each burst's data enables
+with the latency that the checker gives it.
 
-DQ occupancy is checked in tCK at the DRAM with RL = 2 ``RDLAT`` and WL = 2 ``WRLAT`` and the
-LPDDR4X-3200 values below. A read burst occupies the bus from RL + tDQSCK after its CAS-2 for BL/2,
+DQ occupancy is checked in tCK at the DRAM with RL = 2 ``RDLAT`` and WL = 2 ``WRLAT`` of each burst and
+the LPDDR4X-3200 values below. A read burst occupies the bus from RL + tDQSCK after its CAS-2 for BL/2,
 a write burst from WL - tWPRE to WL + BL/2, and bursts of different ranks are separated by the spread
 of tDQSCK and the postamble.
 
@@ -1129,6 +1134,13 @@ cleared once ``pclk`` has sampled the core reset at 48 edges in a row, when ever
 out. ``mend/cke_reset_all_clear_bench.patch`` leaves the checker only one exception to the ``cke``
 rules, a change before the first command part.
 
+``mend/cke_reset_hold_limits_rtl.patch``, after ``mend/cke_reset_all_clear_rtl.patch``, makes the
+power-down hold after a CAS-2 take the ``RDLAT`` and ``WRLAT`` of the burst's data and the ``T_WRP``
+that its counters load. The hold used to load with the limits of the cycle before the scheduler
+took the CAS-2, so after an Apply among bursts a CAS-2 in m + 4 or m + 5 held ``cke`` with the old
+values. ``mend/cke_reset_hold_limits_bench.patch`` gives the checker and the DFI model each burst's
+own limits (Checks) and adds ``cke_apply_limits``.
+
 The bench holds the resets for 12 clk_core cycles at power-up, shorter than the 50 ``pclk`` cycles
 that the specification now asks for. Verilator starts every flop at zero, so the sign-off's runs
 and the Verilator copies see no difference. The four-state copies of the 4266 grade's bench
@@ -1140,7 +1152,7 @@ patch: with it the 3200 grade's ``restart`` fails in Verilator (``ch0 cycle 2214
 cycle 22140, before its gap ends at 22186``), on release 1.11's RTL and on release 1.10's alike.
 The cause was not found; the 4266 grade's four-state copies pass ``restart`` with the patch.
 
-Eleven directed runs test the faults. They are not among the twelve sign-off runs. ``make
+Twelve directed runs test the faults. They are not among the twelve sign-off runs. ``make
 mend-tests`` runs each on both grades with every mend and on a copy without the RTL patch of its
 fault, where it must fail with the message in ``mend/expected_failures.txt``; ``make mend-tests-bad``
 shows the judgement failing on a wrong message. CI runs ``make mend-tests``.
@@ -1204,9 +1216,34 @@ shows the judgement failing on a wrong message. CI runs ``make mend-tests``.
        cycles into RD bursts, then WR bursts (the limits of ``cke_core_reset``); then ``T_WRP`` 200
        and ``core_rst_n`` low for 900 cycles, past the CKE clear, into WR bursts: each fall no
        earlier than its holds allow, and every later change within the rules
+   * - ``cke_apply_limits``
+     - CKE hold after an Apply
+     - an Apply that disables channel 0 with ``RDLAT`` 4 to 17, ``WRLAT`` 4 to 12, ``T_WRP`` 6 to 20
+       or ``T_WRP`` 20 to 6 while rank 0 bursts every 4 cycles (the limits of the specification's
+       example, ``WRLAT`` 4, ``RDLAT`` 4); the trace is moved a cycle at a time until the last
+       CAS-2 has fallen in m + 4 and in m + 5 (at most 16 tries, else the run fails). In every try
+       ``cke`` of rank 0 must fall in exactly the cycle that the tRDPDEN, tWRPDEN and tCMDCKE rows
+       give with each burst's own limits, and the last burst's data enable must end at its own
+       latency
 
 The 4266 grade's ``prea_refresh_hot`` takes the grade bench's own limits, which keep the 3200 counts
 for the limits in ns. The CKE tests at each grade run at that grade's period only.
+
+What ``cke_apply_limits`` and the per-burst limits leave out:
+
+- The bench takes the earlier of the two cycles that the specification allows for an Apply (m + 4
+  and m + 5), since a synchronizer never resolves late in simulation. A late resolution would show
+  as a data enable error in the DFI model.
+- The run's exact cycle counts tRDPDEN, tWRPDEN and tCMDCKE but not tCKE or the three cycles
+  without a part after the channel stops; it requires the holds to end after m + 10, and in every
+  try they end at m + 13 or later.
+- The checker alone fails only an early fall, with tRDPDEN as JEDEC gives it, one cycle shorter
+  than the design's at 1.25 ns. A fall one cycle early at that period, and a late fall after
+  ``T_WRP`` is lowered, are caught by the run's own exact check only.
+- The staged limits are recorded from the bench's APB writes through its bus task, which every
+  write of ``T_WRP``, ``WRLAT`` and ``RDLAT`` uses.
+- No run lowers ``WRLAT`` between back-to-back writes. With per-burst latencies the DFI model could
+  then see two write bursts due in one cycle and lose one.
 
 Three mutants of the sign-off's draw survive on both grades besides mutant 16 (run 028): bit 3 of
 rank 1's CAS hold counter in channel 1's CKE logic stuck at 1 (90), in channel 0's refresh block
@@ -1217,11 +1254,19 @@ with a ``T_RC`` of 0 or 1. Run 027's survivor 29, the head's rank select stuck a
 precharge-wait flag, is no longer in the draw (number 29 is now another mutant, caught), so it was not
 judged in run 028 and stays listed. No run was added for these four.
 
-In run 031 the survivors on every configuration are 2, 17, 90 and 93 (28 of 30, 18 of 20). Mutant
+In run 032 the survivors on every configuration are 2, 17, 92 and 109 (28 of 30, 18 of 20).
+Mutant 92 is run 031's 93, ``|unserved`` stuck at 1. Mutant 90 of run 031 is not in this draw.
+Mutant 109 holds the value that the CKE clear gives channel 1's ``blocked_once`` flag at 1; the
+twelve runs never reach the clear, and by reasoning the mutant changes nothing, since the clear
+also sets ``rank_awake``, without which the flag is not read, and the flag is loaded again a cycle
+later. That was not proved, and no run was added for it.
+
+In run 031 the survivors on every configuration were 2, 17, 90 and 93 (28 of 30, 18 of 20). Mutant
 17 is the mismatch register file's write clock inverted, the mutation that runs 028 to 030 drew
 as 16. Run 030's mutant 19, the APB reset stuck high in the CKE clear, left with that reset. A clear
 that never comes is invisible to the bench, since Verilator starts every flop at zero; the
 four-state check fails on one (``make mend-fourstate-bad``, ``tests/cases/rtl_cke_clear_cut.patch``):
 ``cke`` is unknown in all 400 samples after the resets. The twelve sign-off runs never hold the
 core reset for the 48 ``pclk`` edges of the clear, so its line and branch in ``dre_channel`` are not
-covered there (98.9% of lines, 98.8% of branches).
+covered there (run 031: 98.9% of lines, 98.8% of branches; run 032, with the hold's registers on
+the clear as well: 98.2% and 98.6%).

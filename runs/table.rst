@@ -570,6 +570,30 @@ sign-off. Area is the design area that the flow reports, less the 2,537 um2 of m
      - 5 tracks
      - 0 deck markers
      - 9,527
+   * - 032 release 1.12: 3200 grade, the CKE hold with the limits of its burst
+     - sign-off (SIGNOFF PASS, --record)
+     - +178.8
+     - 0
+     - +11.3 (shift, FF)
+     - 4 tracks
+     - 0 deck markers
+     - 9,435
+   * - 032 release 1.12: 4266 grade
+     - sign-off (SIGNOFF PASS, --record)
+     - +7.5 (a scan port to a pclk flop, bounded by one clk_core period)
+     - 0
+     - +16.2 (shift, FF)
+     - 4 tracks
+     - 0 deck markers
+     - 9,486
+   * - 032 release 1.12: north-edge derivative
+     - sign-off (SIGNOFF PASS, --record)
+     - +81.9
+     - 0
+     - +13.4 (shift, FF)
+     - 29 tracks
+     - 0 deck markers
+     - 9,545
 
 Run 018 built no layout. It ran diagnostic copies of the 4266 grade's bench for its largest
 covered latencies, its tDQSCK and the event loss of its limits of use
@@ -584,6 +608,7 @@ run 025 the first build and record run of the north-edge derivative
 (``runs/026_release_1_6.rst``) and run 027 the layouts and sign-offs of release 1.7's mends
 (``runs/027_replay_mends.rst``), run 028 those of release 1.8's (``runs/028_cke_core_reset.rst``) and run 029 the derivative's tap
 allowance and the sign-offs of release 1.9 (``runs/029_north_tap_allowance.rst``), run 030 the layouts and sign-offs of
-release 1.10's mends (``runs/030_refresh_rounds_cke_resets.rst``), and run 031 those of release 1.11's
-(``runs/031_cke_clear_at_pclk.rst``). The area column of runs 027 to 031 is the cell area that the
+release 1.10's mends (``runs/030_refresh_rounds_cke_resets.rst``), run 031 those of release 1.11's
+(``runs/031_cke_clear_at_pclk.rst``) and run 032 those of release 1.12's
+(``runs/032_cke_hold_limits.rst``). The area column of runs 027 to 032 is the cell area that the
 sign-off reports where it signed off, else the cell area at the floorplan.
