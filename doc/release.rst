@@ -25,7 +25,8 @@ What was checked: the whole sign-off with ``--record`` in the project's build fo
 of commit ``553d07b``: ``dre_top`` SIGNOFF PASS, 29 passed; ``dre_top-4266`` SIGNOFF PASS, 29
 passed; ``dre_top-4266-north`` SIGNOFF PASS, 28 passed. Also the project's equivalence proof and
 every own check on all three, each configuration's hand-off views against flat timing (within 0.5
-ps), ``make north-compare-pins`` and ``make mend-tests`` (24 verdicts, all pass). Not done: a whole
+ps), ``make north-compare-pins``, ``make mend-tests`` (24 verdicts, all pass), and CI on a clean
+clone of ``e73894b`` with an empty ``HOME`` (18 passed, 0 failed). Not done: a whole
 sign-off under the release bars or on a clean clone, the 3200 grade's ``restart`` with a 600 ns
 power-up reset, and a run that lowers ``WRLAT`` between back-to-back writes. The 4266 grade's
 worst setup path, a scan port bounded by one clk_core period, keeps 7.5 ps after the flow's ECO

@@ -188,6 +188,12 @@ about 107 ps), from ``u_ch1.u_refresh.bank_marked[4]`` to a bank gate. The deriv
 registers clock 20 to 35 ps before the mean at FF, and its port registers keep 11.6 ps of the
 46.9 ps bar (run 031: 23.5 ps).
 
+CI
+--
+
+CI on a clean clone of ``e73894b`` with an empty ``HOME`` passed: 18 passed, 0 failed, in 78 min,
+of which ``make mend-tests`` took 56 min for its 18 copies and gave 24 verdicts, all pass.
+
 Not run or not closed
 ---------------------
 
